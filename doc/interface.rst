@@ -65,6 +65,11 @@ Lane q of a bus is bits ``[W q + W - 1 : W q]`` for a lane width W.
      - 1
      - clk
      - folded bins present on every lane
+   * - fold_out_first
+     - out
+     - 1
+     - clk
+     - first output cycle of a block, only with fold_out_valid
    * - fold_out_data
      - out
      - 20 P
@@ -148,17 +153,31 @@ leaves on output lane m = q / 2. Lane m carries partition 2m in one cycle and
 partition 2m+1 in the next, so in two consecutive valid output cycles the
 lanes hold folded bins P p + 2m and then P p + 2m + 1.
 
+``fold_out_first`` is 1 in the output cycle of folded bin 2m of pair 0 of
+every block, and 0 in every other cycle. The IFFT frames its blocks on it, so
+a block that follows a core reset or a ``bin_in_first`` inside a block is
+marked like any other.
+
 The error bin for folded bin k of block n is delivered with input block n+2,
 in the slot that carried pair p at the input: the error of partition 2m on
 lane m in the cycle of the earlier bin, and that of partition 2m+1 in the
 cycle of the later bin. ``err_in_valid`` and ``err_in_first`` therefore
 repeat ``bin_in_valid`` and ``bin_in_first`` of block n+2, cycle for cycle.
+The error source must take this timing from the same frame timing as the
+source of the bins, since the block gives no timing output ahead of its
+input. An error source that waits for ``fold_out_first`` of block n+2 is 12
+cycles too late.
 
 Arithmetic
 ----------
 
 We write rnd(v, s) = (v + 2^(s-1)) >> s for s > 0 and rnd(v, 0) = v, with an
-arithmetic shift, and sat_n(v) for v clamped to [-2^(n-1), 2^(n-1) - 1]. Every
+arithmetic shift, and sat_n(v) for v clamped to [-2^(n-1), 2^(n-1) - 1]. The
+step sizes use rnds(v, s), which rounds half away from zero: rnds(v, s) =
+rnd(v, s) for v >= 0 and -rnd(-v, s) for v < 0. It is symmetric about zero,
+so an error of zero mean leaves a tap or the matrix state where it is. With
+rnd in its place, products of +2^(s-1) and -2^(s-1) in turn would move the
+word down by one LSB every second update. Every
 complex operation is applied to the I and Q parts separately after an exact
 complex product. Let v(l) = (x, y) be the input bin l.
 
@@ -181,13 +200,13 @@ complex product. Let v(l) = (x, y) be the input bin l.
      - R^H e(p): E_w,x = conj(R_xx) e_x + conj(R_yx) e_y, E_w,y = conj(R_xy) e_x + conj(R_yy) e_y
      - exact, 14-bit I/Q
    * - tap update
-     - W_ij(l) becomes sat_16(W_ij(l) - rnd(E_w,i(p) conj(v_j(l)), tap_shift)), for both bins l of pair p
+     - W_ij(l) becomes sat_16(W_ij(l) - rnds(E_w,i(p) conj(v_j(l)), tap_shift)), for both bins l of pair p
      - 16-bit I/Q
    * - partial gradient
      - G_ij = sat_16(rnd(sum over the 128 pairs of e_i(p) conj(Zpre_j(p)), 11))
      - 16-bit I/Q
    * - matrix state
-     - S_ij becomes sat_16(S_ij - rnd(sum over partitions of G_ij, rot_shift))
+     - S_ij becomes sat_16(S_ij - rnds(sum over partitions of G_ij, rot_shift))
      - 16-bit I/Q, 14 fraction bits
    * - matrix
      - R_ij = S_ij >> 8 (the top 8 bits of each part)
@@ -252,19 +271,23 @@ seen at the ports.
      - new matrix in every partition
      - 13
 
-We write t_e for the cycle in which the last error bin of a block is at the
-error port. The matrix that this block produces is used in the rotation of
-every pair whose later bin is at the input port in cycle t_e + 6 or later,
-and in the back-rotation of every error bin whose slot is in cycle t_e + 9 or
-later. The slot of an error bin is the cycle of the later bin of its pair,
-for both partitions of a lane. The bench measures the rotation latency as
-t_o - 5 - t_e, where t_o is the cycle in which the first folded bin of an
-even partition that was rotated by the new matrix is at the output port. A
-pair is rotated 7 cycles after its later bin was at the input port, which is
-5 cycles before its folded bin (partition 2m) is at the output port. A pair
-starts every two cycles, so in back-to-back traffic this reading is at most
-one cycle above the true latency. After a gap between blocks it reads high by
-the part of the gap that falls after the switch.
+Every block is rotated with one matrix, and the error bins that arrive in its
+slots are back-rotated with the same matrix. The partitions hold a new matrix
+as pending and make it active at the start of the next block. We write t_e
+for the cycle in which the last error bin of a block is at the error port,
+and t_b for the cycle in which the first bin of a later block is at the input
+port. That block and the error bins in its slots use the new matrix when
+t_b >= t_e + 8, and the older one otherwise. The pending matrix is used first
+by the back-rotation of the error bin of pair 0 of that block, which takes
+place 4 cycles after its slot (t_b + 1), so t_b = t_e + 8 means that the
+matrix was in every partition by cycle t_e + 13.
+
+In back-to-back traffic the error of block n arrives with block n+2, whose
+last bin is at t_e, and block n+3 starts at t_e + 1. The new matrix is then
+used from block n+4 on. Block n+3 uses it when it starts at least 7 cycles
+after the last bin of block n+2. The bench reads the rotation latency from
+two runs that differ only in that gap, t_b = t_e + 7 and t_b = t_e + 8, and
+reports t_b + 5 - t_e for the first that uses the new matrix.
 
 Taps updated with the error of block n are used from block n+3 on, provided
 block n+3 starts at least 6 cycles after the last bin of block n+2. A block
@@ -306,7 +329,12 @@ are ignored, and each beat of a burst is an ordinary transfer.
 Any other address, a write to STATUS or ID, or a transfer of another size is
 answered ERROR and has no effect. A write to CMD or to a DATA register while
 STATUS.busy is 1 or STATUS.core_ready is 0 is answered ERROR and has no
-effect. ERROR is decided from the state in the address phase.
+effect. ERROR is decided from the state in the address phase, and an
+accepted CMD write counts as busy from its own data phase, so a DATA write
+right behind it is answered ERROR. The core copies the command and the DATA
+registers when it starts a command, and CMD and DATA are not cleared by a
+fabric reset, so a command that the core starts just after a fabric reset
+still sees the words that the host wrote.
 
 .. list-table::
    :header-rows: 1
@@ -391,8 +419,11 @@ Resets
      - The slave and its side of the handshake return to idle. The core keeps
        CONFIG, its taps and matrix, and keeps processing.
    * - first two hclk cycles after hresetn rises
-     - The slave is still in reset. A transfer whose address phase falls
-       here is answered OKAY, a read returns 0, and a write has no effect.
+     - The slave is still in reset, but records the address phase of a
+       transfer. It holds ahb_hreadyout low in that transfer's data phase
+       until it leaves reset, and then treats the transfer as if its address
+       phase fell in that cycle. A master may therefore start in the first
+       cycle after hresetn rises.
    * - after a fabric reset
      - STATUS.busy is 1 until the core's acknowledge is seen low, which takes
        at least two more hclk cycles. CMD and DATA writes are answered ERROR
@@ -459,10 +490,10 @@ registered next to its pin. ``rst_n`` is synchronous here.
      - in
      - 1, 1, 32
      - bins of this partition
-   * - fold_out_valid, fold_out_data
+   * - fold_out_valid, fold_out_first, fold_out_data
      - out
-     - 1, 40
-     - folded bins
+     - 1, 1, 40
+     - folded bins, first with pair 0 of a block
    * - err_in_valid, err_in_first, err_in_data
      - in
      - 1, 1, 16
@@ -505,7 +536,7 @@ registered next to its pin. ``rst_n`` is synchronous here.
      - grad_out_valid
      - 5
    * - rot_in_valid in cycle w
-     - used for the pairs whose later bin is at the pins in cycle w - 4 or later, and for the error bins at the pins in cycle w - 1 or later
+     - pending, used from the first block whose pair 0 has its later bin at the pins in cycle w - 1 or later, for its pairs and for the error bins in its slots
      -
 
 The top sends at most one tap request to a partition until its response
