@@ -28,8 +28,8 @@ SYNTH_INPUTS = flow/common.mk flow/synth.tcl
 PART_SDC = constraints/fdeq_part_flow.sdc
 TOP_SDC = constraints/fdeq_top_flow.sdc
 
-.PHONY: part-synth part-floorplan part-place part-abstract part-cts part-route part-finish \
-        top-synth top-floorplan top-place top-cts top-route top-finish \
+.PHONY: part-synth part-floorplan part-place part-abstract part-cts part-route part-finish part-gds \
+        top-synth top-floorplan top-place top-cts top-route top-finish top-gds handoff signoff \
         part-ci check-withdrawn check-part check-top check-case images
 
 $(WORK_DIR):
@@ -46,7 +46,7 @@ $(PART_RESULTS)/1_synth.odb: $(PART_RESULTS)/1_2_yosys.v $(PART_SDC) flow/fdeq_p
 	cp $(PART_SDC) $(PART_RESULTS)/1_2_yosys.sdc
 	$(PART_ORFS) do-1_synth 2>&1 | tee -a $(WORK_DIR)/part-synth.log
 
-PLACE_HOOKS = flow/connect_supplies.tcl flow/place_repair.tcl
+PLACE_HOOKS = flow/connect_supplies.tcl flow/place_repair.tcl flow/post_global_place.tcl flow/scan_stitch.tcl
 
 $(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb flow/scan_swap.tcl \
     flow/fdeq_part/macros.tcl flow/fdeq_part/pins.tcl flow/fdeq_part/pdn.tcl
@@ -62,7 +62,7 @@ $(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/3_3_place_gp.odb
 # loaded the fast view takes the slow clock-to-output.
 PART_VIEWS = $(PART_RESULTS)/fdeq_part.lef $(PART_RESULTS)/fdeq_part_slow.lib $(PART_RESULTS)/fdeq_part_fast.lib \
              $(PART_RESULTS)/fdeq_part_typical.lib
-ABSTRACT_STAGE ?= 3_place
+ABSTRACT_STAGE ?= 6_final
 
 $(PART_VIEWS) &: $(PART_RESULTS)/$(ABSTRACT_STAGE).odb
 	$(PART_ORFS) ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=slow do-generate_abstract 2>&1 | tee $(WORK_DIR)/part-abstract.log
@@ -80,6 +80,9 @@ $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/4_cts.odb
 $(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb
 	$(PART_ORFS) do-finish 2>&1 | tee $(WORK_DIR)/part-finish.log
 
+$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
+	$(PART_ORFS) do-gds 2>&1 | tee $(WORK_DIR)/part-gds.log
+
 part-synth: $(PART_RESULTS)/1_synth.odb
 part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 part-place: $(PART_RESULTS)/3_place.odb
@@ -87,6 +90,7 @@ part-abstract: $(PART_VIEWS)
 part-cts: $(PART_RESULTS)/4_cts.odb
 part-route: $(PART_RESULTS)/5_route.odb
 part-finish: $(PART_RESULTS)/6_final.odb
+part-gds: $(PART_RESULTS)/6_final.gds
 
 # TOP
 # The top is synthesized with the partition as a black box, so its netlist
@@ -116,12 +120,16 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish 2>&1 | tee $(WORK_DIR)/top-finish.log
 
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds
+	$(TOP_ORFS) do-gds 2>&1 | tee $(WORK_DIR)/top-gds.log
+
 top-synth: $(TOP_RESULTS)/1_2_yosys.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-finish: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
 
 # CHECKS
 # The withdrawn SRAM must appear in no netlist, and finding no netlist at all
@@ -250,3 +258,35 @@ ci-early-top:
 	$(MAKE) -j1 --no-print-directory top-synth > $(CI_DIR)/early-top.log 2>&1 && \
 	$(SIGNOFF) signoff/fdeq_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_DIR)/early-top \
 	  >> $(CI_DIR)/early-top.log 2>&1 && echo pass > $(CI_DIR)/early-top.status
+
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty for each corner, netlist, SPEF for each corner and SDC
+# for each mode, one folder a level. ASAP7 has one set of extraction rules, so
+# each corner's SPEF is the same extraction.
+HANDOFF = $(CURDIR)/build/handoff
+
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	for corner in slow fast; do cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done
+	for mode in func shift; do cp constraints/$(1)_$$mode.sdc $(HANDOFF)/$(1)/$(1)_$$mode.sdc; done
+endef
+
+handoff: $(PART_RESULTS)/6_final.gds $(PART_VIEWS) $(TOP_RESULTS)/6_final.gds
+	$(call handoff_level,fdeq_part,$(PART_RESULTS))
+	cp $(PART_VIEWS) $(HANDOFF)/fdeq_part/
+	$(call handoff_level,fdeq_top,$(TOP_RESULTS))
+	@ls -l $(HANDOFF)/*
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command on each
+# level and the project's own checks. The command writes each level's report
+# under build/signoff/LEVEL, where the top's run looks for the partition's
+# verdict.
+SIGNOFF_FULL = signoff run -j 8
+
+signoff: handoff
+	-$(SIGNOFF_FULL) signoff/fdeq_part.toml > build/signoff-fdeq_part.log 2>&1
+	-$(SIGNOFF_FULL) signoff/fdeq_top.toml > build/signoff-fdeq_top.log 2>&1
+	@for level in fdeq_part fdeq_top; do echo "$$level: $$(tail -1 build/signoff-$$level.log)"; done

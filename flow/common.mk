@@ -39,10 +39,17 @@ export SCAN_ENABLE_PORT = scan_en
 export MIN_ROUTING_LAYER = M2
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
+# Timing is repaired in POST_CTS_TCL, after the SDC is read again, because the
+# port delays count from the clock arrival of the built tree.
 export HOLD_SLACK_MARGIN = 20
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)

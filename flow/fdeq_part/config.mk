@@ -21,12 +21,3 @@ export IO_PLACER_V = M5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
-
-# CLOCK TREE
-# Timing is repaired in POST_CTS_TCL, after the SDC is read again, because the
-# port delays count from the clock arrival of the built tree.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export FLOW_SDC_FILE = $(SDC_FILE)

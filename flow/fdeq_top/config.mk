@@ -43,3 +43,8 @@ export IO_PLACER_V = M5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+
+# FINISH
+# The partition's GDS is merged in for each of its instances.
+export ADDITIONAL_GDS = $(BLOCK_DIR)/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/fdeq_top/final_report.tcl
