@@ -10,6 +10,12 @@ def rnd(value, shift):
     return (value + (1 << (shift - 1))) >> shift
 
 
+def rnds(value, shift):
+    if isinstance(value, np.ndarray):
+        return np.where(value >= 0, rnd(value, shift), -rnd(-value, shift))
+    return rnd(value, shift) if value >= 0 else -rnd(-value, shift)
+
+
 def sat(value, bits):
     low = -(1 << (bits - 1))
     high = (1 << (bits - 1)) - 1
@@ -33,6 +39,10 @@ def cmulc(a, b):
 
 def crnd(a, shift):
     return (rnd(a[0], shift), rnd(a[1], shift))
+
+
+def crnds(a, shift):
+    return (rnds(a[0], shift), rnds(a[1], shift))
 
 
 def csat(a, bits):
@@ -72,7 +82,7 @@ def update_taps(taps, error_w, bin_value, tap_shift):
     new = []
     for i in range(2):
         for j in range(2):
-            step = crnd(cmulc(error_w[i], bin_value[j]), tap_shift)
+            step = crnds(cmulc(error_w[i], bin_value[j]), tap_shift)
             w = taps[2 * i + j]
             new.append(csat((w[0] - step[0], w[1] - step[1]), 16))
     return tuple(new)
@@ -89,7 +99,7 @@ def finish_gradient(sums):
 def update_state(state, gradient_sum, rot_shift):
     new = []
     for s, g in zip(state, gradient_sum):
-        step = crnd(g, rot_shift)
+        step = crnds(g, rot_shift)
         new.append(csat((s[0] - step[0], s[1] - step[1]), 16))
     return tuple(new)
 

@@ -16,8 +16,9 @@ def join(value):
 class BlockPipeline:
     """The tracker one block at a time, indexed by folded bin k = P p + q.
 
-    Arithmetic is that of the cycle model. The matrix switches between
-    blocks rather than at t_e + 6 and t_e + 9, so this serves algorithm
+    Arithmetic is that of the cycle model. A new matrix is used from the
+    next block on, which the cycle model does only when that block starts
+    at least 8 cycles after its error block ends, so this serves algorithm
     studies, not the case files.
     """
 

@@ -106,16 +106,23 @@ def steered_errors(model, rng, target, gain, noise, quiet=()):
     return errors
 
 
-def steered_traffic(rng, setup, targets, maker=random_bin, gain=0.1, noise=1.0, gaps=None, quiet=()):
-    """Blocks whose errors steer the matrix through targets[n], one per error block."""
+def steered_traffic(rng, setup, targets, maker=random_bin, gain=0.1, noise=1.0, gaps=None, quiet=(),
+                    missing=None):
+    """Blocks whose errors steer the matrix through targets[n], one per error block.
+
+    gaps[n] idle cycles follow block n, and missing maps a block to the pairs
+    whose error bins it leaves out.
+    """
     gaps = gaps or [0] * (len(targets) + 2)
+    missing = missing or {}
     model = loaded_model(setup)
     stimulus = []
     for n in range(len(targets) + 2):
         errors = None
         if n >= 2:
             errors = steered_errors(model, rng, targets[n - 2], gain, noise, quiet)
-        cycles = block_cycles(random_block(rng, maker), errors) + idle_cycles(gaps[n])
+        cycles = block_cycles(random_block(rng, maker), errors, missing=missing.get(n, ()))
+        cycles += idle_cycles(gaps[n])
         for inputs in cycles:
             model.step(inputs)
         stimulus += cycles
@@ -296,12 +303,15 @@ def case_core_reset():
     targets = [(0.7, 0.5, -0.5, 0.7)] * 2
     stimulus = steered_traffic(rng, setup, targets, gain=0.2, noise=2.0)
 
-    # reset from mid-block 4, block 5 without its flag, then flagged blocks
-    # from block 6, at least FLAG_MARGIN cycles after rst_n rises
-    fall = len(stimulus) + 131
+    # Reset in block 4 just after its 100th output line, then block 5 without
+    # its flag and flagged blocks from block 6, at least FLAG_MARGIN cycles
+    # after rst_n rises.
+    start = len(stimulus)
+    local_fall = 112
+    fall = start + local_fall
     low = 16
     reset_block = block_cycles(random_block(rng), random_errors(rng))
-    for inputs in reset_block[131:131 + low]:
+    for inputs in reset_block[local_fall:local_fall + low]:
         inputs.rst_n = 0
     stimulus += reset_block
     stimulus += block_cycles(random_block(rng), random_errors(rng), first=False)
@@ -309,6 +319,10 @@ def case_core_reset():
     for _ in range(4):
         stimulus += block_cycles(random_block(rng), random_errors(rng))
     model, lines, _ = simulate(stimulus, setup)
+    cut = [line for line in lines if line.src_cycle >= start and line.out_cycle <= fall]
+    assert len(cut) == 100 and cut[-1].out_cycle == fall
+    after = [line for line in lines if line.out_cycle > fall]
+    assert after[0].flags == 2 and after[0].pair == 0
     final = final_checks(model, spread_bins(rng, 8))
     return stimulus, lines, setup, final, []
 
@@ -365,20 +379,41 @@ def case_rotation():
     corners = (2 + 2j, -2 + 2j, 2 - 2j, -2 - 2j)
     targets += [corners] * 12 + [tuple(-value for value in corners)] * 12
 
+    # Blocks 41 and 44 start 7 and 8 cycles after the error blocks that end
+    # with blocks 40 and 43. Blocks 39 and 42 leave out an error bin, so
+    # that no other matrix is due at either boundary.
+    boundary = len(targets) + 2
+    targets += [swap] * 6
+    gaps = [0] * (len(targets) + 2)
+    gaps[boundary + 1] = 6
+    gaps[boundary + 4] = 7
+    missing = {boundary: (100,), boundary + 3: (100,)}
+
     stimulus = steered_traffic(rng, setup, targets, maker=large_bin, gain=1.0, noise=1.0,
-                               quiet=[corner])
+                               quiet=[corner], gaps=gaps, missing=missing)
     corner_bin = ((-128, -128), (-128, -128))
     for inputs in stimulus:
         if inputs.bin_valid:
             inputs.bins[corner[0]] = corner_bin
 
-    # edge taps keep their saturated words through the sweep
+    # edge taps keep their saturated words from the sweep on
+    starts = [cycle for cycle, inputs in enumerate(stimulus) if inputs.bin_first]
     for q, b in edge:
-        for block in range(sweep_start, len(targets) + 2):
-            inputs = stimulus[BLOCK * block + 2 * (b // 2) + q % 2]
+        for start in starts[sweep_start:]:
+            inputs = stimulus[start + 2 * (b // 2) + q % 2]
             inputs.errors = list(inputs.errors)
             inputs.errors[q // 2] = ZERO_ERROR
     model, lines, _ = simulate(stimulus, setup)
+
+    # t_b = t_e + 7 keeps the old matrix, t_e + 8 takes the new one
+    for block, gap, uses_new in ((boundary + 2, 6, False), (boundary + 5, 7, True)):
+        te_cycle = starts[block] - gap - 1
+        assert any(event.te_cycle == te_cycle for event in model.events)
+        first = next(line for line in lines if line.src_cycle == starts[block] + 1 and not line.odd)
+        assert bool(first.flags & 1) == uses_new
+        if uses_new:
+            assert first.te_cycle == te_cycle
+            assert first.src_cycle + 4 - first.te_cycle == 13
     folded = [part for line in lines for lane in line.lanes for value in lane for part in value]
     assert -512 in folded and 511 in folded
     assert any(part in (-0x8000, 0x7FFF) for event in model.events for value in event.state for part in value)

@@ -5,8 +5,7 @@ import arith
 # TIMING AT THE TOP PORTS
 BIN_LATENCY_EVEN = 12       # later bin of a pair to its folded bin, partition 2m
 BIN_LATENCY_ODD = 13        # same for partition 2m+1
-ROTATION_SWITCH = 6         # t_e to the first pair (later bin) rotated by the new matrix
-BACK_ROTATION_SWITCH = 9    # t_e to the first error slot back-rotated by it
+MATRIX_SWITCH = 8           # t_e to the earliest t_b of a block that uses the new matrix
 INIT_CYCLES = 160           # rst_n rising to the end of the tap initialization
 FLAG_MARGIN = 200           # first bin_in_first that the model accepts after rst_n rises
 
@@ -68,10 +67,9 @@ class Tracker:
         self.config = arith.CONFIG_DEFAULT
         self.taps = [[arith.INITIAL_TAPS] * BLOCK_CYCLES for _ in range(count)]
         self.state = arith.IDENTITY_STATE
-        self.rotation_matrix = arith.matrix_of(self.state)
-        self.back_matrix = self.rotation_matrix
-        self.rotation_pending = []
-        self.back_pending = []
+        self.matrix = arith.matrix_of(self.state)
+        self.matrix_pending = []
+        self.switch_event = None
         self.history = [[[None] * PAIRS for _ in range(count)] for _ in range(2)]
         self.history_valid = [False, False]
         self.blocks_since_reset = 0
@@ -105,8 +103,7 @@ class Tracker:
     def set_state(self, state):
         """Load the matrix state directly, for model-level tests only."""
         self.state = tuple(state)
-        self.rotation_matrix = arith.matrix_of(self.state)
-        self.back_matrix = self.rotation_matrix
+        self.matrix = arith.matrix_of(self.state)
 
     # CYCLE
 
@@ -132,7 +129,7 @@ class Tracker:
         if inputs.bin_first:
             if self.rise_cycle is not None and t < self.rise_cycle + FLAG_MARGIN:
                 raise ModelError(f"bin_in_first in cycle {t} is too close to the reset release")
-            self.start_block()
+            self.start_block(t)
         elif not self.in_block:
             return
 
@@ -150,7 +147,7 @@ class Tracker:
             self.history_valid[self.parity] = True
             self.in_block = False
 
-    def start_block(self):
+    def start_block(self, t):
         self.parity = self.blocks_since_reset % 2
         self.blocks_since_reset += 1
         self.use_history = self.history_valid[self.parity]
@@ -160,6 +157,18 @@ class Tracker:
         self.error_active = False
         self.errors_used = 0
         self.sums = [[(0, 0)] * 4 for _ in range(self.partitions)]
+        self.switch_matrix(t)
+
+    # MATRIX SWITCH
+    # The block takes the newest matrix that is due by its first bin and
+    # keeps it for its rotation and the back-rotation in its slots. Flag bit
+    # 0 waits for the first line produced, because a block may be cut before
+    # its first pair is complete.
+
+    def switch_matrix(self, t):
+        while self.matrix_pending and self.matrix_pending[0].te_cycle + MATRIX_SWITCH <= t:
+            self.switch_event = self.matrix_pending.pop(0)
+            self.matrix = self.switch_event.matrix
 
     # ERROR SLOT
     # Both cycles of a pair must carry err_in_valid, and err_in_first in
@@ -174,18 +183,8 @@ class Tracker:
             self.error_active = bool(self.error_active and present and not flagged)
         return self.error_active
 
-    def current_matrices(self, t):
-        flagged_event = None
-        while self.rotation_pending and self.rotation_pending[0].te_cycle + ROTATION_SWITCH <= t:
-            flagged_event = self.rotation_pending.pop(0)
-            self.rotation_matrix = flagged_event.matrix
-        while self.back_pending and self.back_pending[0].te_cycle + BACK_ROTATION_SWITCH <= t:
-            self.back_matrix = self.back_pending.pop(0).matrix
-        return flagged_event
-
     def finish_pair(self, t, pair, bins, late_error):
         fields = arith.config_fields(self.config)
-        flagged_event = self.current_matrices(t)
         used = self.error_used(pair, self.early_error, late_error)
         history = self.history[self.parity]
         outputs = []
@@ -195,7 +194,7 @@ class Tracker:
             late_bin = bins[q]
             late_z = arith.equalize(self.taps[q][2 * pair + 1], late_bin)
             zpre = arith.fold(early_z, late_z)
-            outputs.append(arith.rotate(self.rotation_matrix, zpre))
+            outputs.append(arith.rotate(self.matrix, zpre))
 
             old = history[q][pair]
             history[q][pair] = (early_bin, late_bin, zpre)
@@ -205,7 +204,7 @@ class Tracker:
             lane_error = self.early_error if q % 2 == 0 else late_error
             error = lane_error[2][q // 2]
             if fields["tap_adapt_en"]:
-                error_w = arith.back_rotate(self.back_matrix, error)
+                error_w = arith.back_rotate(self.matrix, error)
                 for offset in range(2):
                     local_bin = 2 * pair + offset
                     self.taps[q][local_bin] = arith.update_taps(
@@ -220,9 +219,10 @@ class Tracker:
             even.flags |= 2
             odd.flags |= 2
         odd.flags |= 4
-        if flagged_event is not None:
+        if self.switch_event is not None:
             even.flags |= 1
-            even.te_cycle = flagged_event.te_cycle
+            even.te_cycle = self.switch_event.te_cycle
+            self.switch_event = None
         self.lines += [even, odd]
 
         # ROTATION ESTIMATOR
@@ -236,8 +236,7 @@ class Tracker:
                 self.state = arith.update_state(self.state, total, fields["rot_shift"])
                 event = MatrixEvent(t, self.state, arith.matrix_of(self.state), gradients)
                 self.events.append(event)
-                self.rotation_pending.append(event)
-                self.back_pending.append(event)
+                self.matrix_pending.append(event)
 
 
 # RUNNING A CASE

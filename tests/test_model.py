@@ -28,6 +28,13 @@ def test_round_and_saturate():
     assert arith.rnd(512, 10) == 1
     assert arith.rnd(-512, 10) == 0
     assert arith.rnd(7, 0) == 7
+    assert arith.rnds(2, 2) == 1
+    assert arith.rnds(-2, 2) == -1
+    assert arith.rnd(-2, 2) == 0
+    assert arith.rnds(-5, 1) == -3
+    assert arith.rnds(-6, 2) == -2
+    assert arith.rnds(-7, 0) == -7
+    assert list(arith.rnds(np.array([32, -32, -33, -31, 95]), 6)) == [1, -1, -1, 0, 1]
     assert arith.sat(600, 10) == 511
     assert arith.sat(-600, 10) == -512
     assert arith.sat(8, 4) == 7
@@ -86,6 +93,13 @@ def test_tap_update():
     assert taps[0] == (32767, -22400)
 
 
+def test_step_rounding_is_symmetric():
+    taps = arith.update_taps(arith.INITIAL_TAPS, ((32, -32), (-32, 32)), ((1, 0), (0, 0)), 6)
+    assert taps == ((8191, 1), (0, 0), (1, -1), (8192, 0))
+    state = arith.update_state(arith.IDENTITY_STATE, [(4, -4), (-4, 4), (0, 0), (12, -12)], 3)
+    assert state == ((16383, 1), (1, -1), (0, 0), (16382, 2))
+
+
 def test_gradient_and_state():
     terms = arith.gradient_terms(((1, 0), (0, 0)), ((16, 0), (0, 16)))
     assert terms == ((16, 0), (0, -16), (0, 0), (0, 0))
@@ -109,6 +123,58 @@ def test_packing():
     assert arith.unpack_quad(word) == ((1, -2), (3, -4), (-32768, 32767), (0, -1))
     assert arith.config_fields(arith.CONFIG_DEFAULT) == {
         "tap_adapt_en": 0, "rot_adapt_en": 0, "tap_shift": 12, "rot_shift": 12}
+
+
+# ZERO-MEAN STEPS
+# The first word takes products of +2^(s-1) and -2^(s-1) in turn, the
+# second a shuffled random sequence in which every value also appears
+# negated, in I and Q alike.
+
+UPDATES = 100_000
+
+
+def zero_mean_products(shift):
+    half = 1 << (shift - 1)
+    rng = random.Random(12)
+    alternating = [(half, -half), (-half, half)] * (UPDATES // 2)
+    values = [(rng.randint(-4 * half, 4 * half), rng.randint(-4 * half, 4 * half))
+              for _ in range(UPDATES // 2)]
+    halves = sum((part % (2 * half) == half) for value in values for part in value)
+    values += [(-i, -q) for i, q in values]
+    rng.shuffle(values)
+    return list(zip(alternating, values)), halves
+
+
+def tap_walk(products, shift):
+    taps = arith.INITIAL_TAPS
+    unit = ((1, 0), (0, 0))
+    for alternating, shuffled in products:
+        taps = arith.update_taps(taps, (alternating, shuffled), unit, shift)
+    return taps[0], taps[2]
+
+
+def state_walk(products, shift):
+    state = arith.IDENTITY_STATE
+    for alternating, shuffled in products:
+        state = arith.update_state(state, (alternating, shuffled, (0, 0), (0, 0)), shift)
+    return state[0], state[1]
+
+
+@pytest.mark.parametrize("walk, shift, start", [
+    (tap_walk, 6, (arith.INITIAL_TAPS[0], arith.INITIAL_TAPS[2])),
+    (state_walk, 3, (arith.IDENTITY_STATE[0], arith.IDENTITY_STATE[1])),
+], ids=["tap", "matrix_state"])
+def test_zero_mean_error_leaves_word(monkeypatch, walk, shift, start):
+    products, halves = zero_mean_products(shift)
+    assert walk(products, shift) == start
+
+    # The same input with rnd for the step drifts down by one LSB for every
+    # pair of half-way products, which saturates the alternating word.
+    monkeypatch.setattr(arith, "rnds", arith.rnd)
+    assert halves > 1000
+    alternating, shuffled = walk(products, shift)
+    assert alternating == (-0x8000, -0x8000)
+    assert shuffled[0] + shuffled[1] == start[1][0] + start[1][1] - halves
 
 
 # STREAM RULES AT P = 2
@@ -237,37 +303,129 @@ def test_taps_used_from_block_n_plus_3():
     assert differ > 200
 
 
-def test_matrix_switch_cycles():
+def pulling_block(sim, rng):
+    """A block whose errors carry the signs of Zpre of their own block.
+
+    Every gradient then lowers S_xx and S_yy by about a thousand, so each
+    new matrix differs from the one before.
+    """
+    cycles = block(rng)
+    history = sim.history[sim.blocks_since_reset % 2]
+    if history[0][0] is None:
+        return cycles
+    for pair in range(128):
+        for q in range(P):
+            zpre = history[q][pair][2]
+            error = tuple(tuple(7 if part >= 0 else -8 for part in value) for value in zpre)
+            cycles[2 * pair + q].errors = [error]
+    return cycles
+
+
+def run_block(sim, cycles, candidates):
+    """Run one block and return the candidate matrices that agree with its
+    rotation on every line, and with its back-rotation on every tap word
+    (None when no error is used in the block)."""
+    shift = arith.config_fields(sim.read_config())["tap_shift"]
+    parity = sim.blocks_since_reset % 2
+    adapts = sim.history_valid[parity]
+    taps = [list(words) for words in sim.taps]
+    error_history = [list(pairs) for pairs in sim.history[parity]]
+    count = len(sim.lines)
+    tracker.run(sim, cycles)
+    lines = sim.lines[count:]
+    assert len(lines) == 256
+
+    history = sim.history[parity]
+    rotation = [matrix for matrix in candidates
+                if all(line.lanes[0] == arith.rotate(matrix, history[int(line.odd)][line.pair][2])
+                       for line in lines)]
+    if not adapts:
+        return rotation, None
+
+    back = []
+    for matrix in candidates:
+        agrees = True
+        for pair in range(128):
+            for q in range(P):
+                error = cycles[2 * pair + q].errors[0]
+                error_w = arith.back_rotate(matrix, error)
+                for offset in range(2):
+                    local_bin = 2 * pair + offset
+                    word = arith.update_taps(taps[q][local_bin], error_w,
+                                             error_history[q][pair][offset], shift)
+                    agrees = agrees and word == sim.taps[q][local_bin]
+        if agrees:
+            back.append(matrix)
+    return rotation, back
+
+
+IDENTITY = arith.matrix_of(arith.IDENTITY_STATE)
+
+
+@pytest.mark.parametrize("gap, uses_new", [(6, False), (7, True)], ids=["te_plus_7", "te_plus_8"])
+def test_matrix_switch_boundary(gap, uses_new):
     rng = random.Random(9)
-    stimulus = block(rng) + block(rng) + block(rng) + block(rng, errors=False)
-    sim = model(arith.make_config(0, 1, 12, 0))
-    lines, _ = tracker.run(sim, stimulus)
+    sim = model(arith.make_config(1, 1, 8, 0))
+    for _ in range(3):
+        run_block(sim, pulling_block(sim, rng), [])
     event = sim.events[0]
     assert event.te_cycle == 767
-    old = arith.matrix_of(arith.IDENTITY_STATE)
-    assert event.matrix != old
-    history = sim.history[1]
-    for pair in range(4):
-        zpre = [history[q][pair][2] for q in range(P)]
-        matrix = event.matrix if 768 + 2 * pair + 1 >= event.te_cycle + tracker.ROTATION_SWITCH else old
-        line = lines[768 + 2 * pair]
-        assert line.lanes == [arith.rotate(matrix, zpre[0])]
-        assert bool(line.flags & 1) == (pair == 2)
-    assert lines[768 + 4].te_cycle == 767
+    assert event.matrix != IDENTITY
 
-    # back-rotation switches three cycles after the rotation
-    probe = Tracker(P)
-    new = tracker.MatrixEvent(100, SWAP_STATE, arith.matrix_of(SWAP_STATE))
-    probe.rotation_pending.append(new)
-    probe.back_pending.append(new)
-    probe.current_matrices(105)
-    assert probe.rotation_matrix == old and probe.back_matrix == old
-    probe.current_matrices(106)
-    assert probe.rotation_matrix == new.matrix and probe.back_matrix == old
-    probe.current_matrices(108)
-    assert probe.back_matrix == old
-    probe.current_matrices(109)
-    assert probe.back_matrix == new.matrix
+    # block 3 starts at t_b = t_e + gap + 1
+    tracker.run(sim, idle(gap))
+    start = sim.cycle
+    assert start == event.te_cycle + gap + 1
+    count = len(sim.lines)
+    rotation, back = run_block(sim, pulling_block(sim, rng), [IDENTITY, event.matrix])
+    expected = event.matrix if uses_new else IDENTITY
+    assert rotation == [expected]
+    assert back == [expected]
+    first = sim.lines[count]
+    assert first.pair == 0 and not first.odd and first.src_cycle == start + 1
+    assert bool(first.flags & 1) == uses_new
+    assert all(not line.flags & 1 for line in sim.lines[count + 1:])
+
+    # back to back, block 4 takes the matrix if block 3 did not
+    count = len(sim.lines)
+    rotation, back = run_block(sim, pulling_block(sim, rng), [IDENTITY, event.matrix])
+    assert rotation == [event.matrix] and back == [event.matrix]
+    assert sim.lines[count].flags & 1 == (0 if uses_new else 1)
+    flagged = [line for line in sim.lines if line.flags & 1]
+    assert len(flagged) == 1 and flagged[0].te_cycle == event.te_cycle
+
+
+def test_back_to_back_blocks_use_one_matrix_each():
+    rng = random.Random(13)
+    sim = model(arith.make_config(1, 1, 8, 0))
+    gaps = [0] * 8 + [300, 0]
+    sources = []
+    for n, gap in enumerate(gaps):
+        tracker.run(sim, idle(gap))
+        start = sim.cycle
+        due = [event for event in sim.events if event.te_cycle + tracker.MATRIX_SWITCH <= start]
+        sources.append(due[-1] if due else None)
+        expected = due[-1].matrix if due else IDENTITY
+        candidates = [IDENTITY] + [event.matrix for event in sim.events]
+        assert len(set(candidates)) == len(candidates)
+
+        count = len(sim.lines)
+        rotation, back = run_block(sim, pulling_block(sim, rng), candidates)
+        assert rotation == [expected], f"block {n}"
+        assert back == (None if n < 2 else [expected]), f"block {n}"
+        first = sim.lines[count]
+        switched = n > 0 and sources[n] is not sources[n - 1]
+        assert bool(first.flags & 1) == switched
+        if switched:
+            assert first.te_cycle == sources[n].te_cycle
+    assert len(sim.events) == len(gaps) - 2
+
+    # back to back, the error of block n rotates block n + 4 on
+    assert sources[:4] == [None] * 4
+    assert sources[4:8] == sim.events[0:4]
+
+    # after the long gap both pending matrices are due and the newer is taken
+    assert sources[8] is sim.events[5]
 
 
 def test_core_reset():
@@ -434,3 +592,31 @@ def test_case_file_counts():
         assert len(rows["ops.hex"]) == counts[4] + 1
         outs = [int(row[20:28], 16) for row in rows["expect.hex"][:counts[1]]]
         assert outs == sorted(set(outs))
+
+
+def read_expect(name):
+    with open(os.path.join(ROOT, "tests", "cases", name, "expect.hex")) as handle:
+        rows = handle.read().split()
+    return [{"src": int(row[0:8], 16), "te": int(row[8:16], 16), "flags": int(row[16:18], 16),
+             "pair": int(row[18:20], 16), "out": int(row[20:28], 16)} for row in rows]
+
+
+def test_rotation_case_boundary():
+    lines = {(line["src"], line["flags"] & 4): line for line in read_expect("rotation")}
+    assert lines[(10503, 0)]["flags"] == 2
+    assert lines[(10759, 0)]["flags"] == 3 and lines[(10759, 0)]["te"] == 10495
+    block_44 = lines[(11278, 0)]
+    assert block_44["flags"] == 3 and block_44["te"] == 11269
+    assert block_44["src"] + 4 - block_44["te"] == 13
+
+
+def test_core_reset_case_frames_after_reset():
+    with open(os.path.join(ROOT, "tests", "cases", "core_reset", "stim.hex")) as handle:
+        ctrl = [int(row[-2:], 16) for row in handle.read().split()]
+    fall = next(cycle for cycle, value in enumerate(ctrl) if not value & 0x10)
+    lines = read_expect("core_reset")
+    before = [line for line in lines if line["out"] <= fall]
+    block_start = max(line["src"] for line in before if line["flags"] & 6 == 2) - 1
+    assert sum(line["src"] > block_start for line in before) == 100
+    after = [line for line in lines if line["out"] > fall]
+    assert after[0]["flags"] == 2 and after[0]["pair"] == 0
