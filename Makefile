@@ -289,4 +289,8 @@ SIGNOFF_FULL = signoff run -j 8
 signoff: handoff
 	-$(SIGNOFF_FULL) signoff/fdeq_part.toml > build/signoff-fdeq_part.log 2>&1
 	-$(SIGNOFF_FULL) signoff/fdeq_top.toml > build/signoff-fdeq_top.log 2>&1
+	-$(MAKE) --no-print-directory own-checks own-cases > build/own-checks.log 2>&1
 	@for level in fdeq_part fdeq_top; do echo "$$level: $$(tail -1 build/signoff-$$level.log)"; done
+	@grep "^own check" build/own-checks.log
+
+include scripts/checks/checks.mk

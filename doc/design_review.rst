@@ -12,6 +12,11 @@ queues that DR-2 had introduced. It was not put before a separate set of
 reviewers. We reviewed it by working the failing case through the queue and
 confirmed it with the testbench at two and three entries.
 
+DR-13 to DR-18 came from a second reading of the plan against the
+requirements, in which nothing was run. Each case was turned into a test or
+an assertion and run on the design as it then stood. Four of them held and
+changed the design, one was already handled, and one is open.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 34 30 22
@@ -151,3 +156,65 @@ confirmed it with the testbench at two and three entries.
      - ``+test=flags`` (a block cut after four updated pairs, then eight
        one-bin blocks), which fails on the queue assertion at 2 entries and
        passes at 3
+   * - DR-13
+     - high
+     - The folded output had no block flag. After a core reset in mid-block,
+       an IFFT that frames blocks by counting valid cycles takes the start of
+       the next block as the rest of the old one, and stays misframed.
+     - ``fold_out_first`` is added to the partition and the top. It marks the
+       first output cycle of every block, including the first after a reset
+       or after a ``bin_in_first`` inside a block.
+     - ``+test=core_reset`` (reset after 100 output cycles of a block), with a
+       bench receiver that frames blocks on the flag and is not reset with
+       the core, and the flag checked on every output cycle of every run
+   * - DR-14
+     - high
+     - With back-to-back blocks a new matrix reached the rotation at pair 2
+       or 3 of the next block, so that block was rotated with two matrices.
+       Where the switch fell depended on the gap before the block.
+     - Each partition holds a new matrix as pending and makes it active at
+       the start of a block, for the block's rotation and for the
+       back-rotation of the errors in its slots. A block that starts 8 or
+       more cycles after the last error bin uses it.
+     - ``+test=rotation`` (blocks starting at t_e + 7 and t_e + 8), model
+       tests of the boundary and of one matrix per back-to-back block
+   * - DR-15
+     - medium
+     - The error must arrive with input block n+2, cycle for cycle. After a
+       gap between blocks, an error source that takes its timing from the
+       folded output learns of block n+2 only 12 cycles after it started.
+     - Open. The specification now requires the error source to take its
+       timing from the frame timing that drives the input. A block that
+       accepts errors on a fixed slot grid of its own is not built.
+     - Not covered. The bench drives both ports from one schedule.
+   * - DR-16
+     - medium
+     - A plain shift of the step product is biased. The plan already rounded
+       with rnd, which leaves no bias for most products, but products of
+       exactly +2^(s-1) and -2^(s-1) in turn still moved a tap down by one
+       LSB every second block.
+     - The tap and matrix steps round half away from zero (rnds), which is
+       symmetric about zero.
+     - Model tests with 100,000 zero-mean updates of a tap and of the matrix
+       state, which fail with rnd, and every bench run bit-exact
+   * - DR-17
+     - low
+     - A DATA write right behind an accepted CMD write, or a fabric reset
+       while the core takes a command, could change the words that the core
+       is about to use.
+     - Already handled. The accepted CMD write counts as busy in its own data
+       phase, CMD and DATA are outside the fabric reset, and the core copies
+       them when it starts. The specification now says so.
+     - Bench host sequences: a DATA write right behind a TAP_WRITE, and a
+       fabric reset just after a TAP_WRITE is posted
+   * - DR-18
+     - high
+     - A transfer whose address phase fell in the two cycles after hresetn
+       rose was answered OKAY and dropped, because the slave was still in
+       its synchronized reset. The requirements forbid accepting a transfer
+       while the logic behind the port is in reset.
+     - The slave records the address phase of such a transfer outside its
+       reset, holds ``ahb_hreadyout`` low until it leaves reset, and then
+       decodes the transfer as if it had just arrived.
+     - Bench accesses in the first hclk cycle after hresetn rises and after
+       rst_n rises
