@@ -11,16 +11,16 @@ module fdeq_back_rotation (
 
   localparam int WIDTH = 14;
 
-  logic [1:0]       error_one [4];        // e_x I, e_x Q, e_y I, e_y Q
-  logic [1:0]       error_two [4];
-  logic [1:0]       error_negative [4];
+  logic [3:0][1:0]  error_one;            // e_x I, e_x Q, e_y I, e_y Q
+  logic [3:0][1:0]  error_two;
+  logic [3:0][1:0]  error_negative;
   logic [2:0]       error_correction [4];
   logic [2:0]       error_negated_correction [4];
-  logic [4:0]       addend_next [2];
-  logic [1:0]       held_one [2][4];      // one copy for each output row
-  logic [1:0]       held_two [2][4];
-  logic [1:0]       held_negative [2][4];
-  logic [4:0]       held_addend [2];
+  logic [1:0][4:0]  addend_next;
+  logic [1:0][3:0][1:0] held_one;         // one copy for each output row
+  logic [1:0][3:0][1:0] held_two;
+  logic [1:0][3:0][1:0] held_negative;
+  logic [1:0][4:0]  held_addend;
   logic [WIDTH-1:0] weighted_next [2][2];
   logic             hold_clk;
   logic             error_clk;
@@ -50,9 +50,9 @@ module fdeq_back_rotation (
   );
 
   for (genvar row = 0; row < 2; row++) begin : gen_digit_copy
-    logic [1:0] one [4];
-    logic [1:0] two [4];
-    logic [1:0] negative [4];
+    logic [3:0][1:0] one;
+    logic [3:0][1:0] two;
+    logic [3:0][1:0] negative;
 
     (* keep *)
     always_ff @(posedge hold_clk) begin

@@ -7,11 +7,14 @@ module fdeq_equalizer (
   input  logic         bin_later,
   input  logic [6:0]   bin_pair,
   input  logic         bin_parity,
+  input  logic         block_begin,   // later bin of pair 0
   input  logic [31:0]  bin_data,
   input  logic [127:0] even_read_data,
   input  logic [127:0] odd_read_data,
   output logic [127:0] tap_word,      // word of the bin read in the cycle before
+  output logic         matrix_switch, // pair 0, two cycles ahead of its Zpre
   output logic         zpre_valid,
+  output logic         zpre_first,
   output logic [63:0]  zpre,          // x I, x Q, y I, y Q
   output logic [63:0]  pair_bins,     // later bin, earlier bin
   output logic [7:0]   pair_address   // parity, pair
@@ -22,27 +25,30 @@ module fdeq_equalizer (
 
   logic              read_valid;
   logic              read_later;
+  logic              read_first;
   logic [31:0]       read_bin;
   logic [7:0]        read_address;
   logic              multiply_valid;
   logic              multiply_later;
+  logic              multiply_first;
   logic [31:0]       multiply_bin;
   logic [7:0]        multiply_address;
   logic              sum_valid;
   logic              sum_later;
-  logic [3:0]        read_one [4];          // digits of x I, x Q, y I, y Q
-  logic [3:0]        read_two [4];
-  logic [3:0]        read_negative [4];
+  logic              sum_first;
+  logic [3:0][3:0]   read_one;              // digits of x I, x Q, y I, y Q
+  logic [3:0][3:0]   read_two;
+  logic [3:0][3:0]   read_negative;
   logic [6:0]        read_correction [4];
   logic [6:0]        read_negated_correction [4];
-  logic [9:0]        correction_next [2];   // I and Q parts
-  logic [3:0]        multiply_one [2][4];   // one copy for each output row
-  logic [3:0]        multiply_two [2][4];
-  logic [3:0]        multiply_negative [2][4];
-  logic [9:0]        multiply_correction [2];
+  logic [1:0][9:0]   correction_next;       // I and Q parts
+  logic [1:0][3:0][3:0] multiply_one;       // one copy for each output row
+  logic [1:0][3:0][3:0] multiply_two;
+  logic [1:0][3:0][3:0] multiply_negative;
+  logic [1:0][9:0]   multiply_correction;
   logic              multiply_fold [2][2][3]; // one copy for each held vector
-  logic [WIDTH-1:0]  product_vectors [2][2][3];
-  logic [WIDTH-1:0]  sum_vectors [2][2][3];
+  logic [1:0][1:0][2:0][WIDTH-1:0] product_vectors;
+  logic [1:0][1:0][2:0][WIDTH-1:0] sum_vectors;
   logic [WIDTH-1:0]  fold_sum [2][2];
   logic [63:0]       zpre_next;
   logic [31:0]       early_bin;
@@ -79,13 +85,19 @@ module fdeq_equalizer (
 
   always_ff @(posedge clk) begin
     read_later <= bin_later;
+    read_first <= block_begin;
     read_bin <= bin_data;
     read_address <= {bin_parity, bin_pair};
     multiply_later <= read_later;
+    multiply_first <= read_first;
     multiply_bin <= read_bin;
     multiply_address <= read_address;
     sum_later <= multiply_later;
+    sum_first <= multiply_first;
+    zpre_first <= sum_first;
   end
+
+  assign matrix_switch = multiply_valid && multiply_first;
 
   // READ CYCLE
   // The bank and row selects both sit in the read cycle, so the products
@@ -135,9 +147,9 @@ module fdeq_equalizer (
   // Each output row gets its own copy of the digits to halve their fanout.
   // The copies are registers of their own blocks, kept apart in synthesis.
   for (genvar row = 0; row < 2; row++) begin : gen_digit_copy
-    logic [3:0] one [4];
-    logic [3:0] two [4];
-    logic [3:0] negative [4];
+    logic [3:0][3:0] one;
+    logic [3:0][3:0] two;
+    logic [3:0][3:0] negative;
 
     (* keep *)
     always_ff @(posedge multiply_clk) begin
@@ -183,6 +195,8 @@ module fdeq_equalizer (
     logic [3:0]  imaginary_negative [4];
     logic [WIDTH-1:0] real_addends [4];
     logic [WIDTH-1:0] imaginary_addends [4];
+    logic [WIDTH-1:0] real_vectors [3];
+    logic [WIDTH-1:0] imaginary_vectors [3];
 
     assign real_addends[0] = WIDTH'(multiply_correction[0]);
     assign imaginary_addends[0] = WIDTH'(multiply_correction[1]);
@@ -228,7 +242,7 @@ module fdeq_equalizer (
       .two         (real_two),
       .negative    (real_negative),
       .addends     (real_addends),
-      .vectors     (product_vectors[row][0])
+      .vectors     (real_vectors)
     );
 
     fdeq_booth_sum #(
@@ -245,8 +259,13 @@ module fdeq_equalizer (
       .two         (imaginary_two),
       .negative    (imaginary_negative),
       .addends     (imaginary_addends),
-      .vectors     (product_vectors[row][1])
+      .vectors     (imaginary_vectors)
     );
+
+    for (genvar vector = 0; vector < 3; vector++) begin : gen_vector
+      assign product_vectors[row][0][vector] = real_vectors[vector];
+      assign product_vectors[row][1][vector] = imaginary_vectors[vector];
+    end
   end
 
   fdeq_clock_gate sum_gate (
@@ -263,14 +282,19 @@ module fdeq_equalizer (
   // FOLD SUMS
   for (genvar row = 0; row < 2; row++) begin : gen_fold_row
     for (genvar part = 0; part < 2; part++) begin : gen_fold_part
+      logic [WIDTH-1:0] rows [3];
       logic [WIDTH-1:0] pair [2];
+
+      for (genvar vector = 0; vector < 3; vector++) begin : gen_vector
+        assign rows[vector] = sum_vectors[row][part][vector];
+      end
 
       fdeq_carry_save #(
         .ROWS   (3),
         .OUTPUTS(2),
         .WIDTH  (WIDTH)
       ) fold_tree (
-        .rows   (sum_vectors[row][part]),
+        .rows   (rows),
         .vectors(pair)
       );
 

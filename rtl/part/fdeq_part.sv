@@ -6,6 +6,7 @@ module fdeq_part (
   input  logic         bin_in_first,
   input  logic [31:0]  bin_in_data,
   output logic         fold_out_valid,
+  output logic         fold_out_first,
   output logic [39:0]  fold_out_data,
   input  logic         err_in_valid,
   input  logic         err_in_first,
@@ -36,9 +37,12 @@ module fdeq_part (
   logic         err_valid;
   logic         err_first;
   logic [15:0]  err_data;
-  logic [63:0]  rotation_matrix;      // copy for the rotation multipliers
-  logic [63:0]  back_rotation_matrix; // copy for the back-rotation multipliers
-  logic         matrix_clk;
+  logic [63:0]  pending_matrix;       // last matrix received
+  logic [63:0]  back_rotation_matrix; // active for the error bins of the block
+  logic [63:0]  rotation_matrix;      // active for the pairs of the block
+  logic         pending_clk;
+  logic         back_rotation_clk;
+  logic         rotation_clk;
   logic         request_valid;
   logic         request_write;
   logic [7:0]   request_bin;
@@ -58,6 +62,7 @@ module fdeq_part (
   logic         tap_update;
   logic         pair_first;
   logic         pair_last;
+  logic         block_begin;
 
   logic [1:0]   tap_read_enable;
   logic [6:0]   tap_read_address [2];
@@ -66,17 +71,20 @@ module fdeq_part (
   logic [127:0] tap_write_data [2];
   logic [127:0] tap_read_data [2];
   logic [1:0]   tap_buffer_empty;
-  logic [63:0]  history_read_data [2];
-  logic [63:0]  history_hold [2];
+  logic [1:0][63:0] history_read_data;
+  logic [1:0][63:0] history_hold;
   logic         history_clk;
   logic         weighted_load;
 
   logic [127:0] tap_word;
+  logic         matrix_switch;
   logic         zpre_valid;
+  logic         zpre_first;
   logic [63:0]  zpre;
   logic [63:0]  pair_bins;
   logic [7:0]   pair_address;
   logic         fold_valid;
+  logic         fold_first;
   logic [39:0]  fold_data;
   logic [55:0]  weighted_error;
   logic         update_valid;
@@ -105,23 +113,48 @@ module fdeq_part (
     tap_shift <= cfg_tap_shift;
   end
 
-  // The matrix is held twice to halve the fanout to the 32 multipliers. Each
-  // copy is kept, because synthesis would otherwise merge the two.
-  fdeq_clock_gate matrix_gate (
+  // MATRIX COPIES
+  // A matrix waits as pending until the later bin of pair 0 of the next block
+  // is at the input register. The back-rotation copy takes it then, from the
+  // pins if it arrives in that same cycle, because the error of that pair is
+  // back-rotated in the next cycle. The rotation copy follows two cycles later.
+  fdeq_clock_gate pending_gate (
     .clk        (clk),
     .enable     (rot_in_valid || !reset_n),
     .test_enable(scan_en),
-    .gated_clk  (matrix_clk)
+    .gated_clk  (pending_clk)
   );
 
-  (* keep *)
-  always_ff @(posedge matrix_clk) begin
-    rotation_matrix <= reset_n ? rot_in_matrix : IDENTITY;
+  always_ff @(posedge pending_clk) begin
+    pending_matrix <= reset_n ? rot_in_matrix : IDENTITY;
   end
 
-  (* keep *)
-  always_ff @(posedge matrix_clk) begin
-    back_rotation_matrix <= reset_n ? rot_in_matrix : IDENTITY;
+  fdeq_clock_gate back_rotation_gate (
+    .clk        (clk),
+    .enable     (block_begin || !reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (back_rotation_clk)
+  );
+
+  always_ff @(posedge back_rotation_clk) begin
+    if (!reset_n) begin
+      back_rotation_matrix <= IDENTITY;
+    end else if (rot_in_valid) begin
+      back_rotation_matrix <= rot_in_matrix;
+    end else begin
+      back_rotation_matrix <= pending_matrix;
+    end
+  end
+
+  fdeq_clock_gate rotation_gate (
+    .clk        (clk),
+    .enable     (matrix_switch || !reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (rotation_clk)
+  );
+
+  always_ff @(posedge rotation_clk) begin
+    rotation_matrix <= reset_n ? back_rotation_matrix : IDENTITY;
   end
 
   fdeq_clock_gate request_gate (
@@ -162,7 +195,8 @@ module fdeq_part (
     .error_use   (error_use),
     .tap_update  (tap_update),
     .pair_first  (pair_first),
-    .pair_last   (pair_last)
+    .pair_last   (pair_last),
+    .block_begin (block_begin)
   );
 
   // TAP MEMORY
@@ -267,11 +301,14 @@ module fdeq_part (
     .bin_later     (bin_later),
     .bin_pair      (bin_pair),
     .bin_parity    (bin_parity),
+    .block_begin   (block_begin),
     .bin_data      (bin_data),
     .even_read_data(tap_read_data[0]),
     .odd_read_data (tap_read_data[1]),
     .tap_word      (tap_word),
+    .matrix_switch (matrix_switch),
     .zpre_valid    (zpre_valid),
+    .zpre_first    (zpre_first),
     .zpre          (zpre),
     .pair_bins     (pair_bins),
     .pair_address  (pair_address)
@@ -282,9 +319,11 @@ module fdeq_part (
     .rst_n      (reset_n),
     .test_enable(scan_en),
     .zpre_valid (zpre_valid),
+    .zpre_first (zpre_first),
     .zpre       (zpre),
     .matrix     (rotation_matrix),
     .fold_valid (fold_valid),
+    .fold_first (fold_first),
     .fold_data  (fold_data)
   );
 
@@ -359,10 +398,12 @@ module fdeq_part (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fold_out_valid <= 1'b0;
+      fold_out_first <= 1'b0;
       grad_out_valid <= 1'b0;
       tap_rsp_valid <= 1'b0;
     end else begin
       fold_out_valid <= fold_valid;
+      fold_out_first <= fold_valid && fold_first;
       grad_out_valid <= gradient_valid;
       tap_rsp_valid <= response_valid;
     end

@@ -4,9 +4,11 @@ module fdeq_rotation (
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        zpre_valid,
+  input  logic        zpre_first,
   input  logic [63:0] zpre,
   input  logic [63:0] matrix,
   output logic        fold_valid,
+  output logic        fold_first,
   output logic [39:0] fold_data
 );
 
@@ -14,14 +16,15 @@ module fdeq_rotation (
   localparam logic [WIDTH-1:0] ROUNDING = WIDTH'(256);
 
   logic             product_valid;
+  logic             product_first;
   logic             sum_valid;
   logic [3:0]       matrix_one [8];       // R_xx I, R_xx Q, R_xy I, ... R_yy Q
   logic [3:0]       matrix_two [8];
   logic [3:0]       matrix_negative [8];
   logic [6:0]       matrix_correction [8];
   logic [6:0]       matrix_negated_correction [8];
-  logic [WIDTH-1:0] product_next [2][2][4];
-  logic [WIDTH-1:0] product_vectors [2][2][4];
+  logic [1:0][1:0][3:0][WIDTH-1:0] product_next;
+  logic [1:0][1:0][3:0][WIDTH-1:0] product_vectors;
   logic [WIDTH-1:0] rotation_sum [2][2];
   logic             product_clk;
   logic             sum_clk;
@@ -44,6 +47,11 @@ module fdeq_rotation (
       product_valid <= zpre_valid;
       sum_valid <= product_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    product_first <= zpre_first;
+    fold_first <= product_first;
   end
 
   // MATRIX DIGITS
@@ -76,6 +84,8 @@ module fdeq_rotation (
     logic [3:0]       imaginary_negative [4];
     logic [WIDTH-1:0] real_addend;
     logic [WIDTH-1:0] imaginary_addend;
+    logic [WIDTH-1:0] real_vectors [4];
+    logic [WIDTH-1:0] imaginary_vectors [4];
 
     for (genvar column = 0; column < 2; column++) begin : gen_column
       localparam int ENTRY = 2 * (2 * row + column);
@@ -117,7 +127,7 @@ module fdeq_rotation (
       .two         (real_two),
       .negative    (real_negative),
       .addends     ('{real_addend}),
-      .vectors     (product_next[row][0])
+      .vectors     (real_vectors)
     );
 
     fdeq_booth_sum #(
@@ -133,8 +143,13 @@ module fdeq_rotation (
       .two         (imaginary_two),
       .negative    (imaginary_negative),
       .addends     ('{imaginary_addend}),
-      .vectors     (product_next[row][1])
+      .vectors     (imaginary_vectors)
     );
+
+    for (genvar vector = 0; vector < 4; vector++) begin : gen_vector
+      assign product_next[row][0][vector] = real_vectors[vector];
+      assign product_next[row][1][vector] = imaginary_vectors[vector];
+    end
   end
 
   fdeq_clock_gate product_gate (
@@ -158,14 +173,19 @@ module fdeq_rotation (
 
   for (genvar row = 0; row < 2; row++) begin : gen_sum_row
     for (genvar part = 0; part < 2; part++) begin : gen_sum_part
+      logic [WIDTH-1:0] rows [4];
       logic [WIDTH-1:0] pair [2];
+
+      for (genvar vector = 0; vector < 4; vector++) begin : gen_vector
+        assign rows[vector] = product_vectors[row][part][vector];
+      end
 
       fdeq_carry_save #(
         .ROWS   (4),
         .OUTPUTS(2),
         .WIDTH  (WIDTH)
       ) sum_tree (
-        .rows   (product_vectors[row][part]),
+        .rows   (rows),
         .vectors(pair)
       );
 

@@ -20,19 +20,19 @@ module fdeq_rotation_gradient (
   logic [7:0]            clear;            // one copy for each accumulator
   logic                  term_valid;
   logic                  term_last;
-  logic [1:0]            error_one [4];    // e_x I, e_x Q, e_y I, e_y Q
-  logic [1:0]            error_two [4];
-  logic [1:0]            error_negative [4];
+  logic [3:0][1:0]       error_one;        // e_x I, e_x Q, e_y I, e_y Q
+  logic [3:0][1:0]       error_two;
+  logic [3:0][1:0]       error_negative;
   logic [2:0]            error_correction [4];
   logic [2:0]            error_negated_correction [4];
-  logic [3:0]            addend_next [2][2];
-  logic [1:0]            held_one [2][2][4];    // one copy for each column and part
-  logic [1:0]            held_two [2][2][4];
-  logic [1:0]            held_negative [2][2][4];
-  logic [3:0]            held_addend [2][2];
+  logic [1:0][1:0][3:0]  addend_next;
+  logic [1:0][1:0][3:0][1:0] held_one;          // one copy for each column and part
+  logic [1:0][1:0][3:0][1:0] held_two;
+  logic [1:0][1:0][3:0][1:0] held_negative;
+  logic [1:0][1:0][3:0]  held_addend;
   logic                  hold_clk;
-  logic [TERM_WIDTH-1:0] term_next [2][2][2];
-  logic [TERM_WIDTH-1:0] term [2][2][2];
+  logic [1:0][1:0][1:0][TERM_WIDTH-1:0] term_next;
+  logic [1:0][1:0][1:0][TERM_WIDTH-1:0] term;
   logic [27:0]           accumulator [2][2][2];
   logic                  term_clk;
 
@@ -108,9 +108,9 @@ module fdeq_rotation_gradient (
   );
 
   for (genvar copy = 0; copy < 4; copy++) begin : gen_digit_copy
-    logic [1:0] one [4];
-    logic [1:0] two [4];
-    logic [1:0] negative [4];
+    logic [3:0][1:0] one;
+    logic [3:0][1:0] two;
+    logic [3:0][1:0] negative;
 
     (* keep *)
     always_ff @(posedge hold_clk) begin

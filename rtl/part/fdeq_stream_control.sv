@@ -15,7 +15,8 @@ module fdeq_stream_control (
   output logic       error_use,
   output logic       tap_update,
   output logic       pair_first,
-  output logic       pair_last
+  output logic       pair_last,
+  output logic       block_begin    // later bin of pair 0
 );
 
   logic       in_block;
@@ -25,6 +26,7 @@ module fdeq_stream_control (
   logic       error_allowed;
   logic       error_active;
   logic       previous_earlier;
+  logic       first_pair_open;
   logic       block_start;
   logic       block_continue;
   logic [7:0] position;
@@ -40,6 +42,10 @@ module fdeq_stream_control (
   assign bin_later = position[0];
   assign bin_pair = position[7:1];
   assign bin_parity = block_start ? !parity : parity;
+
+  // The later bin of pair 0 is found from a flag rather than from the
+  // position, to keep the compare out of the matrix copy's enable.
+  assign block_begin = first_pair_open && bin_valid && !bin_first;
 
   // ERROR ACCEPTANCE
   // The error of a pair counts only in the slot of its later bin, and only when the
@@ -62,6 +68,7 @@ module fdeq_stream_control (
       error_allowed <= 1'b0;
       error_active <= 1'b0;
       previous_earlier <= 1'b0;
+      first_pair_open <= 1'b0;
     end else begin
       previous_earlier <= bin_accept && !bin_later;
 
@@ -69,6 +76,7 @@ module fdeq_stream_control (
         count <= position + 8'd1;
         parity <= bin_parity;
         in_block <= (position != 8'd255);
+        first_pair_open <= block_start;
       end
 
       if (block_start) begin

@@ -30,24 +30,25 @@ module fdeq_tap_update (
   logic             stage_update [1:2];
   logic             stage_kill [0:LAST-1];
   logic [31:0]      bin;
-  logic [3:0]       bin_one [4];           // v_x I, v_x Q, v_y I, v_y Q
-  logic [3:0]       bin_two [4];
-  logic [3:0]       bin_negative [4];
+  logic [3:0][3:0]  bin_one;               // v_x I, v_x Q, v_y I, v_y Q
+  logic [3:0][3:0]  bin_two;
+  logic [3:0][3:0]  bin_negative;
   logic [6:0]       bin_correction [4];
   logic [6:0]       bin_negated_correction [4];
   logic [WIDTH-1:0] rounding;
-  logic [WIDTH-1:0] addend_next [2][2];
-  logic [3:0]       operand_one [2][4];    // one copy for each error row
-  logic [3:0]       operand_two [2][4];
-  logic [3:0]       operand_negative [2][4];
-  logic [WIDTH-1:0] operand_addend [2][2];
+  logic [1:0][1:0][WIDTH-1:0] addend_next;
+  logic [1:0][3:0][3:0] operand_one;       // one copy for each error row
+  logic [1:0][3:0][3:0] operand_two;
+  logic [1:0][3:0][3:0] operand_negative;
+  logic [1:0][1:0][WIDTH-1:0] operand_addend;
   logic [3:0]       operand_shift;
   logic [127:0]     operand_word;
-  logic [WIDTH-1:0] step_next [2][2][2][2];
-  logic [WIDTH-1:0] step_vectors [2][2][2][2];
+  logic [1:0][1:0][1:0][1:0][WIDTH-1:0] step_next;
+  logic [1:0][1:0][1:0][1:0][WIDTH-1:0] step_vectors;
   logic [3:0]       step_shift [2][2];     // one copy for each tap
   logic [127:0]     step_word;
   logic [WIDTH-1:0] shifted [2][2][2];
+  logic             shifted_tie [2][2][2]; // negative step exactly halfway
   logic [127:0]     shifted_word;
   logic             operand_clk;
   logic             step_clk;
@@ -132,9 +133,9 @@ module fdeq_tap_update (
   );
 
   for (genvar row = 0; row < 2; row++) begin : gen_digit_copy
-    logic [3:0] one [4];
-    logic [3:0] two [4];
-    logic [3:0] negative [4];
+    logic [3:0][3:0] one;
+    logic [3:0][3:0] two;
+    logic [3:0][3:0] negative;
 
     (* keep *)
     always_ff @(posedge operand_clk) begin
@@ -166,6 +167,8 @@ module fdeq_tap_update (
       logic [3:0]  imaginary_one [2];
       logic [3:0]  imaginary_two [2];
       logic [3:0]  imaginary_negative [2];
+      logic [WIDTH-1:0] real_vectors [2];
+      logic [WIDTH-1:0] imaginary_vectors [2];
 
       assign real_multiplicand[0] = weighted_error[28*row+:14];
       assign real_multiplicand[1] = weighted_error[28*row+14+:14];
@@ -198,7 +201,7 @@ module fdeq_tap_update (
         .two         (real_two),
         .negative    (real_negative),
         .addends     ('{operand_addend[column][0]}),
-        .vectors     (step_next[row][column][0])
+        .vectors     (real_vectors)
       );
 
       fdeq_booth_sum #(
@@ -214,8 +217,13 @@ module fdeq_tap_update (
         .two         (imaginary_two),
         .negative    (imaginary_negative),
         .addends     ('{operand_addend[column][1]}),
-        .vectors     (step_next[row][column][1])
+        .vectors     (imaginary_vectors)
       );
+
+      for (genvar vector = 0; vector < 2; vector++) begin : gen_vector
+        assign step_next[row][column][0][vector] = real_vectors[vector];
+        assign step_next[row][column][1][vector] = imaginary_vectors[vector];
+      end
     end
   end
 
@@ -243,6 +251,11 @@ module fdeq_tap_update (
   end
 
   // STEP
+  // A negative product exactly halfway must round away from zero, but the
+  // addend rounds it up. It is flagged when its sum with the rounding is zero,
+  // or negative with no bit set below the shift. The flag enters the
+  // subtraction from the old word as a carry, to keep a decrement out of this
+  // cycle.
   fdeq_clock_gate shifted_gate (
     .clk        (clk),
     .enable     (stage_valid[4]),
@@ -250,14 +263,26 @@ module fdeq_tap_update (
     .gated_clk  (shifted_clk)
   );
 
-  always_ff @(posedge shifted_clk) begin
-    for (int row = 0; row < 2; row++) begin
-      for (int column = 0; column < 2; column++) begin
-        for (int part = 0; part < 2; part++) begin
-          shifted[row][column][part] <= WIDTH'($signed(step_vectors[row][column][part][0] + step_vectors[row][column][part][1]) >>> step_shift[row][column]);
-        end
-      end
+  for (genvar index = 0; index < 8; index++) begin : gen_step_part
+    localparam int ROW = index / 4;
+    localparam int COLUMN = (index / 2) % 2;
+    localparam int PART = index % 2;
+
+    logic [WIDTH-1:0] sum;
+    logic [WIDTH-1:0] shifted_out;
+    logic             tie;
+
+    assign sum = step_vectors[ROW][COLUMN][PART][0] + step_vectors[ROW][COLUMN][PART][1];
+    assign shifted_out = sum & ~({WIDTH{1'b1}} << step_shift[ROW][COLUMN]);
+    assign tie = (step_shift[ROW][COLUMN] != 4'd0) && ((sum[WIDTH-1] && shifted_out == '0) || sum == '0);
+
+    always_ff @(posedge shifted_clk) begin
+      shifted[ROW][COLUMN][PART] <= WIDTH'($signed(sum) >>> step_shift[ROW][COLUMN]);
+      shifted_tie[ROW][COLUMN][PART] <= tie;
     end
+  end
+
+  always_ff @(posedge shifted_clk) begin
     shifted_word <= step_word;
   end
 
@@ -273,7 +298,7 @@ module fdeq_tap_update (
     for (int row = 0; row < 2; row++) begin
       for (int column = 0; column < 2; column++) begin
         for (int part = 0; part < 2; part++) begin
-          write_data[32*(2*row+column)+16*part+:16] <= saturate_16(24'($signed(shifted_word[32*(2*row+column)+16*part+:16])) - 24'($signed(shifted[row][column][part])));
+          write_data[32*(2*row+column)+16*part+:16] <= saturate_16(24'($signed(shifted_word[32*(2*row+column)+16*part+:16])) - 24'($signed(shifted[row][column][part])) + 24'(shifted_tie[row][column][part]));
         end
       end
     end

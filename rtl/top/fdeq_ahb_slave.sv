@@ -64,6 +64,53 @@ module fdeq_ahb_slave #(
     .q     (acknowledge_seen)
   );
 
+  // ADDRESS PHASE CAPTURE
+  // These registers have no reset, so that a transfer whose address phase
+  // falls while rst_n is still low after hresetn rose is recorded. While
+  // hresetn is low the master drives IDLE, which clears them.
+  logic        transfer;
+  logic        address_valid;
+  logic [11:0] address;
+  logic        address_write;
+  logic [2:0]  address_size;
+  logic [1:0]  caught;    // transfer taken at a reset edge, one and two edges ago
+
+  assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready;
+
+  always_ff @(posedge hclk) begin
+    caught <= {caught[0] && !rst_n, transfer && !rst_n};
+  end
+
+  // A transfer taken in reset is kept for two more edges, because the master
+  // holds the next address phase in the wait state and the synchronizer can
+  // release a cycle late. The hold is built from caught rather than from
+  // address_valid, so it cannot latch an unknown or stale value.
+  always_ff @(posedge hclk) begin
+    if (!(|caught)) begin
+      address_valid <= transfer;
+      address <= ahb_haddr;
+      address_write <= ahb_hwrite;
+      address_size <= ahb_hsize;
+    end
+  end
+
+  // RELEASE
+  // The first cycle with rst_n high takes the recorded transfer as its
+  // address phase, so that its decode and ERROR decision see the state of
+  // that cycle.
+  logic running;
+  logic replay;
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
+  assign replay = rst_n && !running && address_valid;
+
   // DATA PHASE STATE
   logic       read_active;
   logic       write_active;
@@ -89,19 +136,26 @@ module fdeq_ahb_slave #(
   // ADDRESS PHASE DECODE
   // A command accepted in the current data phase makes the next write an
   // error, because busy is set only at the end of that data phase.
-  logic transfer;
-  logic at_fixed;
-  logic at_data;
-  logic writable;
-  logic locked;
-  logic refused;
+  logic        decode_transfer;
+  logic [11:0] decode_address;
+  logic        decode_write;
+  logic [2:0]  decode_size;
+  logic        at_fixed;
+  logic        at_data;
+  logic        writable;
+  logic        locked;
+  logic        refused;
 
-  assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready;
-  assign at_fixed = ahb_haddr[11:4] == 8'h00 && ahb_haddr[1:0] == 2'b00 && ahb_haddr[3:2] != 2'b11;
-  assign at_data = ahb_haddr[11:4] == 8'h01 && ahb_haddr[1:0] == 2'b00;
-  assign writable = at_data || ahb_haddr[3:2] == 2'b00;
+  assign decode_transfer = replay || transfer;
+  assign decode_address = replay ? address : ahb_haddr;
+  assign decode_write = replay ? address_write : ahb_hwrite;
+  assign decode_size = replay ? address_size : ahb_hsize;
+
+  assign at_fixed = decode_address[11:4] == 8'h00 && decode_address[1:0] == 2'b00 && decode_address[3:2] != 2'b11;
+  assign at_data = decode_address[11:4] == 8'h01 && decode_address[1:0] == 2'b00;
+  assign writable = at_data || decode_address[3:2] == 2'b00;
   assign locked = busy || !ready_seen || command_accepted;
-  assign refused = ahb_hsize != 3'b010 || !(at_fixed || at_data) || (ahb_hwrite && (!writable || locked));
+  assign refused = decode_size != 3'b010 || !(at_fixed || at_data) || (decode_write && (!writable || locked));
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
@@ -110,21 +164,22 @@ module fdeq_ahb_slave #(
       error_first <= 1'b0;
       error_second <= 1'b0;
     end else begin
-      read_active <= transfer && !refused && !ahb_hwrite;
-      write_active <= transfer && !refused && ahb_hwrite;
-      error_first <= transfer && refused;
+      read_active <= decode_transfer && !refused && !decode_write;
+      write_active <= decode_transfer && !refused && decode_write;
+      error_first <= decode_transfer && refused;
       error_second <= error_first;
     end
   end
 
   always_ff @(posedge hclk) begin
-    if (transfer) begin
-      data_register <= ahb_haddr[4:2];
+    if (decode_transfer) begin
+      data_register <= decode_address[4:2];
     end
   end
 
   // RESPONSE
-  assign ahb_hreadyout = !error_first;
+  // A transfer recorded in reset sees wait states until its replay is decoded.
+  assign ahb_hreadyout = !error_first && !(address_valid && !running);
   assign ahb_hresp = error_first || error_second;
 
   // COMMAND REGISTER AND REQUEST

@@ -6,26 +6,33 @@ module fdeq_fold_lanes #(
   input  logic                           rst_n,
   input  logic                           output_enable,
   input  logic                           even_valid,      // partition 0
+  input  logic                           even_first,      // partition 0
   input  logic                           odd_valid,       // partition 1
   input  logic [40*NUM_PARTITIONS-1:0]   part_fold_data,
   output logic                           fold_out_valid,
+  output logic                           fold_out_first,
   output logic [20*NUM_PARTITIONS-1:0]   fold_out_data
 );
 
   localparam int NUM_COLUMNS = NUM_PARTITIONS / 2;
 
   // COLUMN 0 VALID
+  // The even partition's flag alone marks the block, because its cycle comes
+  // first.
   logic even_spine_valid;
+  logic even_spine_first;
   logic odd_spine_valid;
   logic odd_stagger_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       even_spine_valid <= 1'b0;
+      even_spine_first <= 1'b0;
       odd_spine_valid <= 1'b0;
       odd_stagger_valid <= 1'b0;
     end else begin
       even_spine_valid <= even_valid;
+      even_spine_first <= even_first;
       odd_spine_valid <= odd_valid;
       odd_stagger_valid <= odd_spine_valid;
     end
@@ -35,8 +42,10 @@ module fdeq_fold_lanes #(
   always_ff @(posedge clk) begin
     if (!output_enable) begin
       fold_out_valid <= 1'b0;
+      fold_out_first <= 1'b0;
     end else begin
       fold_out_valid <= even_spine_valid | odd_stagger_valid;
+      fold_out_first <= even_spine_first;
     end
   end
 

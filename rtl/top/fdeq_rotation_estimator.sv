@@ -109,8 +109,11 @@ module fdeq_rotation_estimator #(
   logic                          scale_valid;
   logic [7:0][SCALED_WIDTH-1:0]  scaled;
   logic signed [SCALED_WIDTH-1:0] rounding;
+  logic signed [SCALED_WIDTH-1:0] rounding_negative;
 
+  // A negative sum takes one less, so that halfway rounds away from zero.
   assign rounding = (rot_shift == 4'd0) ? '0 : SCALED_WIDTH'(1) << (rot_shift - 4'd1);
+  assign rounding_negative = (rot_shift == 4'd0) ? '0 : rounding - SCALED_WIDTH'(1);
 
   fdeq_clock_gate scale_gate (
     .clk         (clk),
@@ -130,7 +133,7 @@ module fdeq_rotation_estimator #(
   for (genvar k = 0; k < 8; k++) begin : scale_entry
     logic signed [SCALED_WIDTH-1:0] biased;
 
-    assign biased = SCALED_WIDTH'($signed(centre_sum[k])) + rounding;
+    assign biased = SCALED_WIDTH'($signed(centre_sum[k])) + (centre_sum[k][SUM_WIDTH-1] ? rounding_negative : rounding);
 
     always_ff @(posedge scale_clk) begin
       scaled[k] <= biased >>> rot_shift;

@@ -14,6 +14,7 @@ module fdeq_top #(
 
   // Folded bins out
   output logic                           fold_out_valid,
+  output logic                           fold_out_first,
   output logic [20*NUM_PARTITIONS-1:0]   fold_out_data,
 
   // Error spectrum in
@@ -72,6 +73,7 @@ module fdeq_top #(
   logic [NUM_PARTITIONS-1:0]      part_bin_first;
   logic [32*NUM_PARTITIONS-1:0]   part_bin_data;
   logic [NUM_PARTITIONS-1:0]      part_fold_valid;
+  logic [NUM_PARTITIONS-1:0]      part_fold_first;
   logic [40*NUM_PARTITIONS-1:0]   part_fold_data;
   logic [NUM_PARTITIONS-1:0]      part_err_valid;
   logic [NUM_PARTITIONS-1:0]      part_err_first;
@@ -91,10 +93,11 @@ module fdeq_top #(
   logic [3:0]                     cfg_tap_shift;
 
   // Every partition runs the same stream state, so column 0 stands for all
-  // of them on fold_out_valid and the other valids are left unread.
-  logic unused_fold_valid;
+  // of them on fold_out_valid and fold_out_first, and the other flags are
+  // left unread.
+  logic unused_fold_flags;
 
-  assign unused_fold_valid = ^part_fold_valid[NUM_PARTITIONS-1:2];
+  assign unused_fold_flags = ^{part_fold_valid[NUM_PARTITIONS-1:2], part_fold_first[NUM_PARTITIONS-1:1]};
 
   // LANES
   fdeq_bin_lanes #(
@@ -117,9 +120,11 @@ module fdeq_top #(
     .rst_n          (core_rst_n),
     .output_enable  (output_enable),
     .even_valid     (part_fold_valid[0]),
+    .even_first     (part_fold_first[0]),
     .odd_valid      (part_fold_valid[1]),
     .part_fold_data (part_fold_data),
     .fold_out_valid (fold_out_valid),
+    .fold_out_first (fold_out_first),
     .fold_out_data  (fold_out_data)
   );
 
@@ -230,6 +235,7 @@ module fdeq_top #(
       .bin_in_first   (part_bin_first[q]),
       .bin_in_data    (part_bin_data[32*q +: 32]),
       .fold_out_valid (part_fold_valid[q]),
+      .fold_out_first (part_fold_first[q]),
       .fold_out_data  (part_fold_data[40*q +: 40]),
       .err_in_valid   (part_err_valid[q]),
       .err_in_first   (part_err_first[q]),
