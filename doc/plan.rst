@@ -102,8 +102,8 @@ earlier bin.
 
 - u+1: the error is accepted or dropped and recoded to Booth digits, and the
   history words are registered.
-- u+2: back-rotation E_w = R^H e with the matrix as it is in u+2, and the
-  gradient terms e conj(Zpre_n(p)). Both are registered.
+- u+2: back-rotation E_w = R^H e with the block's back-rotation matrix, and
+  the gradient terms e conj(Zpre_n(p)). Both are registered.
 - u+3: gradient accumulation.
 - u+4: after pair 127 of a fully used error block the partial gradient goes
   to the grad_out register, so grad_out_valid is at the pins in u+5, 5 cycles
@@ -134,9 +134,21 @@ stream cycle r (u for the earlier bin, u+1 for the later one):
 The old word is the one that this block's equalizer read of the same bin
 returned.
 
-A matrix that arrives on rot_in in cycle w is therefore used for the pairs
-whose later bin is at the pins in cycle w-4 or later, and for the error bins
-at the pins in cycle w-1 or later.
+Each partition keeps three copies of the matrix, all set to the identity by
+the core reset, so that a block is rotated and back-rotated with one matrix:
+
+- the pending copy takes every matrix that arrives on rot_in,
+- the back-rotation copy takes the pending copy when the later bin of pair 0
+  of a block is in the input register (cycle u+1 for u, the cycle of that
+  bin at the pins). A matrix that arrives on rot_in in that same cycle is
+  taken straight from the pins,
+- the rotation copy takes the back-rotation copy two cycles later (u+3), when
+  pair 0 reaches the rotation stage. A pair-0 flag travels down the bin path
+  for this and for ``fold_out_first``.
+
+A matrix that arrives on rot_in in cycle w is therefore used from the first
+block whose pair 0 has its later bin at the pins in cycle w-1 or later. In
+back-to-back traffic that is the second block after the error block.
 
 Top pipeline
 ------------
@@ -181,13 +193,14 @@ and flags are reset.
 err_in_first goes to both partitions of a column delayed by 3, so it marks
 the later-bin slot of pair 0 for both. fold_out_valid is the OR of column 0's
 even valid (one stage) and odd valid (two stages) through the east register.
+fold_out_first is partition 0's flag through the even valid's stages.
 
 The rotation estimator sits at the spine centre. Each column sums its two
 partial gradients in a register fed straight from the partition pins, the
 centre sums the columns, scales the sum by rot_shift and updates the matrix
 state, and a broadcast register drives R to every partition pin. Every
-partition has the same register depth, so all of them switch matrix in the
-same cycle.
+partition has the same register depth, so all of them receive a matrix in
+the same cycle and make it active at the same block.
 
 Number formats
 --------------
@@ -408,7 +421,7 @@ at the top ports.
    * - broadcast register
      - 1
      - t_e+11
-   * - partition matrix register
+   * - partition pending matrix register
      - 1
      - t_e+12
    * - new matrix in every partition from t_e+13, bound 16
