@@ -107,15 +107,17 @@ def steered_errors(model, rng, target, gain, noise, quiet=()):
 
 
 def steered_traffic(rng, setup, targets, maker=random_bin, gain=0.1, noise=1.0, gaps=None, quiet=(),
-                    missing=None):
+                    missing=None, writes=()):
     """Blocks whose errors steer the matrix through targets[n], one per error block.
 
     gaps[n] idle cycles follow block n, and missing maps a block to the pairs
-    whose error bins it leaves out.
+    whose error bins it leaves out. writes holds host writes as in ops.hex,
+    which the steering model applies at their cycles.
     """
     gaps = gaps or [0] * (len(targets) + 2)
     missing = missing or {}
     model = loaded_model(setup)
+    pending = sorted(writes)
     stimulus = []
     for n in range(len(targets) + 2):
         errors = None
@@ -124,8 +126,11 @@ def steered_traffic(rng, setup, targets, maker=random_bin, gain=0.1, noise=1.0, 
         cycles = block_cycles(random_block(rng, maker), errors, missing=missing.get(n, ()))
         cycles += idle_cycles(gaps[n])
         for inputs in cycles:
+            while pending and pending[0][0] == model.cycle:
+                host_write(model, *pending.pop(0)[1:])
             model.step(inputs)
         stimulus += cycles
+    assert not pending
     return stimulus
 
 
@@ -179,13 +184,17 @@ def write_case(root, name, stimulus, lines, setup, final, ops):
 
 # MODEL RUN
 
+def host_write(model, kind, partition, local_bin, data):
+    if kind == KIND_TAP_WRITE:
+        model.write_tap(partition, local_bin, arith.unpack_quad(data))
+    elif kind == KIND_CFG_WRITE:
+        model.write_config(data)
+
+
 def loaded_model(setup):
     model = Tracker(PARTITIONS)
-    for kind, partition, local_bin, data in setup:
-        if kind == KIND_TAP_WRITE:
-            model.write_tap(partition, local_bin, arith.unpack_quad(data))
-        elif kind == KIND_CFG_WRITE:
-            model.write_config(data)
+    for record in setup:
+        host_write(model, *record)
     return model
 
 
@@ -203,6 +212,13 @@ def final_checks(model, bins):
     records.append((KIND_ROT_READ, 0, 0, quad_word(model.read_state())))
     records.append((KIND_CFG_READ, 0, 0, model.read_config()))
     return records
+
+
+def halfway_parts(event, shift):
+    """I and Q parts of the summed gradient that are negative and exactly halfway at shift"""
+    parts = [sum(gradient[i][k] for gradient in event.gradients) for i in range(4) for k in range(2)]
+    half = 1 << (shift - 1)
+    return sum(part < 0 and -part % (2 * half) == half for part in parts)
 
 
 def spread_bins(rng, count):
@@ -389,8 +405,16 @@ def case_rotation():
     gaps[boundary + 4] = 7
     missing = {boundary: (100,), boundary + 3: (100,)}
 
+    # rot_shift 1 from block 39 on makes every odd negative sum in the last
+    # four matrix updates a halfway case for rnds. Only rot_shift changes, and
+    # the update of block 38 is done by then, so the write has one outcome.
+    rot_shift = 1
+    shift_config = arith.make_config(tap_adapt_en=1, rot_adapt_en=1, tap_shift=10, rot_shift=rot_shift)
+    shift_cycle = boundary * BLOCK + 32
+    ops = [(shift_cycle, KIND_CFG_WRITE, 0, 0, shift_config)]
+
     stimulus = steered_traffic(rng, setup, targets, maker=large_bin, gain=1.0, noise=1.0,
-                               quiet=[corner], gaps=gaps, missing=missing)
+                               quiet=[corner], gaps=gaps, missing=missing, writes=ops)
     corner_bin = ((-128, -128), (-128, -128))
     for inputs in stimulus:
         if inputs.bin_valid:
@@ -403,7 +427,8 @@ def case_rotation():
             inputs = stimulus[start + 2 * (b // 2) + q % 2]
             inputs.errors = list(inputs.errors)
             inputs.errors[q // 2] = ZERO_ERROR
-    model, lines, _ = simulate(stimulus, setup)
+    assert starts[boundary] + 32 == shift_cycle
+    model, lines, _ = simulate(stimulus, setup, ops)
 
     # t_b = t_e + 7 keeps the old matrix, t_e + 8 takes the new one
     for block, gap, uses_new in ((boundary + 2, 6, False), (boundary + 5, 7, True)):
@@ -419,8 +444,14 @@ def case_rotation():
     assert any(part in (-0x8000, 0x7FFF) for event in model.events for value in event.state for part in value)
     edge_parts = [part for q, b in edge for value in model.read_tap(q, b) for part in value]
     assert -0x8000 in edge_parts and 0x7FFF in edge_parts
+
+    late_events = [event for event in model.events if event.te_cycle > shift_cycle]
+    halfway = [halfway_parts(event, rot_shift) for event in late_events]
+    print(f"rotation: {sum(count > 0 for count in halfway)} of {len(late_events)} matrix updates at "
+          f"rot_shift {rot_shift} have a negative halfway sum, {sum(halfway)} parts in all")
+    assert len(late_events) == 4 and sum(count > 0 for count in halfway) >= 3
     final = final_checks(model, [(corner[0], 2 * corner[1])] + edge + spread_bins(rng, 8))
-    return stimulus, lines, setup, final, []
+    return stimulus, lines, setup, final, ops
 
 
 def case_flags():
