@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
-WORK_DIR := $(CURDIR)/build/flow
+WORK_DIR ?= $(CURDIR)/build/flow
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 # The kit's config.mk assigns DONT_USE_CELLS outright, so only the command line
@@ -30,7 +30,7 @@ TOP_SDC = constraints/fdeq_top_flow.sdc
 
 .PHONY: part-synth part-floorplan part-place part-abstract part-cts part-route part-finish part-gds \
         top-synth top-floorplan top-place top-cts top-route top-finish top-gds handoff signoff \
-        part-ci check-withdrawn check-part check-top check-case images
+        part-ci check-withdrawn check-part check-top check-case images part-scan top-scan scan-case
 
 $(WORK_DIR):
 	mkdir -p $@
@@ -221,7 +221,7 @@ top-timing-%: $(TOP_RESULTS)/%.odb
 # level's constraints. Each writes its verdict to build/ci/NAME.status, and
 # the summary line counts them.
 CI_DIR = $(CURDIR)/build/ci
-CI_CHECKS = model signoff-part signoff-top flow-part early-part early-top
+CI_CHECKS = model signoff-part signoff-top flow-part early-part early-top own-cases
 SIGNOFF = signoff run -j $(NUM_CORES)
 
 .PHONY: ci ci-run $(addprefix ci-,$(CI_CHECKS))
@@ -238,6 +238,9 @@ ci-run: $(addprefix ci-,$(CI_CHECKS))
 
 ci-model:
 	python3 -m pytest -q tests > $(CI_DIR)/model.log 2>&1 && echo pass > $(CI_DIR)/model.status
+
+ci-own-cases:
+	$(MAKE) --no-print-directory own-cases scan-case > $(CI_DIR)/own-cases.log 2>&1 && echo pass > $(CI_DIR)/own-cases.status
 
 ci-signoff-part:
 	$(SIGNOFF) signoff/fdeq_part.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff-part \
@@ -279,6 +282,27 @@ handoff: $(PART_RESULTS)/6_final.gds $(PART_VIEWS) $(TOP_RESULTS)/6_final.gds
 	$(call handoff_level,fdeq_top,$(TOP_RESULTS))
 	@ls -l $(HANDOFF)/*
 
+# SCAN SHIFT
+# The top's netlist holds the partitions as instances, so its flush reads the
+# partition's netlist too.
+SCAN_FLUSH = python3 scripts/scan_flush.py --jobs $(NUM_CORES)
+SCAN_CASE_FAULTS = '^chain 0 .*PASS$$' '^chain 1 .*FAIL  simulation' '^chain 2 .*FAIL  simulation' \
+  '^chain 3 .*FAIL  trace' '^chain 4 .*FAIL  trace' '^chain 5 .*FAIL  trace' '^chain 6 .*FAIL  trace' \
+  '^scan flops .*FAIL$$' '^1 passed, 7 failed$$'
+
+part-scan: $(PART_RESULTS)/6_final.v
+	$(SCAN_FLUSH) $< --work $(WORK_DIR)/scan_flush/fdeq_part | tee $(WORK_DIR)/part-scan.log
+
+top-scan: $(TOP_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v
+	$(SCAN_FLUSH) $^ --work $(WORK_DIR)/scan_flush/fdeq_top | tee $(WORK_DIR)/top-scan.log
+
+scan-case: | $(WORK_DIR)
+	! $(SCAN_FLUSH) tests/cases/scan_flush/bad_chains.v --work $(WORK_DIR)/scan_flush/bad_chains \
+	  > $(WORK_DIR)/scan-case.log 2>&1
+	@for line in $(SCAN_CASE_FAULTS); do \
+	  grep -q "$$line" $(WORK_DIR)/scan-case.log || { echo "FAIL scan-case: $$line not seen"; exit 1; }; \
+	done; echo "PASS scan-case: every planted fault caught"
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command on each
 # level and the project's own checks. The command writes each level's report
@@ -290,7 +314,9 @@ signoff: handoff
 	-$(SIGNOFF_FULL) signoff/fdeq_part.toml > build/signoff-fdeq_part.log 2>&1
 	-$(SIGNOFF_FULL) signoff/fdeq_top.toml > build/signoff-fdeq_top.log 2>&1
 	-$(MAKE) --no-print-directory own-checks own-cases > build/own-checks.log 2>&1
+	-$(MAKE) --no-print-directory part-scan top-scan scan-case > build/scan.log 2>&1
 	@for level in fdeq_part fdeq_top; do echo "$$level: $$(tail -1 build/signoff-$$level.log)"; done
 	@grep "^own check" build/own-checks.log
+	@grep -E "^[0-9]+ passed|^PASS scan-case|^FAIL" build/scan.log
 
 include scripts/checks/checks.mk
