@@ -56,6 +56,7 @@ module fdeq_tb;
   logic err_in_first = 1'b0;
   logic [8*P-1:0] err_in_data = '0;
   wire fold_out_valid;
+  wire fold_out_first;
   wire [20*P-1:0] fold_out_data;
 
   logic ahb_hsel = 1'b0;
@@ -87,6 +88,7 @@ module fdeq_tb;
     .bin_in_first(bin_in_first),
     .bin_in_data(bin_in_data),
     .fold_out_valid(fold_out_valid),
+    .fold_out_first(fold_out_first),
     .fold_out_data(fold_out_data),
     .err_in_valid(err_in_valid),
     .err_in_first(err_in_first),
@@ -146,7 +148,6 @@ module fdeq_tb;
   int mask_pair [0:MASK_MAX-1];
 
   int bin_latency_max = -1;
-  int rotation_latency_max = -1;
   int block_interval_max = -1;
   int last_block_start = -1;
   int lines_checked = 0;
@@ -159,6 +160,12 @@ module fdeq_tb;
     $finish;
     forever #1000;
   endtask
+
+  function automatic string parity_name(input int odd);
+    if (odd != 0)
+      return "odd";
+    return "even";
+  endfunction
 
   function automatic string field_name(input int field);
     case (field)
@@ -214,6 +221,18 @@ module fdeq_tb;
   task automatic ahb_release();
     ahb_owned = 1'b0;
   endtask
+
+  function automatic string access_name(input logic write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  function automatic string response_name(input logic error);
+    if (error)
+      return "ERROR";
+    return "OKAY";
+  endfunction
 
   task automatic xfer_set(input int index, input logic write, input logic [11:0] address,
                           input logic [2:0] size, input logic [31:0] wdata);
@@ -316,37 +335,62 @@ module fdeq_tb;
     ahb_single(write, address, size, wdata, unused, error);
     if (!error)
       fail($sformatf("%s (%s 0x%03h, hsize %0d) answered OKAY, expected ERROR", what,
-                     write ? "write" : "read", address, size));
+                     access_name(write), address, size));
   endtask
 
   // AHB-Lite response rules
+  // The slave may hold a transfer whose address phase falls in the first two
+  // hclk cycles after hresetn rises. No other transfer may see a plain wait.
+  localparam int HOLD_WAIT_MAX = 3;
+
   bit bus_data_phase;
   bit bus_data_read;
+  bit bus_hold_allowed;
+  bit bus_error_started;
   int bus_wait_states;
+  int bus_release_cycles;  // hclk cycles since hresetn rose
   bit bus_monitor_enable = 1'b0;
 
   always @(hclk_sample) begin
     if (hresetn !== 1'b1 || !bus_monitor_enable) begin
       bus_data_phase = 1'b0;
       bus_data_read = 1'b0;
+      bus_hold_allowed = 1'b0;
+      bus_error_started = 1'b0;
       bus_wait_states = 0;
+      bus_release_cycles = 0;
     end else begin
+      if (bus_release_cycles < 1000)
+        bus_release_cycles++;
       if (bus_data_phase) begin
-        if (ahb_hreadyout !== 1'b1) begin
-          if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b1)
-            fail($sformatf("t=%0.3f ns: wait state with hreadyout %b hresp %b, only the first cycle of ERROR may wait",
-                           $realtime, ahb_hreadyout, ahb_hresp));
-          bus_wait_states++;
-          if (bus_wait_states > 1)
-            fail($sformatf("t=%0.3f ns: transfer took more than one wait state", $realtime));
-        end else begin
-          if (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1)
-            fail($sformatf("t=%0.3f ns: hresp unknown", $realtime));
-          if (ahb_hresp && bus_wait_states == 0)
-            fail($sformatf("t=%0.3f ns: ERROR response without its first cycle", $realtime));
-          if (!ahb_hresp && bus_wait_states != 0)
-            fail($sformatf("t=%0.3f ns: OKAY response after a wait state", $realtime));
-        end
+        case ({ahb_hreadyout, ahb_hresp})
+          2'b00: begin
+            bus_wait_states++;
+            if (bus_error_started)
+              fail($sformatf("t=%0.3f ns: wait state between the two cycles of ERROR", $realtime));
+            if (!bus_hold_allowed)
+              fail($sformatf("t=%0.3f ns: wait state with hresp 0, only the first cycle of ERROR may wait",
+                             $realtime));
+            if (bus_wait_states > HOLD_WAIT_MAX)
+              fail($sformatf("t=%0.3f ns: transfer held for more than %0d wait states after the fabric reset",
+                             $realtime, HOLD_WAIT_MAX));
+          end
+          2'b01: begin
+            if (bus_error_started)
+              fail($sformatf("t=%0.3f ns: first cycle of ERROR repeated", $realtime));
+            bus_error_started = 1'b1;
+          end
+          2'b11: begin
+            if (!bus_error_started)
+              fail($sformatf("t=%0.3f ns: ERROR response without its first cycle", $realtime));
+          end
+          2'b10: begin
+            if (bus_error_started)
+              fail($sformatf("t=%0.3f ns: OKAY response after the first cycle of ERROR", $realtime));
+          end
+          default: fail($sformatf("t=%0.3f ns: hreadyout %b hresp %b in a data phase", $realtime, ahb_hreadyout,
+                                  ahb_hresp));
+        endcase
       end else begin
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
           fail($sformatf("t=%0.3f ns: hreadyout %b hresp %b outside a data phase", $realtime,
@@ -358,6 +402,8 @@ module fdeq_tb;
       if (ahb_hreadyout === 1'b1) begin
         bus_data_phase = ahb_hsel && ahb_htrans[1];
         bus_data_read = !ahb_hwrite;
+        bus_hold_allowed = bus_release_cycles <= 2;
+        bus_error_started = 1'b0;
         bus_wait_states = 0;
       end
     end
@@ -447,12 +493,16 @@ module fdeq_tb;
     command_wait(command_limit_ns(traffic), $sformatf("TAP_WRITE partition %0d bin %0d", partition, bin));
   endtask
 
-  task automatic tap_read_check(input int partition, input int bin, input logic [127:0] expected,
-                                input bit traffic, input string where);
-    logic [127:0] word;
+  task automatic tap_read(input int partition, input int bin, output logic [127:0] word, input bit traffic);
     command_start(OP_TAP_READ, partition, bin, 128'h0, 1'b0);
     command_wait(command_limit_ns(traffic), $sformatf("TAP_READ partition %0d bin %0d", partition, bin));
     read_data_words(word);
+  endtask
+
+  task automatic tap_read_check(input int partition, input int bin, input logic [127:0] expected,
+                                input bit traffic, input string where);
+    logic [127:0] word;
+    tap_read(partition, bin, word, traffic);
     for (int i = 0; i < 4; i++) begin
       if (word[32*i +: 32] !== expected[32*i +: 32])
         fail($sformatf("%s: TAP_READ partition %0d bin %0d, %s: expected 0x%08h, read 0x%08h", where,
@@ -507,21 +557,37 @@ module fdeq_tb;
 
   // RESETS
 
-  // Drives a CMD write into the first hclk cycle after rst_n rises, which
-  // must be refused while the core initializes, then waits for core_ready.
-  // The bus stays held throughout and is released by the caller.
+  // Access right after rst_n rises, then wait for core_ready. The caller
+  // releases the bus.
+  localparam logic [31:0] CORE_RESET_PATTERN = 32'h96e1_7d28;
+  localparam logic [31:0] CORE_RESET_COMMAND = 32'h005a_0103;  // CFG_READ, partition 1, bin 0x5a
+
   task automatic core_reset_release_check();
     realtime rise_time;
+    logic [31:0] value;
     rise_time = $realtime;
     if (ahb_owned)
       fail("bench: AHB bus still owned when rst_n rose");
     ahb_owned = 1'b1;
-    xfer_set(0, 1'b1, ADDR_CMD, 3'd2, cmd_word(OP_CFG_READ, 0, 0));
-    ahb_run(1, 1'b1);
-    if (!xfer_error[0])
-      fail($sformatf("t=%0.3f ns: CMD write in the first hclk cycle after rst_n rose answered OKAY, expected ERROR",
-                     $realtime));
+    xfer_set(0, 1'b0, ADDR_STATUS, 3'd2, 32'h0);
+    xfer_set(1, 1'b1, ADDR_DATA0, 3'd2, CORE_RESET_PATTERN);
+    xfer_set(2, 1'b1, ADDR_CMD, 3'd2, CORE_RESET_COMMAND);
+    ahb_run(3, 1'b1);
+    if (xfer_error[0] || xfer_rdata[0][1] !== 1'b0)
+      fail($sformatf("t=%0.3f ns: STATUS read in the first hclk cycle after rst_n rose gave %s 0x%08h, expected OKAY with core_ready 0",
+                     $realtime, response_name(xfer_error[0]), xfer_rdata[0]));
+    if (!xfer_error[1])
+      fail($sformatf("t=%0.3f ns: DATA0 write right after rst_n rose answered OKAY, expected ERROR", $realtime));
+    if (!xfer_error[2])
+      fail($sformatf("t=%0.3f ns: CMD write right after rst_n rose answered OKAY, expected ERROR", $realtime));
     wait_core_ready(rise_time);
+
+    held_read(ADDR_DATA0, value, "DATA0 after core reset");
+    if (value === CORE_RESET_PATTERN)
+      fail("DATA0 took the write refused while the core initialized");
+    held_read(ADDR_CMD, value, "CMD after core reset");
+    if ((value & CMD_FIELDS) === CORE_RESET_COMMAND)
+      fail("CMD took the write refused while the core initialized");
   endtask
 
   // CONFIG must read back its default after a core reset. A command that
@@ -553,52 +619,200 @@ module fdeq_tb;
     $display("fdeq_tb: core reset at cycle %0d, CONFIG back at its default", stim_cycle);
   endtask
 
-  // Holds hresetn low for a few hclk cycles, then places a read of ID, a
-  // DATA0 write and a CMD write in the three hclk cycles after the rise.
-  // The first two must be answered OKAY with no effect, the third ERROR.
-  // The caller holds the bus, and the bus is released here.
+  // Lock rounds after a fabric reset
+  // Each round writes DATA3 and an opcode-0 CMD, which starts nothing, and
+  // reads STATUS. Once the slave has taken a write or shown busy 0, it must
+  // not refuse a write or show busy again.
+  localparam logic [31:0] LOCK_PATTERN = 32'h3c5a_0000;
+
+  bit lock_opened;
+  int lock_taken;  // last round whose DATA3 write was taken
+
+  task automatic lock_round_set(input int base, input int round);
+    xfer_set(base, 1'b1, ADDR_DATA0 + 12'hc, 3'd2, LOCK_PATTERN | 32'(round));
+    xfer_set(base + 1, 1'b1, ADDR_CMD, 3'd2, cmd_word(4'h0, 0, round));
+    xfer_set(base + 2, 1'b0, ADDR_STATUS, 3'd2, 32'h0);
+  endtask
+
+  task automatic lock_round_check(input int base, input int round, input string where, output bit done);
+    logic [31:0] status;
+    if (xfer_error[base] && lock_opened)
+      fail($sformatf("%s: DATA3 write refused after the slave had taken a write or shown busy 0", where));
+    if (!xfer_error[base]) begin
+      lock_opened = 1'b1;
+      lock_taken = round;
+    end
+    if (xfer_error[base + 1] && lock_opened)
+      fail($sformatf("%s: CMD write refused after the slave had taken a write or shown busy 0", where));
+    if (!xfer_error[base + 1])
+      lock_opened = 1'b1;
+    if (xfer_error[base + 2])
+      fail($sformatf("%s: STATUS read answered ERROR", where));
+    status = xfer_rdata[base + 2];
+    if (lock_opened && (status[0] || !status[1]))
+      fail($sformatf("%s: STATUS 0x%08h shows the slave locked after it had taken a write", where, status));
+    if (!xfer_error[base + 1] && status[2] !== 1'b1)
+      fail($sformatf("%s: STATUS 0x%08h after a CMD write of opcode 0, expected cmd_error", where, status));
+    if (!status[0] && status[1])
+      lock_opened = 1'b1;
+    done = !xfer_error[base] && !xfer_error[base + 1];
+  endtask
+
+  // The first access after the rise is an ID read and a DATA0 write
+  // (first_access 0), a DATA0 write (1) or a STATUS read (2). STATUS.busy is
+  // still 1 when the slave answers it, so every write is refused. The
+  // caller holds the bus, and it is released here.
   localparam logic [31:0] RESET_PATTERN = 32'ha5c3_5a3c;
 
-  task automatic fabric_reset_pulse(input int low_cycles, input bit core_running, input string where);
-    logic [127:0] word;
-    @(negedge hclk);
-    hresetn = 1'b0;
+  task automatic fabric_reset_pulse(input int low_cycles, input int first_access, input bit core_running,
+                                    input string where);
+    logic [31:0] value;
+    realtime deadline;
+    int count;
+    int round;
+    bit done;
+    if (hresetn) begin
+      @(negedge hclk);
+      hresetn = 1'b0;
+    end
     repeat (low_cycles)
       @(negedge hclk);
     hresetn = 1'b1;
-    xfer_set(0, 1'b0, ADDR_ID, 3'd2, 32'h0);
-    xfer_set(1, 1'b1, ADDR_DATA0, 3'd2, RESET_PATTERN);
-    xfer_set(2, 1'b1, ADDR_CMD, 3'd2, cmd_word(OP_CFG_READ, 0, 0));
-    ahb_run(3, 1'b1);
-    if (xfer_error[0] || xfer_rdata[0] !== 32'h0)
-      fail($sformatf("%s: ID read in the first hclk cycle after hresetn rose gave %s 0x%08h, expected OKAY 0",
-                     where, xfer_error[0] ? "ERROR" : "OKAY", xfer_rdata[0]));
-    if (xfer_error[1])
-      fail($sformatf("%s: DATA0 write in the second hclk cycle after hresetn rose answered ERROR", where));
-    if (!xfer_error[2])
-      fail($sformatf("%s: CMD write in the third hclk cycle after hresetn rose answered OKAY, busy must hold",
-                     where));
-    ahb_release();
 
-    command_wait(command_limit_ns(1'b1), {where, ", busy after fabric reset"});
-    read_data_words(word);
-    if (word[31:0] === RESET_PATTERN)
-      fail($sformatf("%s: DATA0 took the write made while the slave was in reset", where));
+    case (first_access)
+      0: begin
+        xfer_set(0, 1'b0, ADDR_ID, 3'd2, 32'h0);
+        xfer_set(1, 1'b1, ADDR_DATA0, 3'd2, RESET_PATTERN);
+        count = 2;
+      end
+      1: begin
+        xfer_set(0, 1'b1, ADDR_DATA0, 3'd2, RESET_PATTERN);
+        count = 1;
+      end
+      default: begin
+        xfer_set(0, 1'b0, ADDR_STATUS, 3'd2, 32'h0);
+        count = 1;
+      end
+    endcase
+    lock_opened = 1'b0;
+    lock_taken = -1;
     if (core_running)
-      cfg_read_check(config_expected, {where, ", CONFIG after fabric reset"});
+      lock_round_set(count, 0);
+    ahb_run(core_running ? count + 3 : count, 1'b1);
+
+    case (first_access)
+      0: begin
+        if (xfer_error[0] || xfer_rdata[0][7:0] !== 8'(P))
+          fail($sformatf("%s: ID read in the first hclk cycle after hresetn rose gave %s 0x%08h, expected OKAY %0d",
+                         where, response_name(xfer_error[0]), xfer_rdata[0], P));
+        if (!xfer_error[1])
+          fail($sformatf("%s: DATA0 write right behind the first access after hresetn rose answered OKAY, busy must hold",
+                         where));
+      end
+      1: begin
+        if (!xfer_error[0])
+          fail($sformatf("%s: DATA0 write in the first hclk cycle after hresetn rose answered OKAY, busy must hold",
+                         where));
+      end
+      default: begin
+        if (xfer_error[0] || xfer_rdata[0][0] !== 1'b1)
+          fail($sformatf("%s: STATUS read in the first hclk cycle after hresetn rose gave %s 0x%08h, expected OKAY with busy 1",
+                         where, response_name(xfer_error[0]), xfer_rdata[0]));
+      end
+    endcase
+
+    if (core_running) begin
+      deadline = $realtime + command_limit_ns(1'b1);
+      round = 0;
+      lock_round_check(count, round, where, done);
+      while (!done) begin
+        if ($realtime > deadline)
+          fail($sformatf("%s: writes still refused %0.1f ns after the fabric reset", where, command_limit_ns(1'b1)));
+        round++;
+        lock_round_set(0, round);
+        ahb_run(3, 1'b0);
+        lock_round_check(0, round, where, done);
+      end
+      held_read(ADDR_DATA0 + 12'hc, value, where);
+      if (value !== (LOCK_PATTERN | 32'(lock_taken)))
+        fail($sformatf("%s: DATA3 reads 0x%08h, the last write taken was 0x%08h", where, value,
+                       LOCK_PATTERN | 32'(lock_taken)));
+      $display("fdeq_tb: %s, writes refused for %0d rounds after the fabric reset", where, round);
+    end
+    held_read(ADDR_DATA0, value, where);
+    if (value === RESET_PATTERN)
+      fail($sformatf("%s: DATA0 took the write refused after the fabric reset", where));
+    ahb_release();
+    if (!core_running)
+      command_wait(command_limit_ns(1'b1), {where, ", busy after fabric reset"});
   endtask
 
-  // Issues a command and puts a fabric reset on it while it is in flight.
-  task automatic fabric_reset_on_command(input logic [3:0] opcode, input int partition, input int bin,
-                                         input logic [127:0] data, input int delay, input string where);
+  // Issues a TAP_READ and puts a fabric reset on it while it is in flight.
+  task automatic fabric_reset_on_tap_read(input int partition, input int bin, input int delay,
+                                          input int first_access, input string where);
     logic [31:0] status;
-    command_start(opcode, partition, bin, data, opcode == OP_TAP_WRITE || opcode == OP_CFG_WRITE);
+    command_start(OP_TAP_READ, partition, bin, 128'h0, 1'b0);
     ahb_acquire();
     repeat (delay)
       @(negedge hclk);
     held_read(ADDR_STATUS, status, where);
     $display("fdeq_tb: fabric reset at cycle %0d, %s, STATUS.busy %b", stim_cycle, where, status[0]);
-    fabric_reset_pulse(3, 1'b1, where);
+    fabric_reset_pulse(3, first_access, 1'b1, where);
+    cfg_read_check(config_expected, {where, ", CONFIG after fabric reset"});
+  endtask
+
+  // hresetn falls fall_ns after the data phase of the CMD write ends. Every
+  // half of the written word differs from the old word and from zero, so a
+  // mix or a cleared DATA register shows.
+  task automatic fabric_reset_on_tap_write(input int partition, input int bin, input real fall_ns,
+                                           input int first_access, input bit traffic, output bit written);
+    logic [127:0] old_word;
+    logic [127:0] new_word;
+    logic [127:0] word;
+    logic [31:0] value;
+    string where;
+    where = $sformatf("fabric reset %0.1f ns after TAP_WRITE partition %0d bin %0d", fall_ns, partition, bin);
+    tap_read(partition, bin, old_word, traffic);
+    new_word = ~old_word ^ {4{16'h0101, 16'(bin)}};
+    for (int i = 0; i < 8; i++) begin
+      if (new_word[16*i +: 16] == 16'h0)
+        new_word[16*i +: 16] = old_word[16*i +: 16] ^ 16'h8001;
+    end
+
+    fork
+      command_start(OP_TAP_WRITE, partition, bin, new_word, 1'b1);
+      begin
+        do
+          @(hclk_sample);
+        while (!(ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hwrite === 1'b1 && ahb_haddr === ADDR_CMD &&
+                 ahb_hreadyout === 1'b1));
+        #(0.1 * hclk_ns + hclk_ns + fall_ns);
+        hresetn = 1'b0;
+      end
+    join
+    ahb_acquire();
+    fabric_reset_pulse(2, first_access, 1'b1, where);
+
+    ahb_acquire();
+    for (int i = 0; i < 3; i++) begin
+      held_read(ADDR_DATA0 + 12'(4 * i), value, where);
+      if (value !== new_word[32*i +: 32])
+        fail($sformatf("%s: DATA%0d reads 0x%08h after the fabric reset, written 0x%08h", where, i, value,
+                       new_word[32*i +: 32]));
+    end
+    ahb_release();
+    cfg_read_check(config_expected, {where, ", CONFIG"});
+
+    tap_read(partition, bin, word, traffic);
+    if (word !== old_word && word !== new_word)
+      fail($sformatf("%s: tap word 0x%032h is neither the old 0x%032h nor the written 0x%032h", where, word,
+                     old_word, new_word));
+    written = word === new_word;
+    if (written)
+      $display("fdeq_tb: %s, tap holds the written word", where);
+    else
+      $display("fdeq_tb: %s, tap holds the old word", where);
+    tap_read_check(partition, bin, word, traffic, {where, ", read again"});
   endtask
 
 
@@ -638,6 +852,64 @@ module fdeq_tb;
     end
   endtask
 
+  // IFFT RECEIVER
+  // Counts valid cycles from fold_out_first and is left out of the core
+  // reset, as the IFFT is.
+  int receiver_position = -1;  // valid output cycles since the last fold_out_first
+  int receiver_resets_inside = 0;  // core resets that fell inside a framed block
+
+  task automatic receiver_step();
+    if (fold_out_valid === 1'b1) begin
+      if (fold_out_first === 1'b1)
+        receiver_position = 0;
+      else if (receiver_position >= 0)
+        receiver_position++;
+    end
+  endtask
+
+  // ROTATION LATENCY
+  // A flagged line of pair 0 starts the block that took up a new matrix. The
+  // first block after the error block is either that block or one that kept
+  // the older matrix.
+  int switch_gap_min = -1;  // t_b - t_e of first blocks that took up the new matrix
+  int keep_gap_max = -1;  // t_b - t_e of first blocks that kept the older one
+
+  function automatic int block_start_before(input int cycle);
+    for (int i = cycle; i >= 0; i--) begin
+      if (stim_mem[i][0] && stim_mem[i][1])
+        return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic int block_start_after(input int cycle);
+    for (int i = cycle + 1; i < stim_count; i++) begin
+      if (stim_mem[i][0] && stim_mem[i][1])
+        return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic note_matrix_switch(input int error_end, input int src_cycle);
+    int block_start;
+    int first_start;
+    block_start = block_start_before(src_cycle);
+    first_start = block_start_after(error_end);
+    if (block_start <= error_end || first_start < 0)
+      fail($sformatf("expect.hex: matrix of the error block ending in cycle %0d flagged in the block from cycle %0d",
+                     error_end, block_start));
+    if (first_start == block_start) begin
+      if (switch_gap_min < 0 || block_start - error_end < switch_gap_min)
+        switch_gap_min = block_start - error_end;
+    end else if (keep_gap_max < first_start - error_end) begin
+      keep_gap_max = first_start - error_end;
+    end
+    $display("fdeq_tb: matrix of the error block ending in cycle %0d first used by the block from t_e + %0d%s",
+             error_end, block_start - error_end,
+             first_start == block_start ? "" : $sformatf(", the block from t_e + %0d kept the older one",
+                                                        first_start - error_end));
+  endtask
+
   task automatic check_line(input int cycle, input int index);
     logic [EXPECT_BITS-1:0] line;
     logic [7:0] flags;
@@ -653,7 +925,15 @@ module fdeq_tb;
 
     if (fold_out_valid !== 1'b1)
       fail($sformatf("cycle %0d: fold_out_valid %b, expected 1 for pair %0d of the %s partitions", cycle,
-                     fold_out_valid, pair, odd ? "odd" : "even"));
+                     fold_out_valid, pair, parity_name(odd)));
+    if (fold_out_first !== (flags[1] && !flags[2]))
+      fail($sformatf("cycle %0d: fold_out_first %b on the line of pair %0d of the %s partitions", cycle,
+                     fold_out_first, pair, parity_name(odd)));
+    if (receiver_position < 0)
+      fail($sformatf("cycle %0d: folded bins before any fold_out_first", cycle));
+    if (receiver_position != 2 * pair + odd)
+      fail($sformatf("cycle %0d: the receiver frames output cycle %0d of a block, expected %0d (pair %0d)", cycle,
+                     receiver_position, 2 * pair + odd, pair));
 
     for (int lane = 0; lane < LANES; lane++) begin
       if (!lane_masked(lane, odd, pair, cycle)) begin
@@ -671,10 +951,8 @@ module fdeq_tb;
 
     if (bin_latency_max < cycle - int'(line[EXPECT_BITS-1:EXPECT_BITS-32]))
       bin_latency_max = cycle - int'(line[EXPECT_BITS-1:EXPECT_BITS-32]);
-    if (flags[0]) begin
-      if (rotation_latency_max < cycle - 5 - int'(line[EXPECT_BITS-33:EXPECT_BITS-64]))
-        rotation_latency_max = cycle - 5 - int'(line[EXPECT_BITS-33:EXPECT_BITS-64]);
-    end
+    if (flags[0] && pair == 0)
+      note_matrix_switch(int'(line[EXPECT_BITS-33:EXPECT_BITS-64]), int'(line[EXPECT_BITS-1:EXPECT_BITS-32]));
     if (flags[1] && !flags[2]) begin
       if (last_block_start >= 0 && block_interval_max < cycle - last_block_start)
         block_interval_max = cycle - last_block_start;
@@ -686,6 +964,8 @@ module fdeq_tb;
   task automatic check_idle_output(input string when);
     if (fold_out_valid !== 1'b0)
       fail($sformatf("%s: fold_out_valid %b, no folded bin expected", when, fold_out_valid));
+    if (fold_out_first !== 1'b0)
+      fail($sformatf("%s: fold_out_first %b while fold_out_valid is 0", when, fold_out_first));
     if (fold_out_data !== '0)
       fail($sformatf("%s: fold_out_data 0x%040h while fold_out_valid is 0", when, fold_out_data));
   endtask
@@ -706,6 +986,7 @@ module fdeq_tb;
       end
 
       @(clk_sample);
+      receiver_step();
       if (expect_index < expect_count && expect_out_cycle(expect_index) == cycle) begin
         check_line(cycle, expect_index);
         expect_index++;
@@ -731,6 +1012,10 @@ module fdeq_tb;
       @(negedge rst_n);
       core_reset_window = 1'b1;
       core_reset_serial++;
+      if (receiver_position >= 0 && receiver_position < 255)
+        receiver_resets_inside++;
+      $display("fdeq_tb: rst_n falls in cycle %0d, the receiver at output cycle %0d of its block", stim_cycle,
+               receiver_position);
       @(posedge rst_n);
       core_reset_release_check();
       config_expected = CONFIG_DEFAULT;
@@ -763,6 +1048,7 @@ module fdeq_tb;
     int bin;
     logic [127:0] data;
     string where;
+    bit written;
     record = ops_mem[index];
     kind = int'(record[151:144]);
     partition = int'(record[143:136]);
@@ -775,9 +1061,8 @@ module fdeq_tb;
       1: begin
         add_mask(partition, bin);
         if (test_name == "fabric_reset" && !fabric_write_done) begin
-          // The command is lost to the reset, so it is issued again after it.
           fabric_write_done = 1'b1;
-          fabric_reset_on_command(OP_TAP_WRITE, partition, bin, data, 6, {where, ", TAP_WRITE in flight"});
+          fabric_reset_on_tap_write(partition, bin, 14.6, 1, 1'b1, written);
         end
         tap_write(partition, bin, data, 1'b1);
       end
@@ -786,7 +1071,7 @@ module fdeq_tb;
       4: begin
         if (test_name == "fabric_reset" && !fabric_read_done) begin
           fabric_read_done = 1'b1;
-          fabric_reset_on_command(OP_TAP_READ, partition, bin, 128'h0, 1, {where, ", TAP_READ in flight"});
+          fabric_reset_on_tap_read(partition, bin, 1, 2, {where, ", TAP_READ in flight"});
         end
         tap_read_check(partition, bin, data, 1'b1, where);
       end
@@ -807,10 +1092,16 @@ module fdeq_tb;
 
   // HOST INTERFACE CHECKS WITHOUT TRAFFIC
 
+  localparam real FALL_NS [8] = '{-1.0, 0.3, 0.8, 1.6, 2.4, 4.0, 7.0, 14.6};  // after the CMD data phase ends
+
   task automatic check_host_interface();
     logic [31:0] value;
     logic [127:0] word;
     logic [127:0] pattern;
+    logic [127:0] staged;
+    bit written;
+    int kept;
+    int taken;
 
     rot_read_check(ROT_INITIAL, 1'b0, "matrix state after reset");
     tap_read_check(P - 1, 255, TAP_INITIAL, 1'b0, "tap word after reset");
@@ -845,6 +1136,10 @@ module fdeq_tb;
     expect_error(1'b0, 12'h020, 3'd2, 32'h0, "unmapped address");
     expect_error(1'b1, 12'h800, 3'd2, 32'hffff_ffff, "unmapped address");
     expect_error(1'b0, 12'hffc, 3'd2, 32'h0, "unmapped address");
+    expect_error(1'b0, ADDR_DATA0 + 12'h1, 3'd2, 32'h0, "unaligned address");
+    expect_error(1'b1, ADDR_DATA0 + 12'h6, 3'd2, 32'hffff_ffff, "unaligned address");
+    expect_error(1'b0, ADDR_STATUS + 12'h2, 3'd2, 32'h0, "unaligned address");
+    expect_error(1'b1, ADDR_CMD + 12'h1, 3'd2, cmd_word(OP_CFG_WRITE, 0, 0), "unaligned address");
     expect_error(1'b0, ADDR_STATUS, 3'd0, 32'h0, "byte read");
     expect_error(1'b1, ADDR_DATA0, 3'd1, 32'h0000_ffff, "halfword write");
     expect_error(1'b0, ADDR_DATA0 + 12'h4, 3'd3, 32'h0, "doubleword read");
@@ -881,6 +1176,58 @@ module fdeq_tb;
     if (word !== TAP_INITIAL)
       fail($sformatf("DATA3..DATA0 0x%032h after a refused DATA0 write, expected 0x%032h", word, TAP_INITIAL));
     tap_read_check(5, 200, TAP_INITIAL, 1'b0, "tap word after a refused DATA0 write");
+
+    // writes right behind an accepted CMD
+    staged = 128'h4e5f_6a7b_0c1d_2e3f_5a69_7887_1f2e_3d4c;
+    ahb_acquire();
+    for (int i = 0; i < 4; i++)
+      xfer_set(i, 1'b1, ADDR_DATA0 + 12'(4 * i), 3'd2, staged[32*i +: 32]);
+    xfer_set(4, 1'b1, ADDR_CMD, 3'd2, cmd_word(OP_TAP_WRITE, 2, 77));
+    xfer_set(5, 1'b1, ADDR_DATA0, 3'd2, 32'h1234_5678);
+    ahb_run(6, 1'b0);
+    ahb_release();
+    for (int i = 0; i < 5; i++) begin
+      if (xfer_error[i])
+        fail($sformatf("staging and TAP_WRITE: write to 0x%03h answered ERROR", xfer_addr[i]));
+    end
+    if (!xfer_error[5])
+      fail("DATA0 write right behind an accepted CMD write answered OKAY, expected ERROR");
+    command_wait(command_limit_ns(1'b0), "TAP_WRITE partition 2 bin 77");
+    read_data_words(word);
+    if (word !== staged)
+      fail($sformatf("DATA3..DATA0 0x%032h after a DATA0 write right behind CMD, expected 0x%032h", word, staged));
+    tap_read_check(2, 77, staged, 1'b0, "TAP_WRITE followed at once by a DATA0 write");
+
+    ahb_acquire();
+    xfer_set(0, 1'b1, ADDR_DATA0, 3'd2, 32'h0000_0ff3);
+    xfer_set(1, 1'b1, ADDR_CMD, 3'd2, cmd_word(OP_TAP_READ, 4, 9));
+    xfer_set(2, 1'b1, ADDR_CMD, 3'd2, cmd_word(OP_CFG_WRITE, 0, 0));
+    ahb_run(3, 1'b0);
+    ahb_release();
+    if (xfer_error[0] || xfer_error[1] || !xfer_error[2])
+      fail($sformatf("DATA0, TAP_READ and CFG_WRITE back to back answered %s, %s, %s, expected OKAY, OKAY, ERROR",
+                     response_name(xfer_error[0]), response_name(xfer_error[1]),
+                     response_name(xfer_error[2])));
+    command_wait(command_limit_ns(1'b0), "TAP_READ partition 4 bin 9");
+    read_data_words(word);
+    if (word !== TAP_INITIAL)
+      fail($sformatf("TAP_READ partition 4 bin 9 followed at once by a CMD write read 0x%032h", word));
+    cfg_read_check(CONFIG_DEFAULT, "CONFIG after a CFG_WRITE right behind a TAP_READ");
+    tap_write(2, 77, TAP_INITIAL, 1'b0);
+
+    // fabric reset on a posted TAP_WRITE
+    kept = 0;
+    taken = 0;
+    foreach (FALL_NS[i]) begin
+      fabric_reset_on_tap_write(i % P, 40 + i, FALL_NS[i], i % 3, 1'b0, written);
+      if (written)
+        taken++;
+      else
+        kept++;
+      tap_write(i % P, 40 + i, TAP_INITIAL, 1'b0);
+    end
+    $display("fdeq_tb: fabric reset on a posted TAP_WRITE, %0d kept the old word and %0d took the written one",
+             kept, taken);
 
     // cmd_error
     for (int i = 0; i < 4; i++)
@@ -1124,7 +1471,7 @@ module fdeq_tb;
       @(negedge hclk);
     bus_monitor_enable = 1'b1;
     ahb_owned = 1'b1;
-    fabric_reset_pulse(2, 1'b0, "power-up");
+    fabric_reset_pulse(2, 0, 1'b0, "power-up");
     monitor_enable = 1'b1;
     repeat (16)
       @(negedge clk);
@@ -1152,12 +1499,23 @@ module fdeq_tb;
     if (lines_checked != expect_count)
       fail($sformatf("checked %0d folded lines of %0d", lines_checked, expect_count));
     if (test_name == "workload") begin
-      if (block_interval_max < 0 || bin_latency_max < 0 || rotation_latency_max < 0)
+      if (block_interval_max < 0 || bin_latency_max < 0)
         fail("workload case lacks the lines that the figures are measured on");
       $display("FIGURE block_interval_cycles %0d", block_interval_max);
       $display("FIGURE bin_latency_cycles %0d", bin_latency_max);
-      $display("FIGURE rotation_latency_cycles %0d", rotation_latency_max);
     end
+
+    // The latency is pinned by a block that kept the older matrix one cycle
+    // earlier than the earliest that took up the new one.
+    if (test_name == "rotation") begin
+      if (switch_gap_min < 0 || keep_gap_max != switch_gap_min - 1)
+        fail($sformatf("rotation case lacks the pair of blocks that pins the rotation latency (earliest switch at t_e + %0d, latest kept at t_e + %0d)",
+                       switch_gap_min, keep_gap_max));
+      $display("FIGURE rotation_latency_cycles %0d", switch_gap_min + 5);
+    end
+
+    if (test_name == "core_reset" && receiver_resets_inside == 0)
+      fail("core_reset case has no core reset inside a block at the output");
 
     // The workload has no gaps, so the first pair after a gap is measured here.
     if (test_name == "gaps")
