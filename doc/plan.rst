@@ -498,6 +498,17 @@ clocks. At P = 6 the top has 4P + 4 = 28 scan_in and 28 scan_out ports, and
 partition q uses bits [4q+3:4q]. The scan ports stand in the RTL, with
 scan_out tied low until stitching.
 
+The flow swaps every flop but the synchronizers' for SDFH after the
+floorplan (``flow/scan_swap.tcl``) and stitches the chains after global
+placement (``flow/scan_stitch.tcl``). Each chain owns a stripe of equal flop
+count across the pin edge, runs away from the pins row band by row band in
+the stripe's first half and comes back in the second, so both of its ends
+lie near its ports. SDFH has only QN, so every stage inverts the shifted
+data. The partition's chains hold 1,236 and 1,237 flops, and the top's 747
+and 748 on clk and 153 on hclk. A short SI path between neighbours is a hold
+path in the functional repair too, because the flow leaves scan_en free, so
+the tree stage adds about one hold buffer for each scan flop.
+
 - No chain ends on the first flop of a synchronizer.
 - The reset synchronizer flops are not scan flops. rst_n and hresetn are held
   high during shift.
@@ -658,6 +669,10 @@ registers are delayed by the partitions' insertion delay, so that a register
 in the spine and a pin register inside a partition are clocked together. The
 west and east port registers hang on the end taps. hclk follows the same
 channel to the slave at the spine centre and has only a local tree there.
+
+The first full pass builds the top's tree with the stock builder, which
+clocks the partitions' pins ahead of the spine registers by the insertion
+delay in their views. The trunk described above is not built yet.
 
 Partition count
 ---------------
@@ -836,3 +851,21 @@ IR drop
   grows roughly with the current density and the square of the pitch, so a
   40 um pitch gives about 2.1% at P = 8 and about 1.4% at P = 6, under the
   top's 2.5%. These are estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that added ``fold_out_first``, the
+partition's matrix copies, the symmetric step rounding and the slave's hold
+after a fabric reset. The bench covers 99.5% of its lines and 99.0% of its
+branches at the top and all of them in the partition, and CI runs coverage
+from here on. Every later RTL change names the report, review finding or
+failing test that calls for it.
+
+From the frozen RTL the placed partition holds 10,444 um2 of cells and
+macros. At 56% that needs a core of 18,650 um2, a square of 136.6 um, and a
+die of 138.7 um. On our 1.08 um floorplan grid the nearest sizes are a die
+of 138.24 um (56.4%) and the present 139.32 um (55.5% placed). The tree,
+hold and routing repair add about 4% of the core, so the routed partition
+stands above 56% at either size. This pass keeps 139.32 um.
+
