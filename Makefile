@@ -318,8 +318,8 @@ scan-case: | $(WORK_DIR)
 SIGNOFF_FULL = signoff run -j 8
 
 signoff: handoff
-	-$(SIGNOFF_FULL) signoff/fdeq_part.toml > build/signoff-fdeq_part.log 2>&1
-	-$(SIGNOFF_FULL) signoff/fdeq_top.toml > build/signoff-fdeq_top.log 2>&1
+	-$(SIGNOFF_FULL) signoff/fdeq_part.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_part.log 2>&1
+	-$(SIGNOFF_FULL) signoff/fdeq_top.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_top.log 2>&1
 	-$(MAKE) --no-print-directory own-checks own-cases > build/own-checks.log 2>&1
 	-$(MAKE) --no-print-directory part-scan top-scan scan-case > build/scan.log 2>&1
 	@for level in fdeq_part fdeq_top; do echo "$$level: $$(tail -1 build/signoff-$$level.log)"; done

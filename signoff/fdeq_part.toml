@@ -1,10 +1,14 @@
 include = "signoff/fdeq_part.limits.toml"
 design = "designs/fdeq_part.json"
 
+# The flow's results. make's WORK_DIR and -D results=... move them together.
+[vars]
+results = "build/flow/results"
+
 [files]
-synth = "build/flow/results/asap7/fdeq_part/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/fdeq_part/base/6_final.odb"
-gds = "build/flow/results/asap7/fdeq_part/base/6_final.gds"
+synth = "$results/asap7/fdeq_part/base/1_2_yosys.v"
+odb = "$results/asap7/fdeq_part/base/6_final.odb"
+gds = "$results/asap7/fdeq_part/base/6_final.gds"
 
 # MACROS
 [[macro]]

@@ -41,9 +41,9 @@ check-fourstate: | $(CHECKS_DIR)
 	  --cycles 3000 --out $(CHECKS_DIR)/fourstate
 
 # LEVEL FIGURES
-FIGURES_PART_DB ?= build/flow/results/asap7/fdeq_part/base/6_final.odb
-FIGURES_TOP_DB ?= build/flow/results/asap7/fdeq_top/base/6_final.odb
-FIGURES_NETLISTS ?= $(wildcard build/flow/results/asap7/fdeq_part/base/*.v build/flow/results/asap7/fdeq_top/base/*.v \
+FIGURES_PART_DB ?= $(WORK_DIR)/results/asap7/fdeq_part/base/6_final.odb
+FIGURES_TOP_DB ?= $(WORK_DIR)/results/asap7/fdeq_top/base/6_final.odb
+FIGURES_NETLISTS ?= $(wildcard $(WORK_DIR)/results/asap7/fdeq_part/base/*.v $(WORK_DIR)/results/asap7/fdeq_top/base/*.v \
                       $(SIGNOFF_DIR)/fdeq_part/layout/final.v $(SIGNOFF_DIR)/fdeq_top/layout/final.v)
 FIGURES_TIMEOUT = 900
 
