@@ -21,3 +21,10 @@ export IO_PLACER_V = M5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
+
+# ROUTING
+# About 20 M4 spacing violations between read data wires and the SRAMs'
+# obstructions, at the macros' pin edges, are left after the fourth
+# iteration and do not clear in the stubborn-tile iterations that follow,
+# each of which takes minutes. The router stops after six.
+export DETAILED_ROUTE_END_ITERATION = 6
