@@ -2,8 +2,10 @@ Runs
 ====
 
 Every run is at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty,
-scan flops and clock gates, ideal clocks and placement parasitics. Slack is
-in ps. Global routing and DRC were not run at this stage.
+scan flops and clock gates. Slack is in ps. Up to the placement records the
+clocks are ideal with placement parasitics. From the tree trial on, clocks
+are propagated, with the router's parasitics at global route and extracted
+ones in the final report. The DRC column gives the detailed router's count.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +80,23 @@ in ps. Global routing and DRC were not run at this stage.
      - 0
      - not run
      - 18,813 um2, 59%
+   * - ``first_full_pass``
+     - partition
+     - frozen RTL, 52,478 cells, scan stitched
+     - detailed route, final
+     - +3.6 at global route
+     - 0 at global route
+     - +20.0 at global route
+     - 0
+     - 20 (router)
+     - 18,813 um2, 59% at global route
+   * - ``first_full_pass``
+     - top, P = 6
+     - frozen RTL, 11,841 cells of its own
+     - detailed route, final
+     - -1.23 (final report)
+     - -2.64 (final report)
+     - +14.2 at global route
+     - 0
+     - 0 (router)
+     - 141,231 um2 core

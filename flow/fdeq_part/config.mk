@@ -26,5 +26,5 @@ export PLACE_DENSITY = 0.65
 # About 20 M4 spacing violations between read data wires and the SRAMs'
 # obstructions, at the macros' pin edges, are left after the fourth
 # iteration and do not clear in the stubborn-tile iterations that follow,
-# each of which takes minutes. The router stops after six.
+# each of which takes minutes. The router stops after iteration 6.
 export DETAILED_ROUTE_END_ITERATION = 6

@@ -9,78 +9,93 @@ matrix. The tap memories are rebanked from the withdrawn fakeram7_128x64 onto
 fakeram7_64x28. The block is built on ASAP7 at 1.0 GHz as P = 6 hardened
 partitions (`fdeq_part`) under a top (`fdeq_top`).
 
-![Placed partition](runs/fdeq_part_placed.png)
+![Routed partition](runs/fdeq_part_routed.png)
 
-The design is not signed off. This state reaches placement at both levels,
-and a first clock tree and global route of the partition
-(runs/part_cts_trial.rst). Detailed routing, GDS and the full sign-off run
-are the next work.
+The design is not signed off. Both levels have been through the first full
+pass (runs/first_full_pass.rst): scan stitched, clock trees, detailed
+routing and GDS, and the sign-off command run on each level. The misses
+stand in signoff/pending with their figures. The RTL is frozen (design plan,
+section "RTL freeze").
 
 ## Targets and results
 
-Figures come from the build of commit c79fe5e, which the build of commit
-4e55a71 repeated with the same results, unless stated. Timing is at SS (0.63 V, 100 C)
-with 5% OCV, 30 ps setup uncertainty, scan flops and clock gates, ideal
-clocks and placement parasitics.
+Figures come from the first full pass, built from commit 44b6ad2's RTL with
+the flow of commit 818b6e8 (runs/first_full_pass.rst), unless stated. Timing
+is at SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and 10 ps hold
+uncertainty, propagated clocks and extracted parasitics.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Setup at 1.0 GHz, placed | slack >= 0 | +23.7 ps | +58.8 ps (on the placed partition's abstract, an estimate) | runs/part_placement.rst, runs/top_placement.rst |
-| Setup and hold after the tree and global route | slack >= 0 | setup -0.6 ps at SS (stage report), no overflow. Hold +55.7 ps (SS) and +12.6 ps (FF) on the previous SRAM clock feed | not run | runs/part_cts_trial.rst |
-| Setup and hold after detailed routing | slack >= 0 | not run | not run | |
-| Block interval | 256 cycles | | 256 | bench workload run |
-| Bin latency | at most 14 cycles | | 13 (12 for even partitions) | bench workload run |
-| Rotation latency | at most 16 cycles | | 13 | bench workload run |
-| SLVT share | at most 25% | 5.5% placed | 8.2% placed | runs/part_placement.rst, flow log |
-| Partition utilization | 56% | 55.9% placed | | runs/part_placement.rst |
-| Channels between partitions | at most 10 um | | 9.72 um | flow/fdeq_top/config.mk, layout check |
-| Static IR drop | 0.5% partition, 2.5% top | not run | not run | |
-| fakeram7_128x64 in a netlist | none | none | none | make check-withdrawn |
-| Cells after synthesis | | 51,091 (+22 SRAMs) | 11,269 of its own | flow synthesis report |
+| Setup at 1.0 GHz, SS, after routing | slack >= 0 | PART_SETUP | -1.23 ps, TNS -2.64 ps (flow's final report, on the partition's tree-stage views) | flow reports |
+| Setup and hold after global route | slack >= 0 | setup +3.6 ps, hold +20.0 ps, no overflow | setup +0.003 ps, hold +14.2 ps, no overflow | runs/first_full_pass.rst |
+| Detailed routing | no violation | 20 M4 spacing violations beside SRAM pins (router's count) | 0 (router's count) | runs/first_full_pass.rst |
+| Sign-off run of the level | SIGNOFF PASS | PART_SIGNOFF | TOP_SIGNOFF | runs/first_full_pass.rst |
+| Block interval | 256 cycles | | 256 | bench workload run (sign-off bench) |
+| Bin latency | at most 14 cycles | | 13 (12 for even partitions) | bench workload run (sign-off bench) |
+| Rotation latency | at most 16 cycles | | 13 | bench rotation run (sign-off bench) |
+| SLVT share | at most 25% | 6.0% placed | 8.2% placed | level figures on the placed databases of an earlier build |
+| Partition utilization | 56% | 55.5% placed, 59% after global route (flow report) | | flow reports, design plan section "RTL freeze" |
+| Channels between partitions | at most 10 um | | 9.72 um | level figures |
+| Static IR drop | 0.5% partition, 2.5% top | not run by sign-off | 0.72% VDD, 0.88% VSS (flow's own analysis of the top alone) | flow final report |
+| fakeram7_128x64 in a netlist | none | none | none | level figures, make check-withdrawn |
+| Cells after synthesis | | 52,478 | 11,841 of its own | synthesis report, sign-off size |
 
 P = 6 was chosen from these counts: P x partition + top is 317,815 at P = 6
-and 419,997 at P = 8, against the 222,000 planned, so P = 6 is the nearest.
-The partition came out at about twice the architects' estimate of 26,000
-cells. The derivation is in the design plan.
+and 419,997 at P = 8 after the first synthesis, against the 222,000
+planned, so P = 6 is the nearest. The partition came out at about twice the
+architects' estimate of 26,000 cells. The derivation is in the design plan.
 
 ## What is closed and what is open
 
 Closed in this state:
 
 - The specification (doc/interface.rst), the design plan, the review table
-  and the rebank note with its bit check (scripts/check_rebank.py).
+  (DR-1 to DR-18) and the rebank note with its bit check
+  (scripts/check_rebank.py).
 - The reference model (model/), cycle-exact at the top ports, with the
-  convergence test of the adaptation at R = I, a polarization swap and -I.
-- The RTL of both levels and the top-level bench, written apart from the RTL.
-  Its eight runs pass bit-exact against the model's cases.
-- Sign-off's lock, design, bench and mutants checks pass on both levels.
-- Both levels placed at full size with setup met at SS.
+  convergence test of the adaptation at R = I, a polarization swap and -I,
+  and 100,000 zero-mean updates that leave a tap and the matrix unchanged.
+- The RTL of both levels, frozen, and the top-level bench, written apart
+  from the RTL. Its eight runs pass bit-exact against the model's cases.
+  Coverage is 99.5% of lines and 99.0% of branches at the top and 100% in
+  the partition, and CI checks it.
+- Scan stitched by location at both levels and flushed by the project's own
+  simulation (scripts/scan_flush.py).
+- Both levels routed to GDS in the first full pass.
 
 Open:
 
-- Detailed routing, GDS, and a full `signoff run` of each level in both
-  modes at both corners. The partition's tree and global route leave 0.6 ps
-  of setup to recover, and its utilization is 59% against the layout check's
-  60% ceiling. The top's tree has not been built.
-- Scan chains are not stitched yet. The scan flops are swapped in and their
-  scan inputs are tied.
-- IR drop, power, equivalence, gate-level simulation, crossings on the final
-  netlist, DRC and LVS.
-- Coverage is not yet measured. It joins CI at RTL freeze.
-- Mutants that survive the last draw: the history write queue's forwarded
-  data (a forwarded word is never used, since a history word is read at
-  least 250 cycles after its write), and a host write's response data (the
-  top copies the response only for reads, so only a partition-level bench
-  could see it). A third, the initialization term of the tap access, is
-  equivalent by reasoning. Each is reasoned, not proved.
-- A gap inside a pair was checked only by the bench's flags case. One scratch
+- A whole `signoff run` of each level, and `make signoff` from a clean
+  checkout, have not run yet. This pass ran the sign-off command by groups on
+  the routed databases (runs/first_full_pass.rst says which groups finished
+  and what they found). Until a whole run, signoff/pending lists only the
+  misses seen so far.
+- The partition's detailed routing leaves about 20 M4 spacing violations
+  beside the tap SRAMs' read data pins. The stacked macros need a wider gap
+  or a routing blockage beside their pins, which is a floorplan change.
+- The top was placed, given its tree and routed against the partition's
+  tree-stage views, not the routed ones. Its setup reads -1.23 ps in the
+  flow's final report. The planned clock trunk up the south channel is not
+  built; the stock tree builder balances the partitions by their views.
+- Each scan flop's SI path took a hold buffer (4,219 in the partition), 4%
+  of the core. Ordering the chains along the clock tree would save most.
+- The partition's placed utilization is 55.5% against the 56% target; the
+  routed design stands at 59% with the tree and hold cells (design plan,
+  section "RTL freeze").
+- Review finding DR-15 is open: the error source must take its
+  timing from the frame timing of the bins, and a block that accepts errors
+  on a slot grid of its own is not built.
+- Mutants that survive: a clock gate's test pin (scan only), the
+  initialization term of the tap access (the host cannot reach the taps
+  during initialization), the rounding of ties at tap_shift 0 or 8 (no case
+  adapts taps at those steps), and two in the tap access whose effect is on
+  write responses, which the top never copies to its ports. Each is
+  reasoned, not proved.
+- A gap inside a pair is checked only by the bench's flags case. One scratch
   case with such gaps, outside the committed set, disagreed with the model
   and was not resolved.
-- The write queue depth change (DR-12 in the review table) was reviewed by
-  working its failing case through the queue, not by a separate review.
-- The top's power sources in signoff/fdeq_top.toml were computed for an
-  earlier die and must be recomputed for the 441.72 x 323.46 um die before
-  the IR check runs.
+- The write queue depth change (DR-12) was reviewed by working its failing
+  case through the queue, not by a separate review.
 
 ## Building and testing
 
@@ -93,15 +108,22 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, `signoff run` with lock, design, bench and mutants
-on both levels, the partition through global placement with the flow's
-constraint, layout and withdrawn-macro checks, and `signoff run --early` on
-the placed partition and the synthesized top. It ends with a line of the form
-`N passed, N failed`. On this machine (15 cores) it takes about 20 minutes,
-most of it the partition's synthesis and placement.
+It runs the model tests, `signoff run` with lock, design, bench, mutants
+and coverage on both levels, the partition through global placement with the
+flow's constraint, layout and withdrawn-macro checks, `signoff run --early`
+on the placed partition and the synthesized top, and the bad inputs of the
+project's own checks. It ends with a line of the form `N passed, N failed`.
+On this machine (15 cores) it took 28 minutes in a clean clone while
+physical runs shared the machine.
 
-Other targets: `make part-place`, `make part-abstract`, `make top-place`
-(each rebuilds from committed files), `make images` for the layout pictures,
+`make signoff` rebuilds both levels from a clean checkout to GDS, writes the
+hand-off views under build/handoff (GDS, abstract, Liberty for each corner,
+netlist, SPEF for each corner, SDC for each mode), runs `signoff run` on the
+partition and then the top, and then the project's own checks: flat timing
+across the hierarchy, the four-state simulation, the level figures, the
+latency figures and the scan flush of both levels. It takes several hours.
+Other targets: `make part-gds`, `make part-abstract`, `make top-gds` (each
+rebuilds from committed files), `make images` for the layout pictures,
 `bash tb/run_bench.sh` for the bench alone, `python3 model/gen_cases.py` to
 regenerate the bench cases.
 
@@ -111,10 +133,11 @@ regenerate the bench cases.
 |---|---|
 | doc/ | interface specification, design plan, review table, rebank note |
 | rtl/ | partition, top and wrapper RTL |
-| tb/ | top-level bench and SRAM simulation models |
+| tb/ | top-level bench, SRAM simulation models, scan flush bench |
 | model/ | reference model and case generator |
-| tests/ | model tests and generated cases |
+| tests/ | model tests, generated cases and the checks' bad inputs |
 | constraints/ | SDC by level and mode |
-| designs/, signoff/ | sign-off configuration, locked limits |
-| flow/ | synthesis, floorplan, power grid, scan and placement scripts |
+| designs/, signoff/ | sign-off configuration, locked limits, pending list |
+| flow/ | synthesis, floorplan, power grid, scan, placement and clock tree scripts |
+| scripts/ | rebank check, bump sites, scan flush and the own sign-off checks |
 | runs/ | run records and layout pictures |
