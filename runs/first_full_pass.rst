@@ -108,3 +108,77 @@ The stock tree builder balanced the spine registers against the partitions'
 insertion delay from their views: the partitions' clk pins are clocked at
 about 390 ps and the spine registers at up to 910 ps at SS. The planned trunk
 up the south channel is not built.
+
+Sign-off
+--------
+
+A whole ``signoff run`` of each level would not have ended within the
+session, so the command ran by groups on the routed databases, each with its
+own out folder (``-D results=build/final/results``). The groups and checks
+below are those that had finished when this record was written; the rest
+had not run or had not finished.
+
+Partition (``--only function,logic``, ``--only timing``, ``--only
+layout,decks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure or finding
+   * - design, size, structure, crossings, equiv, bench, coverage, rtl,
+       gatesim, mutants
+     - PASS
+     -
+   * - corners, parasitics, clocks, sdc, constrained, exceptions
+     - PASS
+     -
+   * - slack
+     - FAIL
+     - setup met in both modes at SS and FF; hold misses at one endpoint,
+       cfg_tap_shift to tap_shift, by 5.9 ps at SS and 2.3 ps at FF
+   * - electrical
+     - FAIL
+     - slew 0.341 ns against 0.32 ns on two pins at SS
+       (rotation.rotation_sum[0][41]); scan_in[0] and scan_out[1] to
+       scan_out[3] meet flops with no port buffer
+   * - placement, grid, macros, lvs
+     - PASS
+     -
+   * - antenna
+     - N/A
+     - the kit has no antenna rules
+   * - routing, power, ir, drc
+     - not finished
+     -
+
+Top. The ``--only logic,function`` run (with the partition's tree-stage
+views) passed design, size, structure, equiv, rtl, bench, coverage, gatesim
+and mutants. Its crossings failed on the 24 scan inputs of the partitions,
+which are now listed as a static crossing, and the ``--only
+timing,crossings`` run on the routed partition's views then passed
+crossings, corners and parasitics and failed:
+
+- slack: setup -36 ps at SS on 14 endpoints (command_engine.tap_req_data
+  into partition 4), and hold -111 ps at SS, -81 ps at TT and -66 ps at FF
+  on up to 321 endpoints, the partitions' fold_out_data into the spine
+  registers. The top's tree and repair were built against the tree-stage
+  views, whose clock-to-output is longer than the routed partition's, as
+  the tool notes warned for this kit.
+- electrical: 55 pins over the 0.32 ns slew limit at SS (worst 0.513 ns on
+  input buffers), and scan_out[27] without a port buffer.
+
+The ``--only layout,decks`` run passed placement and grid, and failed
+macros, because the abstract that the top was built with differs from the
+routed partition's in 12 obstruction layers. The rest had not finished.
+
+Own checks on the final databases: the scan flush passed on both levels
+(partition 5 passed, chains of 1,256 and 1,257 flops; top 29 passed, 32,580
+flops on a chain), and the level figures passed (17 of 17: SLVT 10.3% and
+9.7%, partition utilization 58.96%, channels 9.72 um, no fakeram7_128x64).
+The four-state simulation of the frozen RTL passed (12 of 12) and the
+latency check passed (10 of 10: bin latency 13 of at most 14, rotation
+latency 13 of at most 16). Flat timing across the hierarchy was not run on
+this pass's results, because it reads the parasitics of both levels' timing
+runs and the top's had not finished.

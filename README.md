@@ -26,18 +26,19 @@ uncertainty, propagated clocks and extracted parasitics.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Setup at 1.0 GHz, SS, after routing | slack >= 0 | PART_SETUP | -1.23 ps, TNS -2.64 ps (flow's final report, on the partition's tree-stage views) | flow reports |
+| Setup, SS and FF, extracted | slack >= 0 | met in both modes | -36 ps at SS, 14 endpoints into partition 4 (on the routed partition's views) | sign-off slack |
+| Hold, SS and FF, extracted | slack >= 0 | -5.9 ps at SS, -2.3 ps at FF, one endpoint | -111 ps at SS, -66 ps at FF, partition outputs into the spine registers | sign-off slack |
 | Setup and hold after global route | slack >= 0 | setup +3.6 ps, hold +20.0 ps, no overflow | setup +0.003 ps, hold +14.2 ps, no overflow | runs/first_full_pass.rst |
 | Detailed routing | no violation | 20 M4 spacing violations beside SRAM pins (router's count) | 0 (router's count) | runs/first_full_pass.rst |
-| Sign-off run of the level | SIGNOFF PASS | PART_SIGNOFF | TOP_SIGNOFF | runs/first_full_pass.rst |
+| Sign-off by groups (no whole run yet) | SIGNOFF PASS | FAIL on slack, electrical (two slews, four scan ports without buffers); passed design, size, structure, crossings, equiv, rtl, bench, coverage, gatesim, mutants, corners, parasitics, clocks, sdc, constrained, exceptions, placement, grid, macros, lvs; routing, power, ir, drc not finished | FAIL on slack, electrical (55 slews, one scan port), macros (abstract changed); passed design, size, structure, equiv, rtl, bench, coverage, gatesim, mutants, crossings, corners, parasitics, placement, grid; the rest not finished | runs/first_full_pass.rst, signoff/pending |
 | Block interval | 256 cycles | | 256 | bench workload run (sign-off bench) |
 | Bin latency | at most 14 cycles | | 13 (12 for even partitions) | bench workload run (sign-off bench) |
 | Rotation latency | at most 16 cycles | | 13 | bench rotation run (sign-off bench) |
-| SLVT share | at most 25% | 6.0% placed | 8.2% placed | level figures on the placed databases of an earlier build |
-| Partition utilization | 56% | 55.5% placed, 59% after global route (flow report) | | flow reports, design plan section "RTL freeze" |
-| Channels between partitions | at most 10 um | | 9.72 um | level figures |
+| SLVT share | at most 25% | 10.3% of 56,825 cells | 9.7% of 18,326 cells | level figures (scripts/checks) on the final databases |
+| Partition utilization | 56% | 58.96% final (cells, taps and macros over the core); 55.5% placed | | level figures, design plan section "RTL freeze" |
+| Channels between partitions | at most 10 um | | 9.72 um, all four | level figures on the final database |
 | Static IR drop | 0.5% partition, 2.5% top | not run by sign-off | 0.72% VDD, 0.88% VSS (flow's own analysis of the top alone) | flow final report |
-| fakeram7_128x64 in a netlist | none | none | none | level figures, make check-withdrawn |
+| fakeram7_128x64 in a netlist | none | none in the synthesized and final netlists | none | level figures on the final netlists |
 | Cells after synthesis | | 52,478 | 11,841 of its own | synthesis report, sign-off size |
 
 P = 6 was chosen from these counts: P x partition + top is 317,815 at P = 6
@@ -74,14 +75,17 @@ Open:
   beside the tap SRAMs' read data pins. The stacked macros need a wider gap
   or a routing blockage beside their pins, which is a floorplan change.
 - The top was placed, given its tree and routed against the partition's
-  tree-stage views, not the routed ones. Its setup reads -1.23 ps in the
-  flow's final report. The planned clock trunk up the south channel is not
-  built; the stock tree builder balances the partitions by their views.
+  tree-stage views, not the routed ones. Against the routed views it misses
+  setup by 36 ps and hold by up to 111 ps (SS). It must be rebuilt on the
+  routed partition's views. The planned clock trunk up the south channel is
+  not built; the stock tree builder balances the partitions by their views.
+- Slew repair at both levels, port buffers on the stitched scan ports, and
+  the partition's one hold endpoint (5.9 ps) are open (signoff/pending).
 - Each scan flop's SI path took a hold buffer (4,219 in the partition), 4%
   of the core. Ordering the chains along the clock tree would save most.
-- The partition's placed utilization is 55.5% against the 56% target; the
-  routed design stands at 59% with the tree and hold cells (design plan,
-  section "RTL freeze").
+- The partition's placed utilization is 55.5%, below the 56% target, and
+  the final design's is 58.96% with the tree and hold cells (design plan,
+  section "RTL freeze"). The die was not resized at freeze.
 - Review finding DR-15 is open: the error source must take its
   timing from the frame timing of the bins, and a block that accepts errors
   on a slot grid of its own is not built.
