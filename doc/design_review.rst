@@ -164,7 +164,7 @@ changed the design, one was already handled, and one is open.
      - ``fold_out_first`` is added to the partition and the top. It marks the
        first output cycle of every block, including the first after a reset
        or after a ``bin_in_first`` inside a block.
-     - ``+test=core_reset`` (reset after 100 output cycles of a block), with a
+     - ``+test=core_reset`` (reset about 100 output cycles into a block), with a
        bench receiver that frames blocks on the flag and is not reset with
        the core, and the flag checked on every output cycle of every run
    * - DR-14
