@@ -528,13 +528,22 @@ edge. It routes M1 to M6.
 - The even tap bank is a stack of ten macros along the west edge, mirrored so
   that its pins face east, into the datapath. The odd bank is a stack of ten
   along the east edge as drawn, pins facing west.
-- Within a stack the macros abut with no halo. Row 0 and row 1 of a column sit
-  next to each other (column 0 row 0, column 0 row 1, column 1 row 0, and so
-  on), so a column's shared write data and its 2:1 read select stay local.
+- Within a stack the macros stand 12 M4 pitches (0.576 um) apart, too little
+  for a row. Row 0 and row 1 of a column sit next to each other (column 0
+  row 0, column 0 row 1, column 1 row 0, and so on), so a column's shared
+  write data and its 2:1 read select stay local. In the first full pass the
+  stacks abutted, and the router left 20 M4 spacing violations between a
+  pin near one macro's lower edge and the obstruction of the macro below.
+- Every macro's origin lies on a multiple of the M4 pitch (0.048 um), which
+  puts the kit's signal pins on the M4 tracks. On the first pass's origins
+  (1.08 um above the die's edge plus multiples of 6 um) every pin sat half a
+  track off.
 - The history macros sit below the stacks, macro 0 in the south-west corner
   (mirrored) and macro 1 in the south-east corner (as drawn), pins facing in.
 - Every macro sits flush with the edge it lines, so that no short row forms
-  between a macro and the edge.
+  between a macro and the edge. The history macros stand 0.024 um above the
+  south edge of the core, which puts them on the track grid and leaves no
+  room for a row.
 - A band along each inner face is left for the read capture registers and
   the hold buffers that the macro inputs need (50 ps of hold in the kit's
   views).
@@ -568,8 +577,9 @@ which gave 10,532 um2 of cells after placement repair plus macros.
      - 139.32 x 139.32
 
 The core is 1.08 um inside the die. The macro columns are 10 x 6.0 + 42.0 =
-102 um high, with no halo between a stack and its history macro, so the
-square core leaves 35 um of rows above the stacks across its whole width.
+102 um high, and with the 0.576 um gaps above the history macro and between
+the tap macros 108.4 um, so the square core leaves 28.8 um of rows above the
+stacks across their width.
 Placement on this outline gives 10,517 um2, 55.9% of the core. The outline
 becomes a goal on die_area_um2 at RTL freeze.
 
@@ -804,7 +814,7 @@ Partition pins
   The north edge carries 570 signal pins: 138 for tap requests, 129 each for
   tap responses and the gradient, 65 for the matrix, 41 for folded bins, 34
   for bins, 18 for errors, 9 for scan, 5 for configuration, clk and rst_n.
-  The stacks end 35 um below the north edge, so the whole 139.32 um edge is
+  The stacks end 28.8 um below the north edge, so the whole 139.32 um edge is
   free for pins. On M5 (48 nm pitch) that is 2,902 tracks, and with a pin on
   every second track the 570 pins take 39% of the 1,451 places.
 

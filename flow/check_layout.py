@@ -36,6 +36,9 @@ TARGETS = {
 
 FLOP_PATTERN = re.compile(r"^(DFF|SDF)")
 SCAN_PATTERN = re.compile(r"^SDF")
+# The vertical gap between stacked SRAMs (design plan, section "Partition
+# floorplan"): 12 pitches of 0.048 um on M4.
+STACK_GAP_UM = 0.576
 
 
 class Report:
@@ -186,13 +189,15 @@ def check_part_macros(report, block):
                 overlaps += 1
     report.check("macros:overlap", overlaps == 0, f"{overlaps} overlapping pairs")
 
-    # Stacks abut, so rows and cells stay out of them except through the halo.
+    # Stacked macros stand 12 M4 pitches apart (design plan, section
+    # "Partition floorplan"), too little for a row, so rows and cells stay out
+    # of a stack except through the halo.
     for side, select in (("west", lambda box: box.xMin() == core.xMin()),
                          ("east", lambda box: box.xMax() == core.xMax())):
         stack = sorted((inst.getBBox() for inst in macros if select(inst.getBBox())), key=lambda box: box.yMin())
         gaps = [microns(block, upper.yMin() - lower.yMax()) for lower, upper in zip(stack, stack[1:])]
-        report.check(f"macros:stack/{side}", len(stack) == 11 and all(gap == 0 for gap in gaps),
-                     f"{len(stack)} macros, gaps {sorted(set(gaps))} um")
+        report.check(f"macros:stack/{side}", len(stack) == 11 and all(abs(gap - STACK_GAP_UM) < 1e-6 for gap in gaps),
+                     f"{len(stack)} macros, gaps {sorted(set(gaps))} um, planned {STACK_GAP_UM} um")
 
     keep_outs = []
     for inst in macros:

@@ -48,8 +48,20 @@ export TNS_END_PERCENT = 100
 # Timing is repaired in POST_CTS_TCL, after the SDC is read again, because the
 # port delays count from the clock arrival of the built tree.
 export HOLD_SLACK_MARGIN = 20
+# Slew and load are repaired to 85% of their limits. In the first full pass
+# a net repaired to the limit at global route read 0.341 ns against 0.32 ns
+# once routed.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
+
+# ROUTING
+# Slew, load and hold left after detailed routing are repaired on the routed,
+# extracted design before the fillers go in, and only the changed nets are
+# routed again (flow/route_eco.tcl).
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
+export ECO_HOLD_MARGIN = 10

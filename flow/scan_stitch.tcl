@@ -80,6 +80,26 @@ proc by_x {insts} {
   return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
 }
 
+# PORT BUFFERS
+# A buffer beside the port's pin, inside the core. For an input it drives a
+# new net, which it returns; for an output it drives the port's net.
+set ::scan_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set ::scan_core [$block getCoreArea]
+proc port_buffer {bterm in_net out_name {out_net ""}} {
+  set block [ord::get_db_block]
+  set name "scan_port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
+  set buffer [odb::dbInst_create $block $::scan_buffer_master $name]
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$::scan_core xMin]), [$::scan_core xMax] - 1000)}]
+  set y [expr {min(max([$box yCenter], [$::scan_core yMin]), [$::scan_core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {$out_net eq ""} { set out_net [odb::dbNet_create $block $out_name] }
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm Y] connect $out_net
+  return $out_net
+}
+
 # STITCH
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set chains_by_domain [dict create]
@@ -99,11 +119,14 @@ foreach {bit domain} $plan {
 
   set scan_in [$block findBTerm "scan_in\[$bit\]"]
   set scan_out [$block findBTerm "scan_out\[$bit\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_$bit"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$bit"]
+    $scan_in connect $port_net
   }
+  # The port's global-placement buffering ran while the port was unused, so
+  # the chain's first flop is reached through a buffer of its own.
+  set previous [port_buffer $scan_in $port_net "scan_in_${bit}_buffered"]
   foreach inst $order {
     set si [$inst findITerm SI]
     $si disconnect
@@ -124,10 +147,14 @@ foreach {bit domain} $plan {
     odb::dbNet_destroy $old
   }
   if {[llength [$previous getBTerms]]} {
-    # A flop that already drives an output port gets a buffer for the chain end.
+    # A chain end that already drives an output port is not expected here.
     utl::error FLW 922 "Chain $bit ends on a net with a port: [$previous getName]."
   }
-  $scan_out connect $previous
+  # The chain end reaches its port through a buffer, as every switching port
+  # does, so the flop's output never drives the top's wire.
+  set out_net [odb::dbNet_create $block "scan_out_${bit}_port"]
+  $scan_out connect $out_net
+  port_buffer $scan_out $previous "" $out_net
   puts $report "scan_in\[$bit\] $domain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
 }
 close $report

@@ -50,22 +50,33 @@ foreach side {early late} {
 set history_master [[lindex [dict get $history_macros early] 0] getMaster]
 set history_width [expr {[$history_master getWidth] / double($dbu)}]
 set history_height [expr {[$history_master getHeight] / double($dbu)}]
-place_fixed [lindex [dict get $history_macros early] 0] $core_left $core_bottom MY
+# The kit's SRAM signal pins are centred 0.012 um above a multiple of the M4
+# pitch (0.048 um) from the macro's origin, and the M4 tracks lie 0.012 um
+# above a multiple of it from the die's, so every macro row starts on a
+# multiple of the pitch. Off that grid each pin sits half a track off.
+set m4_pitch 0.048
+proc on_track {y pitch} { return [expr {ceil($y / $pitch - 1e-6) * $pitch}] }
+set history_y [on_track $core_bottom $m4_pitch]
+place_fixed [lindex [dict get $history_macros early] 0] $core_left $history_y MY
 place_fixed [lindex [dict get $history_macros late] 0] \
-  [expr {$core_right - $history_width}] $core_bottom R0
+  [expr {$core_right - $history_width}] $history_y R0
 
 # TAP STACKS
 # The two rows of one column sit next to each other, so the read select of
-# each column has both inputs at hand. The stacks abut with no halo.
+# each column has both inputs at hand. Stacked macros abutting left the
+# router M4 spacing violations at the pin edge between a pin near one macro's
+# lower edge and the obstruction of the macro below, so each macro stands
+# 12 M4 pitches (0.576 um) above the one below it.
+set stack_gap [expr {12 * $m4_pitch}]
 foreach {bank x_side orientation} {even west MY odd east R0} {
   set stack [lsort -integer -index 0 [lsort -integer -index 1 [dict get $tap_macros $bank]]]
   set tap_master [[lindex $stack 0 2] getMaster]
   set tap_width [expr {[$tap_master getWidth] / double($dbu)}]
   set tap_height [expr {[$tap_master getHeight] / double($dbu)}]
   set x [expr {$x_side eq "west" ? $core_left : $core_right - $tap_width}]
-  set y [expr {$core_bottom + $history_height}]
+  set y [on_track [expr {$history_y + $history_height + $stack_gap}] $m4_pitch]
   foreach entry $stack {
     place_fixed [lindex $entry 2] $x $y $orientation
-    set y [expr {$y + $tap_height}]
+    set y [on_track [expr {$y + $tap_height + $stack_gap}] $m4_pitch]
   }
 }
