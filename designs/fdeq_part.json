@@ -11,7 +11,8 @@
     "data": ["tests/cases/*/*.hex"],
     "instance": "dut.partition[0].part",
     "plusargs": ["+test=workload", "+test=gaps", "+test=tap_idle", "+test=tap_traffic",
-                 "+test=core_reset", "+test=fabric_reset", "+test=rotation", "+test=flags"]
+                 "+test=core_reset", "+test=fabric_reset", "+test=rotation", "+test=flags",
+                 "+test=pair_gaps"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tracker.py",

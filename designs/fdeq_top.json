@@ -14,7 +14,8 @@
     "inc": [],
     "data": ["tests/cases/*/*.hex"],
     "plusargs": ["+test=workload", "+test=gaps", "+test=tap_idle", "+test=tap_traffic",
-                 "+test=core_reset", "+test=fabric_reset", "+test=rotation", "+test=flags"]
+                 "+test=core_reset", "+test=fabric_reset", "+test=rotation", "+test=flags",
+                 "+test=pair_gaps"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tracker.py",

@@ -17,6 +17,12 @@ requirements, in which nothing was run. Each case was turned into a test or
 an assertion and run on the design as it then stood. Four of them held and
 changed the design, one was already handled, and one is open.
 
+DR-19 came from bench runs with idle cycles inside a pair while an error block
+was in use, which no committed case had. The frozen RTL followed the
+specification and the reference model did not, so the model and the wording
+of the specification changed and the RTL did not. It was not put before a
+separate set of reviewers.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 34 30 22
@@ -218,3 +224,27 @@ changed the design, one was already handled, and one is open.
        decodes the transfer as if it had just arrived.
      - Bench accesses in the first hclk cycle after hresetn rises and after
        rst_n rises
+   * - DR-19
+     - medium
+     - The model left out three stream rules that the RTL follows. With one
+       idle cycle inside pair 0 of a block whose error block is in use, the
+       RTL stops using the error block and the model went on updating the
+       taps, so the bench failed on folded bin 0 of the next block. The
+       model also stopped an error block at an ``err_in_first`` on a later
+       bin, where the rules ignore it. A block that started at t_e + 7 with
+       one idle cycle inside pair 0 took the new matrix in the RTL, as the
+       partition timing table says, but not in the model, which switched at
+       the first bin as the top-port timing text said.
+     - The model uses an error only when the earlier bin of its pair came in
+       the cycle before the later bin, reads ``err_in_first`` only with an
+       earlier bin, and takes a pending matrix with the later bin of pair 0.
+       The top-port timing now states the switch on that bin, t_p >= t_e + 9,
+       which is t_b >= t_e + 8 without a gap inside pair 0, so the rotation
+       latency of 13 and the boundary of DR-14 stand. No committed case
+       changed. Open: whether the FFT ever leaves a gap inside a pair is not
+       known. Every block in which it does loses the rest of its error block
+       and its gradient.
+     - ``+test=pair_gaps`` (gaps of 1 to 17 cycles inside pairs 0, 40, 64,
+       90, 100 and 127 with error blocks in use, ``err_in_first`` on later
+       bins, blocks at t_e + 7 and t_e + 6 with a gap inside pair 0), which
+       fails with the earlier model, and model tests of each rule

@@ -226,6 +226,9 @@ the initialization, and after each complete block, bins without
 block at that bin. The bins of the pairs already complete are folded and
 output as usual, and an unpaired earlier bin is dropped. The input should be
 contiguous within a block, and gaps of any length between blocks are allowed.
+Gaps inside a block are accepted as well, because the bins are counted by
+valid, but a gap inside a pair stops the use of the error block as stated
+below.
 
 Each block alternates a block parity. An error block is used only if the
 block two blocks earlier of the same parity was received in full since the
@@ -273,21 +276,29 @@ seen at the ports.
 
 Every block is rotated with one matrix, and the error bins that arrive in its
 slots are back-rotated with the same matrix. The partitions hold a new matrix
-as pending and make it active at the start of the next block. We write t_e
-for the cycle in which the last error bin of a block is at the error port,
-and t_b for the cycle in which the first bin of a later block is at the input
-port. That block and the error bins in its slots use the new matrix when
-t_b >= t_e + 8, and the older one otherwise. The pending matrix is used first
-by the back-rotation of the error bin of pair 0 of that block, which takes
-place 4 cycles after its slot (t_b + 1), so t_b = t_e + 8 means that the
-matrix was in every partition by cycle t_e + 13.
+as pending and make it active with the later bin of pair 0 of the next block.
+We write t_e for the cycle in which the last error bin of a block is at the
+error port, and t_p for the cycle in which the later bin of pair 0 of a later
+block is at the input port. That block and the error bins in its slots use
+the new matrix when t_p >= t_e + 9, and the older one otherwise. The pending
+matrix is used first by the back-rotation of the error bin of pair 0 of that
+block, which takes place 4 cycles after its slot (t_p), so t_p = t_e + 9
+means that the matrix was in every partition by cycle t_e + 13. A block cut
+before its pair 0 is complete takes no matrix.
+
+We write t_b for the cycle in which the first bin of the block is at the
+input port. Without a gap inside pair 0, t_p = t_b + 1, and the block uses the
+new matrix when t_b >= t_e + 8. A gap inside pair 0 moves the switch with
+t_p, so a block that starts at t_e + 7 with one idle cycle inside pair 0
+takes the new matrix.
 
 In back-to-back traffic the error of block n arrives with block n+2, whose
 last bin is at t_e, and block n+3 starts at t_e + 1. The new matrix is then
-used from block n+4 on. Block n+3 uses it when it starts at least 7 cycles
-after the last bin of block n+2. The bench reads the rotation latency from
-two runs that differ only in that gap, t_b = t_e + 7 and t_b = t_e + 8, and
-reports t_b + 5 - t_e for the first that uses the new matrix.
+used from block n+4 on. Block n+3 uses it when t_p >= t_e + 9, which takes
+at least 7 idle cycles after the last bin of block n+2 when its pair 0 has no
+gap. The bench reads the rotation latency from two blocks without a gap inside
+pair 0 that start at t_b = t_e + 7 and t_b = t_e + 8, and reports
+t_p + 4 - t_e (t_b + 5 - t_e) for the one that uses the new matrix.
 
 Taps updated with the error of block n are used from block n+3 on, provided
 block n+3 starts at least 6 cycles after the last bin of block n+2. A block

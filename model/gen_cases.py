@@ -106,6 +106,19 @@ def steered_errors(model, rng, target, gain, noise, quiet=()):
     return errors
 
 
+def with_pair_gaps(cycles, inside, rng, held=False):
+    """cycles with inside[p] idle cycles between the two bins of pair p"""
+    result = []
+    for c, inputs in enumerate(cycles):
+        result.append(inputs)
+        if c % 2 == 0 and c // 2 in inside:
+            gap = idle_cycles(inside[c // 2], rng)
+            for idle in gap:
+                idle.err_valid = int(held)
+            result += gap
+    return result
+
+
 def steered_traffic(rng, setup, targets, maker=random_bin, gain=0.1, noise=1.0, gaps=None, quiet=(),
                     missing=None, writes=()):
     """Blocks whose errors steer the matrix through targets[n], one per error block.
@@ -512,6 +525,65 @@ def case_flags():
     return stimulus, lines, setup, final, []
 
 
+def case_pair_gaps():
+    rng = random.Random(0x5EED0009)
+    config = arith.make_config(tap_adapt_en=1, rot_adapt_en=1, tap_shift=7, rot_shift=0)
+    setup = [(KIND_CFG_WRITE, 0, 0, config)]
+    target = (0.9, 0.3j, 0.3j, 0.9)
+
+    # idle cycles inside pairs ({pair: count}) and after each block
+    blocks = [
+        ({10: 2}, 0),                   # 0
+        ({}, 0),                        # 1
+        ({0: 1, 64: 5}, 0),             # 2, error of 0 stops at pair 0
+        ({127: 3}, 0),                  # 3, error of 1 used on pairs 0 to 126
+        ({40: 1}, 0),                   # 4, error of 2 used on pairs 0 to 39
+        ({}, 6),                        # 5, error of 3 used in full
+        ({0: 1}, 0),                    # 6, error of 4 unused, new matrix
+        ({}, 5),                        # 7, error of 5 used in full
+        ({0: 1}, 0),                    # 8, error of 6 unused, older matrix
+        ({90: 17, 100: 2}, 0),          # 9, error of 7 used on pairs 0 to 89
+        ({}, 0),                        # 10, error of 8 unused
+        ({}, 0),                        # 11
+    ]
+
+    # Block 4 holds err_in_valid high through its gap. Block 5 repeats
+    # err_in_first on the later bin of pair 30, and block 10 carries it on
+    # the later bin of pair 0 alone, where it must be ignored.
+    late_flags = {5: 30, 10: 0}
+    model = loaded_model(setup)
+    stimulus = idle_cycles(3)
+    starts = []
+    for n, (inside, after) in enumerate(blocks):
+        errors = None
+        if 2 <= n <= 10:
+            errors = steered_errors(model, rng, target, 0.2, 2.0)
+        cycles = block_cycles(random_block(rng), errors, err_first_pairs=() if n == 10 else (0,))
+        if n in late_flags:
+            cycles[2 * late_flags[n] + 1].err_first = 1
+        cycles = with_pair_gaps(cycles, inside, rng, held=n == 4) + idle_cycles(after)
+        starts.append(len(stimulus))
+        stimulus += cycles
+        for inputs in stimulus[model.cycle:]:
+            model.step(inputs)
+    model, lines, _ = simulate(stimulus, setup)
+
+    # Blocks 6 and 8 start 7 and 6 cycles after the error blocks that end
+    # with blocks 5 and 7, and pair 0 ends 2 cycles later.
+    assert [event.te_cycle for event in model.events] == [starts[6] - 7, starts[8] - 6]
+    for block, event, uses_new in ((6, model.events[0], True), (8, model.events[1], False)):
+        first = next(line for line in lines if line.src_cycle > starts[block] and not line.odd)
+        assert first.pair == 0 and first.src_cycle == starts[block] + 2
+        assert first.src_cycle - event.te_cycle == (9 if uses_new else 8)
+        assert bool(first.flags & 1) == uses_new
+    flagged = [line for line in lines if line.flags & 1]
+    assert [line.src_cycle for line in flagged] == [starts[6] + 2, starts[9] + 1]
+
+    checked = [(q, 2 * pair + q % 2) for pair in (0, 39, 40, 89, 126, 127) for q in (0, 1)]
+    final = final_checks(model, checked + spread_bins(rng, 6))
+    return stimulus, lines, setup, final, []
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -521,6 +593,7 @@ CASES = {
     "fabric_reset": case_fabric_reset,
     "rotation": case_rotation,
     "flags": case_flags,
+    "pair_gaps": case_pair_gaps,
 }
 
 

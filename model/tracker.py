@@ -5,7 +5,7 @@ import arith
 # TIMING AT THE TOP PORTS
 BIN_LATENCY_EVEN = 12       # later bin of a pair to its folded bin, partition 2m
 BIN_LATENCY_ODD = 13        # same for partition 2m+1
-MATRIX_SWITCH = 8           # t_e to the earliest t_b of a block that uses the new matrix
+MATRIX_SWITCH = 9           # t_e to the earliest later bin of pair 0 that takes the new matrix
 INIT_CYCLES = 160           # rst_n rising to the end of the tap initialization
 FLAG_MARGIN = 200           # first bin_in_first that the model accepts after rst_n rises
 
@@ -81,6 +81,7 @@ class Tracker:
         self.errors_used = 0
         self.early = [None] * count
         self.early_error = None
+        self.early_cycle = None
         self.sums = None
 
     # HOST ACCESS
@@ -129,7 +130,7 @@ class Tracker:
         if inputs.bin_first:
             if self.rise_cycle is not None and t < self.rise_cycle + FLAG_MARGIN:
                 raise ModelError(f"bin_in_first in cycle {t} is too close to the reset release")
-            self.start_block(t)
+            self.start_block()
         elif not self.in_block:
             return
 
@@ -139,6 +140,7 @@ class Tracker:
                 bin_value = inputs.bins[q]
                 self.early[q] = (bin_value, arith.equalize(self.taps[q][self.local], bin_value))
             self.early_error = error_inputs
+            self.early_cycle = t
         else:
             self.finish_pair(t, self.local // 2, inputs.bins, error_inputs)
 
@@ -147,7 +149,7 @@ class Tracker:
             self.history_valid[self.parity] = True
             self.in_block = False
 
-    def start_block(self, t):
+    def start_block(self):
         self.parity = self.blocks_since_reset % 2
         self.blocks_since_reset += 1
         self.use_history = self.history_valid[self.parity]
@@ -157,13 +159,11 @@ class Tracker:
         self.error_active = False
         self.errors_used = 0
         self.sums = [[(0, 0)] * 4 for _ in range(self.partitions)]
-        self.switch_matrix(t)
 
     # MATRIX SWITCH
-    # The block takes the newest matrix that is due by its first bin and
-    # keeps it for its rotation and the back-rotation in its slots. Flag bit
-    # 0 waits for the first line produced, because a block may be cut before
-    # its first pair is complete.
+    # The block takes the newest matrix that is due by the later bin of its
+    # pair 0 and keeps it for its rotation and the back-rotation in its
+    # slots. A block cut before that bin takes none.
 
     def switch_matrix(self, t):
         while self.matrix_pending and self.matrix_pending[0].te_cycle + MATRIX_SWITCH <= t:
@@ -171,12 +171,13 @@ class Tracker:
             self.matrix = self.switch_event.matrix
 
     # ERROR SLOT
-    # Both cycles of a pair must carry err_in_valid, and err_in_first in
-    # either cycle counts as a flag in this slot.
+    # Both cycles of a pair must carry err_in_valid, and its two bins must
+    # come in consecutive cycles. err_in_first counts only in the cycle of
+    # the earlier bin.
 
-    def error_used(self, pair, early, late):
-        present = early[0] and late[0]
-        flagged = early[1] or late[1]
+    def error_used(self, pair, early, late, contiguous):
+        present = early[0] and late[0] and contiguous
+        flagged = early[1]
         if pair == 0:
             self.error_active = bool(present and flagged and self.use_history)
         else:
@@ -184,8 +185,10 @@ class Tracker:
         return self.error_active
 
     def finish_pair(self, t, pair, bins, late_error):
+        if pair == 0:
+            self.switch_matrix(t)
         fields = arith.config_fields(self.config)
-        used = self.error_used(pair, self.early_error, late_error)
+        used = self.error_used(pair, self.early_error, late_error, t == self.early_cycle + 1)
         history = self.history[self.parity]
         outputs = []
 

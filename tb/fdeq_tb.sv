@@ -870,9 +870,9 @@ module fdeq_tb;
   // ROTATION LATENCY
   // A flagged line of pair 0 starts the block that took up a new matrix. The
   // first block after the error block is either that block or one that kept
-  // the older matrix.
-  int switch_gap_min = -1;  // t_b - t_e of first blocks that took up the new matrix
-  int keep_gap_max = -1;  // t_b - t_e of first blocks that kept the older one
+  // the older matrix. Both are timed by the later bin of their pair 0.
+  int switch_gap_min = -1;  // later bin of pair 0 - t_e, first blocks that took up the new matrix
+  int keep_gap_max = -1;  // later bin of pair 0 - t_e, first blocks that kept the older one
 
   function automatic int block_start_before(input int cycle);
     for (int i = cycle; i >= 0; i--) begin
@@ -890,24 +890,38 @@ module fdeq_tb;
     return -1;
   endfunction
 
+  // The later bin of pair 0 is the next valid cycle, or -1 when a flag or a
+  // core reset cuts the block there.
+  function automatic int pair_0_end(input int block_start);
+    for (int i = block_start + 1; i < stim_count; i++) begin
+      if (!stim_mem[i][4] || (stim_mem[i][0] && stim_mem[i][1]))
+        return -1;
+      if (stim_mem[i][0])
+        return i;
+    end
+    return -1;
+  endfunction
+
   task automatic note_matrix_switch(input int error_end, input int src_cycle);
     int block_start;
     int first_start;
+    int first_end;
     block_start = block_start_before(src_cycle);
     first_start = block_start_after(error_end);
     if (block_start <= error_end || first_start < 0)
       fail($sformatf("expect.hex: matrix of the error block ending in cycle %0d flagged in the block from cycle %0d",
                      error_end, block_start));
+    first_end = pair_0_end(first_start);
     if (first_start == block_start) begin
-      if (switch_gap_min < 0 || block_start - error_end < switch_gap_min)
-        switch_gap_min = block_start - error_end;
-    end else if (keep_gap_max < first_start - error_end) begin
-      keep_gap_max = first_start - error_end;
+      if (switch_gap_min < 0 || src_cycle - error_end < switch_gap_min)
+        switch_gap_min = src_cycle - error_end;
+    end else if (first_end >= 0 && keep_gap_max < first_end - error_end) begin
+      keep_gap_max = first_end - error_end;
     end
-    $display("fdeq_tb: matrix of the error block ending in cycle %0d first used by the block from t_e + %0d%s",
-             error_end, block_start - error_end,
-             first_start == block_start ? "" : $sformatf(", the block from t_e + %0d kept the older one",
-                                                        first_start - error_end));
+    $display("fdeq_tb: matrix of the error block ending in cycle %0d first used by the block with pair 0 at t_e + %0d%s",
+             error_end, src_cycle - error_end,
+             first_start == block_start || first_end < 0 ? "" :
+             $sformatf(", the block with pair 0 at t_e + %0d kept the older one", first_end - error_end));
   endtask
 
   task automatic check_line(input int cycle, input int index);
@@ -1454,7 +1468,7 @@ module fdeq_tb;
       fail("no +test= given");
     if (test_name != "workload" && test_name != "gaps" && test_name != "tap_idle" &&
         test_name != "tap_traffic" && test_name != "core_reset" && test_name != "fabric_reset" &&
-        test_name != "rotation" && test_name != "flags")
+        test_name != "rotation" && test_name != "flags" && test_name != "pair_gaps")
       fail($sformatf("unknown test %s", test_name));
     load_case(test_name);
     core_reset_count = count_core_resets();
@@ -1509,9 +1523,9 @@ module fdeq_tb;
     // earlier than the earliest that took up the new one.
     if (test_name == "rotation") begin
       if (switch_gap_min < 0 || keep_gap_max != switch_gap_min - 1)
-        fail($sformatf("rotation case lacks the pair of blocks that pins the rotation latency (earliest switch at t_e + %0d, latest kept at t_e + %0d)",
+        fail($sformatf("rotation case lacks the pair of blocks that pins the rotation latency (earliest switch with pair 0 at t_e + %0d, latest kept with pair 0 at t_e + %0d)",
                        switch_gap_min, keep_gap_max));
-      $display("FIGURE rotation_latency_cycles %0d", switch_gap_min + 5);
+      $display("FIGURE rotation_latency_cycles %0d", switch_gap_min + 4);
     end
 
     if (test_name == "core_reset" && receiver_resets_inside == 0)

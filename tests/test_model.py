@@ -289,6 +289,53 @@ def test_error_slot_rules():
         assert len(sim.events) == (1 if used == 128 else 0)
 
 
+def with_gap(cycles, position, count, held=False):
+    """cycles with count idle cycles before local cycle position"""
+    gap = idle(count)
+    for inputs in gap:
+        inputs.err_valid = int(held)
+    return cycles[:position] + gap + cycles[position:]
+
+
+@pytest.mark.parametrize("pair, count, held", [(0, 1, False), (40, 3, False), (40, 1, True), (127, 1, False)],
+                         ids=["pair_0", "pair_40", "pair_40_held", "pair_127"])
+def test_gap_inside_pair_stops_error_block(pair, count, held):
+    rng = random.Random(14)
+    third = with_gap(block(rng), 2 * pair + 1, count, held)
+    sim = model()
+    lines, _ = tracker.run(sim, block(rng) + block(rng) + third + block(rng, errors=False))
+    assert len(lines) == 4 * 256
+    assert all(line.out_cycle - line.src_cycle in (12, 13) for line in lines)
+    changed = [p for p in range(128) if sim.taps[0][2 * p] != arith.INITIAL_TAPS]
+    assert all(p < pair for p in changed)
+    assert len(changed) >= pair - 2
+    assert not sim.events
+
+    # the same gap after the later bin leaves the error block in use
+    rng = random.Random(14)
+    third = with_gap(block(rng), 2 * pair + 2, count, held)
+    sim = model()
+    tracker.run(sim, block(rng) + block(rng) + third)
+    assert len(sim.events) == 1
+
+
+def test_err_first_ignored_in_later_bin_cycle():
+    rng = random.Random(15)
+    third = block(rng)
+    third[2 * 30 + 1].err_first = 1
+    sim = model()
+    tracker.run(sim, block(rng) + block(rng) + third)
+    assert len(sim.events) == 1
+
+    # a flag of pair 0 in the cycle of its later bin alone starts nothing
+    third = block(rng, err_first=())
+    third[1].err_first = 1
+    sim = model()
+    tracker.run(sim, block(rng) + block(rng) + third)
+    assert all(words == [arith.INITIAL_TAPS] * 256 for words in sim.taps)
+    assert not sim.events
+
+
 def test_taps_used_from_block_n_plus_3():
     rng = random.Random(8)
     blocks = [block(rng, errors=n >= 2) for n in range(4)]
@@ -395,6 +442,31 @@ def test_matrix_switch_boundary(gap, uses_new):
     assert len(flagged) == 1 and flagged[0].te_cycle == event.te_cycle
 
 
+def test_matrix_switch_at_later_bin_of_pair_0():
+    # idle cycles before block 3, idle cycles inside its pair 0, new matrix
+    for before, inside, uses_new in ((6, 1, True), (5, 1, False), (0, 8, True)):
+        rng = random.Random(9)
+        sim = model(arith.make_config(1, 1, 8, 0))
+        for _ in range(3):
+            run_block(sim, pulling_block(sim, rng), [])
+        event = sim.events[0]
+        tracker.run(sim, idle(before))
+        later = sim.cycle + 1 + inside
+        assert later == event.te_cycle + before + inside + 2
+
+        parity = sim.blocks_since_reset % 2
+        count = len(sim.lines)
+        tracker.run(sim, with_gap(pulling_block(sim, rng), 1, inside))
+        lines = sim.lines[count:]
+        history = sim.history[parity]
+        rotation = [matrix for matrix in (IDENTITY, event.matrix)
+                    if all(line.lanes[0] == arith.rotate(matrix, history[int(line.odd)][line.pair][2])
+                           for line in lines)]
+        assert rotation == [event.matrix if uses_new else IDENTITY]
+        assert lines[0].src_cycle == later
+        assert bool(lines[0].flags & 1) == uses_new
+
+
 def test_back_to_back_blocks_use_one_matrix_each():
     rng = random.Random(13)
     sim = model(arith.make_config(1, 1, 8, 0))
@@ -403,7 +475,7 @@ def test_back_to_back_blocks_use_one_matrix_each():
     for n, gap in enumerate(gaps):
         tracker.run(sim, idle(gap))
         start = sim.cycle
-        due = [event for event in sim.events if event.te_cycle + tracker.MATRIX_SWITCH <= start]
+        due = [event for event in sim.events if event.te_cycle + tracker.MATRIX_SWITCH <= start + 1]
         sources.append(due[-1] if due else None)
         expected = due[-1].matrix if due else IDENTITY
         candidates = [IDENTITY] + [event.matrix for event in sim.events]
@@ -564,7 +636,7 @@ def test_cma_converges_with_matrix_held(state):
 # CASE FILES
 
 def test_case_files_match_generator(tmp_path):
-    for name in ("tap_idle", "flags"):
+    for name in ("tap_idle", "flags", "pair_gaps"):
         gen_cases.write_case(str(tmp_path), name, *gen_cases.CASES[name]())
         for file_name in ("stim.hex", "expect.hex", "setup.hex", "final.hex", "ops.hex", "meta.hex"):
             with open(tmp_path / name / file_name) as fresh, \
