@@ -35,8 +35,16 @@ def large_bin(rng):
     return tuple((min(part(), 127), min(part(), 127)) for _ in range(2))
 
 
+def small_bin(rng):
+    return tuple((rng.randint(-16, 15), rng.randint(-16, 15)) for _ in range(2))
+
+
 def random_error(rng):
     return tuple((rng.randint(-8, 7), rng.randint(-8, 7)) for _ in range(2))
+
+
+def small_error(rng):
+    return tuple((rng.randint(-1, 1), rng.randint(-1, 1)) for _ in range(2))
 
 
 ZERO_ERROR = ((0, 0), (0, 0))
@@ -232,6 +240,23 @@ def halfway_parts(event, shift):
     parts = [sum(gradient[i][k] for gradient in event.gradients) for i in range(4) for k in range(2)]
     half = 1 << (shift - 1)
     return sum(part < 0 and -part % (2 * half) == half for part in parts)
+
+
+def step_products(bins, errors):
+    """parts[4i + 2j + k] lists part k of E_w,i conj(v_j) over an error block at the identity matrix"""
+    identity = arith.matrix_of(arith.IDENTITY_STATE)
+    parts = [[] for _ in range(8)]
+    for pair in range(PAIRS):
+        for partition in range(PARTITIONS):
+            error_w = arith.back_rotate(identity, errors[pair][partition])
+            for offset in range(2):
+                bin_value = bins[2 * pair + offset][partition]
+                for i in range(2):
+                    for j in range(2):
+                        product = arith.cmulc(error_w[i], bin_value[j])
+                        parts[4 * i + 2 * j].append(product[0])
+                        parts[4 * i + 2 * j + 1].append(product[1])
+    return parts
 
 
 def spread_bins(rng, count):
@@ -584,6 +609,38 @@ def case_pair_gaps():
     return stimulus, lines, setup, final, []
 
 
+def case_tap_steps():
+    rng = random.Random(0x5EED000A)
+    config = arith.make_config(tap_adapt_en=1, rot_adapt_en=0, tap_shift=8, rot_shift=0)
+    setup = [(KIND_CFG_WRITE, 0, 0, config)]
+
+    # The matrix stays at identity, so every tap product is a multiple of 64
+    # and many negative ones are halfway at tap_shift 8. Blocks 2 to 4 adapt
+    # at that step. Block 5 has no errors and takes the CFG_WRITE to
+    # tap_shift 0, so the write has one outcome. Blocks 6 and 7 then adapt at
+    # step 0, with small bins and errors to keep the taps off their limits.
+    bins = [random_block(rng) for _ in range(4)] + [random_block(rng, small_bin) for _ in range(4)]
+    errors = {n: random_errors(rng) for n in (2, 3, 4)}
+    for n in (6, 7):
+        errors[n] = [[small_error(rng) for _ in range(PARTITIONS)] for _ in range(PAIRS)]
+    stimulus = []
+    for n, block in enumerate(bins):
+        stimulus += block_cycles(block, errors.get(n))
+    ops = [(5 * BLOCK + 32, KIND_CFG_WRITE, 0, 0, arith.make_config(tap_adapt_en=1, tap_shift=0, rot_shift=0))]
+    model, lines, _ = simulate(stimulus, setup, ops)
+
+    # every I and Q part of every tap meets a negative halfway product at
+    # step 8, and zero and negative products at step 0
+    for n in (2, 3, 4):
+        parts = step_products(bins[n - 2], errors[n])
+        assert all(any(value < 0 and value % 256 == 128 for value in part) for part in parts)
+    for n in (6, 7):
+        parts = step_products(bins[n - 2], errors[n])
+        assert all(0 in part and min(part) < 0 for part in parts)
+    final = final_checks(model, spread_bins(rng, 16))
+    return stimulus, lines, setup, final, ops
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -594,6 +651,7 @@ CASES = {
     "rotation": case_rotation,
     "flags": case_flags,
     "pair_gaps": case_pair_gaps,
+    "tap_steps": case_tap_steps,
 }
 
 

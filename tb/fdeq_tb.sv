@@ -1468,7 +1468,8 @@ module fdeq_tb;
       fail("no +test= given");
     if (test_name != "workload" && test_name != "gaps" && test_name != "tap_idle" &&
         test_name != "tap_traffic" && test_name != "core_reset" && test_name != "fabric_reset" &&
-        test_name != "rotation" && test_name != "flags" && test_name != "pair_gaps")
+        test_name != "rotation" && test_name != "flags" && test_name != "pair_gaps" &&
+        test_name != "tap_steps")
       fail($sformatf("unknown test %s", test_name));
     load_case(test_name);
     core_reset_count = count_core_resets();

@@ -100,6 +100,15 @@ def test_step_rounding_is_symmetric():
     assert state == ((16383, 1), (1, -1), (0, 0), (16382, 2))
 
 
+def test_tap_step_at_shift_0_and_8():
+    error_w = ((64, 0), (0, 0))
+    for value, expected in ((-2, 8193), (2, 8191), (-3, 8193), (-6, 8194), (6, 8190)):
+        assert arith.update_taps(arith.INITIAL_TAPS, error_w, ((value, 0), (0, 0)), 8)[0] == (expected, 0)
+    taps = arith.update_taps(arith.INITIAL_TAPS, ((64, 64), (0, 0)), ((-3, 5), (0, 0)), 0)
+    assert taps == ((8064, 512), (0, 0), (0, 0), (8192, 0))
+    assert arith.update_taps(arith.INITIAL_TAPS, ((64, -64), (0, 0)), ((0, 0), (0, 0)), 0) == arith.INITIAL_TAPS
+
+
 def test_gradient_and_state():
     terms = arith.gradient_terms(((1, 0), (0, 0)), ((16, 0), (0, 16)))
     assert terms == ((16, 0), (0, -16), (0, 0), (0, 0))
@@ -636,7 +645,7 @@ def test_cma_converges_with_matrix_held(state):
 # CASE FILES
 
 def test_case_files_match_generator(tmp_path):
-    for name in ("tap_idle", "flags", "pair_gaps"):
+    for name in ("tap_idle", "flags", "pair_gaps", "tap_steps"):
         gen_cases.write_case(str(tmp_path), name, *gen_cases.CASES[name]())
         for file_name in ("stim.hex", "expect.hex", "setup.hex", "final.hex", "ops.hex", "meta.hex"):
             with open(tmp_path / name / file_name) as fresh, \
