@@ -60,8 +60,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # ROUTING
-# Slew, load and hold left after detailed routing are repaired on the routed,
-# extracted design before the fillers go in, and only the changed nets are
-# routed again (flow/route_eco.tcl).
+# The routed design is extracted and timed before the fillers go in. Its
+# repair (ECO_REPAIR = 1) stays off until its rerouting converges.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
+export ECO_REPAIR = 0
 export ECO_HOLD_MARGIN = 10

@@ -1,10 +1,13 @@
 # ROUTED REPAIR (ECO)
 # Sourced before the filler cells go in (PRE_FILLCELL_TCL), on the detailed
-# routed database. The design is extracted and timed at both corners. Slew
-# and load limits and hold below the margin are repaired by resizing and
-# delay cells, which are then legalized with every other cell held in place,
-# and only the nets whose pins changed or moved are routed again. Nothing is
-# done when nothing fails. Setup is reported, not repaired here.
+# routed database. The design is extracted and timed at both corners, and
+# the figures and the router's leftover violations go to route_eco.rpt.
+# With ECO_REPAIR = 1, slew and load limits and hold below the margin are
+# repaired by resizing and delay cells, legalized with every other cell held
+# in place, and the nets whose pins changed or moved are routed again. On
+# the partition that routing did not converge (604,786 violations 30% into
+# its first iteration, since the router took up every net again), so the
+# repair is off by default.
 
 set block [ord::get_db_block]
 set ::eco_report [open $::env(REPORTS_DIR)/route_eco.rpt w]
@@ -21,9 +24,7 @@ proc eco_extract {} {
   extract_parasitics -ext_model_file $rules
   set spef $::env(RESULTS_DIR)/route_eco.spef
   write_spef $spef
-  foreach corner [sta::corner_names] {
-    read_spef -corner $corner $spef
-  }
+  read_spef $spef
 }
 
 # The SDC is read again with the tree built, as after the tree stage, so that
@@ -40,18 +41,35 @@ proc eco_status {label} {
   set hold [worst_slack -min]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
-  eco_say [format "%s: setup %.1f ps, hold %.1f ps, slew %d, capacitance %d, fanout %d" \
-    $label $setup $hold $slew $cap $fanout]
-  return [list $setup $hold $slew $cap $fanout]
+  eco_say [format "%s: setup %.1f ps, hold %.1f ps, slew %d, capacitance %d" \
+    $label $setup $hold $slew $cap]
+  return [list $setup $hold $slew $cap]
 }
 
+# DRC LEFT BY THE ROUTER
+# The router stops after a set number of iterations, and the signal nets of
+# any violation it leaves are routed again below.
+set drc_nets [dict create]
+set drc_count 0
+set drc_report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach line [split [read $drc_report] "\n"] {
+  if {[string match "violation type:*" $line]} { incr drc_count }
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set drc_nets $name $net }
+  }
+}
+close $drc_report
+
 eco_time
-lassign [eco_status "routed"] setup hold slew cap fanout
+lassign [eco_status "routed"] setup hold slew cap
+eco_say "Router's violations left: $drc_count, on [dict size $drc_nets] signal nets"
 # Hold is repaired to this margin (ps) over the routed, extracted netlist.
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 
-if {$hold >= $eco_hold_margin && $slew == 0 && $cap == 0 && $fanout == 0} {
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) != 1} {
+  eco_say "Repair is off."
+} elseif {$hold >= $eco_hold_margin && $slew == 0 && $cap == 0 && $drc_count == 0} {
   eco_say "Nothing to repair."
 } else {
   # Every cell's place and master before the edits.
@@ -82,7 +100,7 @@ if {$hold >= $eco_hold_margin && $slew == 0 && $cap == 0 && $fanout == 0} {
   check_placement -verbose
 
   # The nets of every new, moved or resized cell are routed again.
-  set touched [dict create]
+  set touched $drc_nets
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
