@@ -74,7 +74,7 @@ CTS_HOOKS = flow/cts_prepare.tcl flow/cts_repair.tcl
 $(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(CTS_HOOKS) $(PART_SDC)
 	$(PART_ORFS) do-cts 2>&1 | tee $(WORK_DIR)/part-cts.log
 
-$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/4_cts.odb flow/route_eco.tcl
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/4_cts.odb
 	$(PART_ORFS) do-route 2>&1 | tee $(WORK_DIR)/part-route.log
 
 $(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb
@@ -114,7 +114,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) do-cts 2>&1 | tee $(WORK_DIR)/top-cts.log
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/route_eco.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-route 2>&1 | tee $(WORK_DIR)/top-route.log
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb

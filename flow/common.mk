@@ -58,10 +58,3 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
-
-# ROUTING
-# The routed design is extracted and timed before the fillers go in. Its
-# repair (ECO_REPAIR = 1) stays off until its rerouting converges.
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
-export ECO_REPAIR = 0
-export ECO_HOLD_MARGIN = 10
