@@ -100,3 +100,23 @@ ones in the final report. The DRC column gives the detailed router's count.
      - 0
      - 0 (router)
      - 141,231 um2 core
+   * - ``second_full_pass``
+     - partition
+     - frozen RTL, 52,478 cells, scan stitched
+     - detailed route, final, whole sign-off
+     - -2.7 (sign-off, SS)
+     - -2.7
+     - +6.1 (sign-off)
+     - 0
+     - 1 (sign-off routing)
+     - 18,813 um2, 59.06% final
+   * - ``second_full_pass``
+     - top, P = 6
+     - frozen RTL, 11,841 cells of its own
+     - detailed route, final, whole sign-off
+     - -9.2 (sign-off, SS)
+     - -14.6
+     - met (sign-off)
+     - 0
+     - 0 (router)
+     - 141,231 um2 core

@@ -11,35 +11,44 @@ partitions (`fdeq_part`) under a top (`fdeq_top`).
 
 ![Routed partition](runs/fdeq_part_routed.png)
 
-The design is not signed off. Both levels have been through the first full
-pass (runs/first_full_pass.rst): scan stitched, clock trees, detailed
-routing and GDS, and the sign-off command run on each level. The misses
-stand in signoff/pending with their figures. The RTL is frozen (design plan,
-section "RTL freeze").
+![Routed top](runs/fdeq_top_routed.png)
+
+The design is not signed off. Both levels went through a second full pass
+(runs/second_full_pass.rst): scan stitched, clock trees, detailed routing
+and GDS, and a whole `signoff run` of each level. The partition fails on
+setup (2.7 ps, two endpoints) and static IR drop (1.8%), with one routing
+violation open. The top fails on IR drop (12.5%), setup (9.2 ps), slew,
+port skew and one capacitance. Every miss stands in signoff/pending with
+its figure. The RTL is frozen (design plan, section "RTL freeze").
 
 ## Targets and results
 
-Figures come from the first full pass, built from commit 44b6ad2's RTL with
-the flow of commit 818b6e8 (runs/first_full_pass.rst), unless stated. Timing
-is at SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and 10 ps hold
-uncertainty, propagated clocks and extracted parasitics.
+Figures come from the second full pass, built from commit 44b6ad2's RTL with
+the flow of commit 2849df5 (runs/second_full_pass.rst), unless stated.
+Timing is at SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and 10 ps
+hold uncertainty, propagated clocks and extracted parasitics. Paths through
+the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Setup, SS and FF, extracted | slack >= 0 | met in both modes | -36 ps at SS, 14 endpoints into partition 4 (on the routed partition's views) | sign-off slack |
-| Hold, SS and FF, extracted | slack >= 0 | -5.9 ps at SS, -2.3 ps at FF, one endpoint | -111 ps at SS, -66 ps at FF, partition outputs into the spine registers | sign-off slack |
-| Setup and hold after global route | slack >= 0 | setup +3.6 ps, hold +20.0 ps, no overflow | setup +0.003 ps, hold +14.2 ps, no overflow | runs/first_full_pass.rst |
-| Detailed routing | no violation | 20 M4 spacing violations beside SRAM pins (router's count) | 0 (router's count) | runs/first_full_pass.rst |
-| Sign-off by groups (no whole run yet) | SIGNOFF PASS | FAIL on slack, electrical (two slews, four scan ports without buffers); passed design, size, structure, crossings, equiv, rtl, bench, coverage, gatesim, mutants, corners, parasitics, clocks, sdc, constrained, exceptions, placement, grid, macros, lvs; routing, power, ir, drc not finished | FAIL on slack, electrical (55 slews, one scan port), macros (abstract changed); passed design, size, structure, equiv, rtl, bench, coverage, gatesim, mutants, crossings, corners, parasitics, placement, grid; the rest not finished | runs/first_full_pass.rst, signoff/pending |
+| Whole sign-off run | SIGNOFF PASS | FAIL: ir, slack; routing open; 23 groups passed | FAIL: ir, slack, electrical, clocks; macros open; the rest in runs/second_full_pass.rst | `signoff run` of each level |
+| Setup, SS and FF, extracted | slack >= 0 | -2.7 ps at SS, 2 endpoints (rot_in_valid into back_rotation) | -9.2 ps at SS, 3 endpoints (rot_shift into rotation_estimator) | sign-off slack |
+| Hold, SS and FF, extracted | slack >= 0 | +6.1 ps | met | sign-off slack |
+| Setup and hold after global route | slack >= 0 | +1.8 ps, +20.0 ps, no overflow | +0.3 ps, +20.0 ps, no overflow | flow logs |
+| Detailed routing | no violation | 1 M3 spacing (sign-off routing) | 0 | sign-off routing |
+| DRC, LVS | stock-block classes only | pass, pass | see runs/second_full_pass.rst | sign-off drc, lvs |
+| Slew, capacitance | Liberty and SDC limits | met | 20 slews over 0.32 ns (worst 0.389 ns), one pin 0.02 fF over | sign-off electrical |
+| Port register skew | 50 ps (5%) | met | 57.6 ps at SS, 40 of 366 registers over | sign-off clocks |
+| Static IR drop | 0.5% partition, 2.5% top | 1.78% VDD, 1.82% VSS | 10.4% VDD, 12.5% VSS | sign-off ir |
 | Block interval | 256 cycles | | 256 | bench workload run (sign-off bench) |
-| Bin latency | at most 14 cycles | | 13 (12 for even partitions) | bench workload run (sign-off bench) |
-| Rotation latency | at most 16 cycles | | 13 | bench rotation run (sign-off bench) |
-| SLVT share | at most 25% | 10.3% of 56,825 cells | 9.7% of 18,326 cells | level figures (scripts/checks) on the final databases |
-| Partition utilization | 56% | 58.96% final (cells, taps and macros over the core); 55.5% placed | | level figures, design plan section "RTL freeze" |
-| Channels between partitions | at most 10 um | | 9.72 um, all four | level figures on the final database |
-| Static IR drop | 0.5% partition, 2.5% top | not run by sign-off | 0.72% VDD, 0.88% VSS (flow's own analysis of the top alone) | flow final report |
-| fakeram7_128x64 in a netlist | none | none in the synthesized and final netlists | none | level figures on the final netlists |
-| Cells after synthesis | | 52,478 | 11,841 of its own | synthesis report, sign-off size |
+| Bin latency | at most 14 cycles | | 13 (12 for even partitions) | bench, latency figures |
+| Rotation latency | at most 16 cycles | | 13 | bench, latency figures |
+| SLVT share | at most 25% | 10.4% of 57,019 cells | 9.7% of 18,014 cells | level figures on the final databases |
+| Partition utilization | 56% | 59.06% final (cells, taps and macros over the core); 56% placed | | level figures, flow report |
+| Channels between partitions | at most 10 um | | 9.72 um, all four | level figures |
+| fakeram7_128x64 in a netlist | none | none | none | level figures |
+| Scan flush | every chain | 5 passed (4 chains) | 29 passed (28 chains) | scripts/scan_flush.py on the final netlists |
+| Cells after synthesis | | 52,478 | 11,841 of its own | synthesis report |
 
 P = 6 was chosen from these counts: P x partition + top is 317,815 at P = 6
 and 419,997 at P = 8 after the first synthesis, against the 222,000
@@ -51,55 +60,60 @@ architects' estimate of 26,000 cells. The derivation is in the design plan.
 Closed in this state:
 
 - The specification (doc/interface.rst), the design plan, the review table
-  (DR-1 to DR-18) and the rebank note with its bit check
+  (DR-1 to DR-19) and the rebank note with its bit check
   (scripts/check_rebank.py).
-- The reference model (model/), cycle-exact at the top ports, with the
-  convergence test of the adaptation at R = I, a polarization swap and -I,
-  and 100,000 zero-mean updates that leave a tap and the matrix unchanged.
+- The reference model (model/), cycle-exact at the top ports. It now keeps
+  three stream rules that it had missed and the RTL had kept: an error is
+  used only when the two bins of its pair come in consecutive cycles,
+  err_in_first is ignored in the cycle of a later bin, and a pending matrix
+  takes effect with the later bin of pair 0 (DR-19). The pair_gaps case
+  covers them.
 - The RTL of both levels, frozen, and the top-level bench, written apart
-  from the RTL. Its eight runs pass bit-exact against the model's cases.
-  Coverage is 99.5% of lines and 99.0% of branches at the top and 100% in
-  the partition, and CI checks it.
-- Scan stitched by location at both levels and flushed by the project's own
-  simulation (scripts/scan_flush.py).
-- Both levels routed to GDS in the first full pass.
+  from the RTL. Its ten runs pass bit-exact against the model's cases.
+  Coverage is 100% in the partition and 99.5% of lines and 99.0% of
+  branches at the top, and CI checks it.
+- Both levels routed to GDS and signed off by whole runs, with every miss
+  listed. The partition's drc and lvs pass, its hold, slew and scan port
+  buffers are met, and its SRAM pins route clean on the new floorplan.
+- Scan stitched by location at both levels, with buffered ports, and
+  flushed by the project's own simulation.
 
 Open:
 
-- A whole `signoff run` of each level, and `make signoff` from a clean
-  checkout, have not run yet. This pass ran the sign-off command by groups on
-  the routed databases (runs/first_full_pass.rst says which groups finished
-  and what they found). Until a whole run, signoff/pending lists only the
-  misses seen so far.
-- The partition's detailed routing leaves about 20 M4 spacing violations
-  beside the tap SRAMs' read data pins. The stacked macros need a wider gap
-  or a routing blockage beside their pins, which is a floorplan change.
-- The top was placed, given its tree and routed against the partition's
-  tree-stage views, not the routed ones. Against the routed views it misses
-  setup by 36 ps and hold by up to 111 ps (SS). It must be rebuilt on the
-  routed partition's views. The planned clock trunk up the south channel is
-  not built; the stock tree builder balances the partitions by their views.
-- Slew repair at both levels, port buffers on the stitched scan ports, and
-  the partition's one hold endpoint (5.9 ps) are open (signoff/pending).
-- Each scan flop's SI path took a hold buffer (4,219 in the partition), 4%
+- Static IR drop at both levels (partition 1.8% against 0.5%, top 12.5%
+  against 2.5%). Both power grids need more metal, which is a floorplan
+  change at both levels.
+- Setup at both levels (2.7 ps and 9.2 ps), the top's slews and one
+  capacitance. A routed repair was tried as a flow stage and its rerouting
+  took up every net again, so it was removed (runs/second_full_pass.rst).
+- The top's port registers on clk spread 57.6 ps against 50 ps. The
+  planned clock trunk up the south channel is not built, and the stock
+  tree builder balances the partitions by their views.
+- The top was placed and routed with an abstract of the partition that
+  differs from the final one by 38 nm at its east edge on 12 layers, so
+  the top must be placed again.
+- One M3 spacing violation in the partition, left by the router.
+- Flat timing across the hierarchy fails: setup -23.8 ps at SS on the
+  top's fold_out_valid output, and hold -5.9 ps at SS and -13.2 ps at FF
+  inside the partitions at their tap SRAM inputs, which the partition alone
+  meets by 6.1 ps. Every path between the top and the partitions passes.
+- `make signoff` has not run from a clean checkout. The stages were run one
+  by one with ORFS's own targets in build/flow, and the sign-off command and
+  the project's checks were run on the results.
+- Each scan flop's SI path took a hold buffer (4,464 in the partition), 4%
   of the core. Ordering the chains along the clock tree would save most.
-- The partition's placed utilization is 55.5%, below the 56% target, and
-  the final design's is 58.96% with the tree and hold cells (design plan,
-  section "RTL freeze"). The die was not resized at freeze.
-- Review finding DR-15 is open: the error source must take its
-  timing from the frame timing of the bins, and a block that accepts errors
-  on a slot grid of its own is not built.
-- Mutants that survive: a clock gate's test pin (scan only), the
-  initialization term of the tap access (the host cannot reach the taps
-  during initialization), the rounding of ties at tap_shift 0 or 8 (no case
-  adapts taps at those steps), and two in the tap access whose effect is on
-  write responses, which the top never copies to its ports. Each is
-  reasoned, not proved.
-- A gap inside a pair is checked only by the bench's flags case. One scratch
-  case with such gaps, outside the committed set, disagreed with the model
-  and was not resolved.
-- The write queue depth change (DR-12) was reviewed by working its failing
-  case through the queue, not by a separate review.
+- The partition's final utilization is 59.06% against the 56% target
+  (56% placed). The die was not resized at freeze.
+- Review findings DR-15 (the error source must take its timing from the
+  frame timing of the bins) and the DR-19 question whether the FFT can
+  leave a gap inside a pair are open.
+- Mutants that survive, each reasoned and not proved: a clock gate's test
+  enable inverted at the back rotation's error gate, which acts in
+  functional mode like the weighted load stuck at 1, and neither changes
+  an output because the extra load edge always finds its inputs unchanged;
+  the initialization term of the tap access; and a tap access read issued
+  on a write, whose effect is on write responses, which the top never
+  copies to its ports.
 
 ## Building and testing
 
