@@ -211,8 +211,10 @@ Top, whole run (``signoff run signoff/fdeq_top.toml --record``):
      - the partition abstract that the top was built with differs from the
        final one on 12 layers
    * - drc, levels, record
-     - DRC_STATE
-     -
+     - not finished
+     - the run was still in drc an hour after it started, when this pass
+       was landed, so the top has no verdict line and no figures in
+       runs/signoff.csv
 
 The pending rows of the first pass for hold and the scan port buffers no
 longer had anything under them and were removed.

@@ -31,12 +31,12 @@ the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | FAIL: ir, slack; routing open; 23 groups passed | FAIL: ir, slack, electrical, clocks; macros open; the rest in runs/second_full_pass.rst | `signoff run` of each level |
+| Whole sign-off run | SIGNOFF PASS | FAIL: ir, slack; routing open; 23 groups passed | FAIL: ir, slack, electrical, clocks; macros open; 21 groups passed; drc, levels and record had not finished when this state landed | `signoff run` of each level |
 | Setup, SS and FF, extracted | slack >= 0 | -2.7 ps at SS, 2 endpoints (rot_in_valid into back_rotation) | -9.2 ps at SS, 3 endpoints (rot_shift into rotation_estimator) | sign-off slack |
 | Hold, SS and FF, extracted | slack >= 0 | +6.1 ps | met | sign-off slack |
 | Setup and hold after global route | slack >= 0 | +1.8 ps, +20.0 ps, no overflow | +0.3 ps, +20.0 ps, no overflow | flow logs |
 | Detailed routing | no violation | 1 M3 spacing (sign-off routing) | 0 | sign-off routing |
-| DRC, LVS | stock-block classes only | pass, pass | see runs/second_full_pass.rst | sign-off drc, lvs |
+| DRC, LVS | stock-block classes only | pass, pass | drc not finished, lvs pass | sign-off drc, lvs |
 | Slew, capacitance | Liberty and SDC limits | met | 20 slews over 0.32 ns (worst 0.389 ns), one pin 0.02 fF over | sign-off electrical |
 | Port register skew | 50 ps (5%) | met | 57.6 ps at SS, 40 of 366 registers over | sign-off clocks |
 | Static IR drop | 0.5% partition, 2.5% top | 1.78% VDD, 1.82% VSS | 10.4% VDD, 12.5% VSS | sign-off ir |
@@ -131,8 +131,8 @@ and coverage on both levels, the partition through global placement with the
 flow's constraint, layout and withdrawn-macro checks, `signoff run --early`
 on the placed partition and the synthesized top, and the bad inputs of the
 project's own checks. It ends with a line of the form `N passed, N failed`.
-On this machine (15 cores) it took 28 minutes in a clean clone while
-physical runs shared the machine.
+On this machine (15 cores) it took 21 minutes in a clean clone of commit
+2849df5 while physical runs and sign-off runs shared the machine.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes the
 hand-off views under build/handoff (GDS, abstract, Liberty for each corner,
