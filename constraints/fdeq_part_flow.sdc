@@ -18,6 +18,12 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x28 */fakeram_256x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x28 */fakeram_256x64}]
 
+# SRAM HOLD MARGIN
+# Flat timing across the top read hold at the tap SRAMs' inputs up to 19 ps worse than the partition alone did, so
+# the repair keeps 25 ps more at every SRAM. The sign-off SDCs keep the clock's own uncertainty.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input && name == clk"]
+set_clock_uncertainty -hold 35 $sram_clock_pins
+
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 

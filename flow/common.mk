@@ -48,6 +48,9 @@ export TNS_END_PERCENT = 100
 # Timing is repaired in POST_CTS_TCL, after the SDC is read again, because the
 # port delays count from the clock arrival of the built tree.
 export HOLD_SLACK_MARGIN = 20
+# Sign-off read setup 3 to 9 ps worse than the flow's last report in the second
+# full pass, so repair aims 10 ps past the clock.
+export SETUP_SLACK_MARGIN = 10
 # Slew and load are repaired to 85% of their limits. In the first full pass
 # a net repaired to the limit at global route read 0.341 ns against 0.32 ns
 # once routed.

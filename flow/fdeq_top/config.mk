@@ -44,6 +44,13 @@ export IO_PLACER_V = M5
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 
+# REPAIR
+# In the second full pass, buffers that drove 150 um of spine wire met the
+# flow's slew estimate with 15% to spare and read up to 0.389 ns against
+# 0.32 ns once routed and extracted, so the top repairs to 70% of the limits.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
+
 # FINISH
 # The partition's GDS is merged in for each of its instances.
 export ADDITIONAL_GDS = $(BLOCK_DIR)/6_final.gds

@@ -12,13 +12,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 1.0
+# Each partition's abstract is fed at its centre in sign-off's drop analysis,
+# about 180 mA a rail, so the straps above the partitions are dense.
+add_pdn_stripe -grid core -layer M7 -width 1.056 -spacing 0.416 -pitch 5.4 -offset 1.0
 
 # MESH
-# Bumps stand 40 um apart on each rail, so M8 and M9 carry one strap of each
-# rail every 40 um, 20 um apart, and each bump lands on an M9 strap.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40 -offset 10
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40 -offset 10
+# M8 and M9 carry only power, at their widest strap on a pitch of 40/7 um. Each
+# rail's bumps stand 40 um apart, so a bump lands on every seventh strap of its
+# rail, and the other rail's bumps lie 20 um away, on the straps between.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.857 -pitch 5.714 -offset 10
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.857 -pitch 5.714 -offset 10
 
 # VIAS
 # pdngen stacks V6 and V8 cuts closer than the deck allows, so their pitch is
