@@ -631,13 +631,15 @@ Power grid
      - Fed at
      - Static drop limit
    * - fdeq_part
-     - M1 rails on the cell rows, M5 straps (which also join the macros' M4
-       supply stripes), M6 straps, which are the supply pins
+     - M1 rails on the cell rows, M5 straps on a 2.7 um pitch, M5 straps on
+       a 0.96 um pitch over each SRAM (which join the macros' M4 supply
+       rails), M6 straps on a 2.16 um pitch, which are the supply pins
      - its M6 pins
      - 0.5% (3.5 mV at 0.7 V)
    * - fdeq_top
-     - M1 rails in the spine and channels, M7 straps over the whole die that
-       drop onto the partitions' M6 pins, M8 and M9 mesh
+     - M1 rails in the spine and channels, M7 straps 1.056 um wide on a
+       5.4 um pitch over the whole die that drop onto the partitions' M6
+       pins, M8 and M9 mesh of 2 um straps on a 40/7 um pitch
      - bump sites on M9
      - 2.5% (17.5 mV at 0.7 V)
 
@@ -654,8 +656,21 @@ of the workload run.
 Each rail has bump sites on a 40 um pitch, the VSS grid offset from the VDD
 grid by half a pitch in x and y. Each site lands on the M9 straps under a pad of about 16 um, and its points on
 those straps are the top's power sources, so the sign-off drop sees the real
-feed and not every strap end. The M8 and M9 straps run on the bump pitch, one
-of each rail under every site row and column.
+feed and not every strap end. M8 and M9 carry only power, so their straps are
+at the widest the rules allow (2 um) on a pitch of 40/7 um, and every seventh
+strap of a rail lies under a row or column of its bumps.
+
+The sign-off drop analysis counts each SRAM at its Liberty power for the
+workload (about 2.8 mW, nearly all of it clock pin energy) plus the 2 mW of
+the estimate, so 4.8 mW. The grids are sized for that figure, which is more
+than twice the 2 mW that the limit was set with. In the top's analysis, each
+partition is one load of about 126 mW, drawn from its M6 pins at the
+partition's centre line. That concentrates 180 mA a rail under each partition's centre,
+so the top's M7 straps are dense everywhere, not only at the bumps. In the
+partition's analysis, each SRAM's current enters at the middle of its M4 rails, so
+the macro grids put an M5 strap of each rail within 0.5 um of any point of
+a rail. The macro grids' offsets keep the straps 0.24 um clear of the
+macros' signal pin edge, which lies on the west in R0 and on the east in MY.
 
 Clock structure
 ---------------
