@@ -44,6 +44,15 @@ export IO_PLACER_V = M5
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 
+# CLOCK TREE
+# The register tree spans the 440 um spine. With the stock clustering its
+# level-3 buffers drove leaves 50 um away (140 ps a leaf), and 115 of the 366
+# port registers lay over 50 ps from the mean arrival after the tree. Smaller
+# clusters and a buffer every 60 um on the tree's wires left 52.
+export CTS_BUF_DISTANCE = 60
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_CLUSTER_SIZE = 20
+
 # REPAIR
 # In the second full pass, buffers that drove 150 um of spine wire met the
 # flow's slew estimate with 15% to spare and read up to 0.389 ns against
