@@ -64,6 +64,38 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
+# CLOCK GATE DELAY
+# The tree builder balances the gated branches only coarsely against the free
+# register tree. At the top the gated registers came about 40 ps ahead of the
+# free ones, which hold most port registers, so those lay late against the
+# mean arrival. CLOCK_GATE_DELAY buffers are put in front of each clock gate.
+if {[info exists ::env(CLOCK_GATE_DELAY)] && $::env(CLOCK_GATE_DELAY) > 0} {
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set feed [$clock_pin getNet]
+    if {$feed eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    for {set stage 0} {$stage < $::env(CLOCK_GATE_DELAY)} {incr stage} {
+      set name gate_delay_${gates}_$stage
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      set feed $net
+    }
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    incr gates
+  }
+  puts "Clock gates delayed by $::env(CLOCK_GATE_DELAY) buffers: $gates"
+  global_connect
+}
+
 # PORT BUDGETS
 # The SDC is read again with the tree built, so that every port delay counts
 # from the registers' mean clock arrival.

@@ -52,6 +52,9 @@ export PLACE_DENSITY = 0.60
 export CTS_BUF_DISTANCE = 60
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_CLUSTER_SIZE = 20
+# Two buffers in front of each clock gate bring the gated registers level with
+# the free tree: then no port register lay over 50 ps from the mean.
+export CLOCK_GATE_DELAY = 2
 
 # REPAIR
 # In the second full pass, buffers that drove 150 um of spine wire met the
