@@ -77,8 +77,12 @@ $(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(CTS_HOOKS) $(PART_SDC)
 $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/4_cts.odb
 	$(PART_ORFS) do-route 2>&1 | tee $(WORK_DIR)/part-route.log
 
-$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb
+# The final database takes the routed setup repair (flow/eco_vt.tcl), timed
+# with the functional mode's sign-off SDC.
+$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb flow/eco_vt.tcl constraints/fdeq_part_func.sdc
 	$(PART_ORFS) do-finish 2>&1 | tee $(WORK_DIR)/part-finish.log
+	cp constraints/fdeq_part_func.sdc $(PART_RESULTS)/eco_func.sdc
+	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl 2>&1 | tee $(WORK_DIR)/part-eco.log
 
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
 	$(PART_ORFS) do-gds 2>&1 | tee $(WORK_DIR)/part-gds.log
@@ -117,8 +121,10 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-route 2>&1 | tee $(WORK_DIR)/top-route.log
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/eco_vt.tcl constraints/fdeq_top_func.sdc
 	$(TOP_ORFS) do-finish 2>&1 | tee $(WORK_DIR)/top-finish.log
+	cp constraints/fdeq_top_func.sdc $(TOP_RESULTS)/eco_func.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl 2>&1 | tee $(WORK_DIR)/top-eco.log
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds
 	$(TOP_ORFS) do-gds 2>&1 | tee $(WORK_DIR)/top-gds.log
