@@ -2,15 +2,15 @@ name,figure,value
 fdeq_part,bench_bin_latency_cycles,13
 fdeq_part,bench_block_interval_cycles,256
 fdeq_part,bench_rotation_latency_cycles,13
-fdeq_part,cell_area_um2,7892.33
+fdeq_part,cell_area_um2,7942.06
 fdeq_part,core_area_um2,18812.9
 fdeq_part,die_area_um2,19410.1
 fdeq_part,excepted_endpoints,0
 fdeq_part,exceptions,2
-fdeq_part,hold_slack_ns,0.00614
+fdeq_part,hold_slack_ns,0.014543
 fdeq_part,period_ns,1
-fdeq_part,power_mw,126.058
-fdeq_part,setup_slack_ns,-0.002689
+fdeq_part,power_mw,126.211
+fdeq_part,setup_slack_ns,0.011655
 fdeq_part,synth_cells,52456
 fdeq_part,timed_endpoints,22406
-fdeq_part,wire_length_um,289518
+fdeq_part,wire_length_um,292356
