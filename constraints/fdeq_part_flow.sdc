@@ -20,8 +20,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x28 */fake
 
 # SRAM HOLD MARGIN
 # Flat timing across the top read hold at the tap SRAMs' inputs up to 19 ps worse than the partition alone did, so
-# the repair keeps 25 ps more at every SRAM. The sign-off SDCs keep the clock's own uncertainty.
+# the repair keeps 25 ps more at every SRAM. An uncertainty on a pin replaces the clock's for setup too, so both are
+# given. The sign-off SDCs keep the clock's own uncertainty.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input && name == clk"]
+set_clock_uncertainty -setup 30 $sram_clock_pins
 set_clock_uncertainty -hold 35 $sram_clock_pins
 
 source /opt/signoff/sdc.tcl
