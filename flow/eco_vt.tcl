@@ -23,34 +23,44 @@ if {$setup_before >= $margin} {
 
 # SWAPS ON THE WORST PATH
 # repair_timing's swap-only sequence stops with a segmentation fault on this
-# database, so the worst path's RVT cells are swapped to LVT here, one at a
-# time from the endpoint back, until setup meets the margin.
+# database, so the worst path's RVT cells are swapped to LVT here, from the
+# endpoint back. A swap that does not raise the worst slack is undone, and
+# the repair stops when no cell on the worst path helps.
 set swapped 0
-for {set round 0} {$round < 50 && [worst_slack -max] < $margin} {incr round} {
+while {[worst_slack -max] < $margin} {
+  set worst [worst_slack -max]
   set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
-  set candidate ""
+  set improved 0
   foreach point [lreverse [get_property $path points]] {
-    set pin [get_property $point pin]
-    set inst [get_cells -quiet -of_objects $pin]
+    set inst [get_cells -quiet -of_objects [get_property $point pin]]
     if {$inst eq ""} continue
     set master [get_property $inst ref_name]
-    if {[regexp {^(.*)_R$} $master -> stem] && [get_lib_cells -quiet */${stem}_L] ne ""} {
-      set candidate [list [get_full_name $inst] $master ${stem}_L]
+    if {![regexp {^(.*)_R$} $master -> stem] || [get_lib_cells -quiet */${stem}_L] eq ""} continue
+    set name [get_full_name $inst]
+    replace_cell $inst [lindex [get_lib_cells */${stem}_L] 0]
+    if {[worst_slack -max] > $worst} {
+      puts "ECO swap: $name $master -> ${stem}_L, setup now [format %.1f [worst_slack -max]] ps"
+      incr swapped
+      set improved 1
       break
     }
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
   }
-  if {$candidate eq ""} break
-  lassign $candidate name from to
-  replace_cell [get_cells $name] [lindex [get_lib_cells */$to] 0]
-  puts "ECO swap: $name $from -> $to, setup now [format %.1f [worst_slack -max]] ps"
-  incr swapped
+  if {!$improved} {
+    puts "ECO: no swap on the worst path raises its slack"
+    break
+  }
 }
 
 set setup_after [worst_slack -max]
 set hold_after [worst_slack -min]
 puts [format "ECO after: setup %.1f ps, hold %.1f ps, %d cells swapped" $setup_after $hold_after $swapped]
-if {$hold_after < 0} {
-  error "ECO: the swaps broke hold"
+if {$swapped == 0} {
+  puts "ECO: nothing changed, the database stays as it is"
+  exit
+}
+if {$hold_after < 0 && $hold_after < $hold_before} {
+  error "ECO: the swaps made hold worse"
 }
 check_placement
 
