@@ -78,11 +78,10 @@ if {[info exists ::env(CLOCK_GATE_DELAY)] && $::env(CLOCK_GATE_DELAY) > 0} {
     if {$feed eq "NULL"} continue
     lassign [$inst getLocation] x y
     for {set stage 0} {$stage < $::env(CLOCK_GATE_DELAY)} {incr stage} {
-      set name gate_delay_${gates}_$stage
-      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set buffer [odb::dbInst_create $block $buffer_master gate_delay_${gates}_$stage]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block gate_clock_${gates}_$stage]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $net
