@@ -697,7 +697,13 @@ channel to the slave at the spine centre and has only a local tree there.
 
 The first full pass builds the top's tree with the stock builder, which
 clocks the partitions' pins ahead of the spine registers by the insertion
-delay in their views. The trunk described above is not built yet.
+delay in their views. The trunk described above is not built yet. From the
+third pass the builder's clusters are at most 20 sinks and 30 um wide, with
+a buffer every 60 um of tree wire, and two tree buffers stand in front of
+each of the top's 14 clock gates. The builder had left the gated registers
+about 40 ps ahead of the free register tree, which holds most port
+registers, and the port budgets count from the mean arrival of all of
+them.
 
 Partition count
 ---------------

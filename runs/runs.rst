@@ -120,3 +120,23 @@ ones in the final report. The DRC column gives the detailed router's count.
      - 0
      - 0 (router)
      - 141,231 um2 core
+   * - ``third_full_pass``
+     - partition
+     - frozen RTL, 52,456 cells, scan stitched
+     - detailed route, final, routed repair, whole sign-off
+     - +11.7 (sign-off, SS)
+     - 0
+     - +14.5 (sign-off)
+     - 0
+     - 0 (sign-off routing)
+     - 18,813 um2, 59.32% final
+   * - ``third_full_pass``
+     - top, P = 6
+     - frozen RTL, 11,841 cells of its own
+     - detailed route, final, whole sign-off
+     - -17.7 (sign-off, SS)
+     - -108.3 (sign-off, SS)
+     - -5.8 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 141,231 um2 core

@@ -156,7 +156,57 @@ chains of 1,256 and 1,257 flops).
 Top
 ---
 
-TOP_FLOW
+The top was synthesized again with the partition as a black box and built
+from the floorplan on the routed partition's abstract and timing views (one
+corner a session), written before the partition's routed repair. The views
+written again after that repair were the same, so the top stands on the
+partition's final views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (SS)
+     - Hold WNS
+     - Notes
+   * - placed
+     - +39.3
+     - not repaired
+     - 118,729 um2 of instances, partitions included
+   * - tree
+     - +6.8
+     - +2.4
+     - 16 hold buffers; two buffers in front of each of the 14 clock gates
+   * - global route
+     - +5.0
+     - +18.7
+     - no overflow, 906 hold buffers
+   * - detailed route, final report
+     - -17.8
+     - -8.2
+     - flow SDC, extracted
+
+Detailed routing went from 6,440 violations after the first iteration to
+919, 618, 3, 2, 2 and 0, in about 1 h 30 min at 10 threads.
+
+The routed repair found setup at -17.8 ps and no threshold-voltage swap on
+the worst path that raises its slack, so it left the database as it was.
+Its first version made 33 swaps that did not help and then stopped on the
+hold miss, which was there before any swap (commit 3dc8dfd).
+
+The first sign-off run read no parasitics on the 28 nets of the clock gate
+delay buffers, and the scan flush's Verilator build stopped on them: each
+net had the name of its driving buffer. The nets were renamed in the final
+database (a session that renamed them and wrote the database, DEF and
+netlist again, then a new GDS), and the tree stage now names them apart
+(commit 9237ea1). The run was stopped and started again; the figures below
+are from the second run.
+
+At the tree stage, with placement parasitics, no port register lay over
+50 ps from the mean. Routed, the register tree's long leaf wires are slower
+than the flow estimated (clkbuf_leaf_20_clk_regs takes 94 ps at FF), which
+brings back the port skew at the far ends of the spine and the hold misses
+at the west port registers.
 
 Sign-off of the top
 -------------------
@@ -166,7 +216,28 @@ TOP_SIGNOFF
 Own checks
 ----------
 
-OWN_CHECKS
+- Scan flush on the final netlists: partition 5 passed, top 29 passed
+  (32,580 flops on a chain, every chain from a buffered scan_in to a
+  buffered scan_out). Before the top's clock gate delay nets were renamed,
+  the top's flush failed 28 of 29: Verilator stopped on the wire and
+  instance of one name.
+- Level figures on the final databases: 19 passed (SLVT 10.0% in the
+  partition and 10.6% at the top, partition utilization 59.32%, channels
+  9.72 um, no fakeram7_128x64 in any netlist).
+- Four-state simulation: 12 passed. Latency figures: 12 passed (bin latency
+  13 of at most 14, rotation latency 13 of at most 16).
+- Flat timing across the hierarchy (``make check-flat-timing``, both
+  netlists with the sign-off runs' SPEF): 41 passed, 6 failed. Setup fails
+  in the functional mode at SS, -20.7 ps on the top's fold_out_data[18]
+  register to its port (TNS -200.6 ps), with rot_shift into the rotation
+  estimator at -17.7 ps and cfg_tap_shift into partition 4 at -16.9 ps.
+  Hold fails in both modes, -46.5 ps at SS and -27.8 ps at FF, from
+  bin_in_data into the top's west port registers, which the top alone
+  reads at -3.7 and -5.8 ps. In the flat run the port budgets' reference,
+  the mean clock arrival, is taken over the partitions' registers as well;
+  we take that to be the difference, but have not checked it. Hold inside the partitions
+  passes now (it was -13.2 ps at their SRAM inputs in the second pass),
+  and every other path between the top and the partitions passes.
 
 Not done in this pass
 ---------------------

@@ -13,42 +13,46 @@ partitions (`fdeq_part`) under a top (`fdeq_top`).
 
 ![Routed top](runs/fdeq_top_routed.png)
 
-The design is not signed off. Both levels went through a second full pass
-(runs/second_full_pass.rst): scan stitched, clock trees, detailed routing
-and GDS, and a whole `signoff run` of each level. The partition fails on
-setup (2.7 ps, two endpoints) and static IR drop (1.8%), with one routing
-violation open. The top fails on IR drop (12.5%), setup (9.2 ps), slew,
-port skew and one capacitance. Every miss stands in signoff/pending with
-its figure. The RTL is frozen (design plan, section "RTL freeze").
+The partition is signed off: a whole `signoff run` of `fdeq_part` ends in
+SIGNOFF PASS (runs/third_full_pass.rst). The top is not. Both levels went
+through a third full pass with denser power grids, a finer top clock tree
+and a routed setup repair: scan stitched, clock trees, detailed routing,
+GDS and a whole `signoff run` of each level. The top's IR drop now passes;
+it misses setup by 17.7 ps, hold by 5.8 ps, port register skew by 8.5 ps
+and one slew limit. Every miss stands in signoff/pending with its figure.
+The RTL is frozen (design plan, section "RTL freeze").
 
 ## Targets and results
 
-Figures come from the second full pass, built from commit 44b6ad2's RTL with
-the flow of commit 2849df5 (runs/second_full_pass.rst), unless stated.
-Timing is at SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and 10 ps
-hold uncertainty, propagated clocks and extracted parasitics. Paths through
-the SRAMs rest on their typical-only views and are estimates.
+Figures come from the third full pass, built from commit 44b6ad2's RTL with
+the flow of commits fe49d12 to 9237ea1 (runs/third_full_pass.rst), unless
+stated. The partition's flow SDC was corrected after its build (commit
+23a35ca), and that change has not been through a build. Timing is at
+SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and 10 ps hold
+uncertainty, propagated clocks and extracted parasitics. Paths through the
+SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | FAIL: ir, slack; routing open; 23 groups passed | FAIL: ir, slack, electrical, clocks; macros open; 21 groups passed; drc, levels and record had not finished when this state landed | `signoff run` of each level |
-| Setup, SS and FF, extracted | slack >= 0 | -2.7 ps at SS, 2 endpoints (rot_in_valid into back_rotation) | -9.2 ps at SS, 3 endpoints (rot_shift into rotation_estimator) | sign-off slack |
-| Hold, SS and FF, extracted | slack >= 0 | +6.1 ps | met | sign-off slack |
-| Setup and hold after global route | slack >= 0 | +1.8 ps, +20.0 ps, no overflow | +0.3 ps, +20.0 ps, no overflow | flow logs |
-| Detailed routing | no violation | 1 M3 spacing (sign-off routing) | 0 | sign-off routing |
-| DRC, LVS | stock-block classes only | pass, pass | drc not finished, lvs pass | sign-off drc, lvs |
-| Slew, capacitance | Liberty and SDC limits | met | 20 slews over 0.32 ns (worst 0.389 ns), one pin 0.02 fF over | sign-off electrical |
-| Port register skew | 50 ps (5%) | met | 57.6 ps at SS, 40 of 366 registers over | sign-off clocks |
-| Static IR drop | 0.5% partition, 2.5% top | 1.78% VDD, 1.82% VSS | 10.4% VDD, 12.5% VSS | sign-off ir |
+| Whole sign-off run | SIGNOFF PASS | PASS, 27 checks | TOP_VERDICT | `signoff run` of each level |
+| Setup, SS and FF, extracted | slack >= 0 | +11.7 ps (SS) | -17.7 ps at SS, 17 endpoints (rot_shift into rotation_estimator.scaled) | sign-off slack |
+| Hold, SS and FF, extracted | slack >= 0 | +14.5 ps (FF) | -3.7 ps at SS (1 endpoint), -5.8 ps at FF (5 endpoints, bin_in_data into the west port registers) | sign-off slack |
+| Setup and hold after global route | slack >= 0 | +10.5 ps, +20.0 ps, no overflow | +5.0 ps, +18.7 ps, no overflow | flow logs |
+| Detailed routing | no violation | 0 | 0 (sign-off routing passes) | sign-off routing |
+| DRC, LVS | stock-block classes only | pass, pass | TOP_DRC_LVS | sign-off drc, lvs |
+| Slew, capacitance | Liberty and SDC limits | met | one slew at 0.334 ns against 0.32 ns (place9529/A); capacitance met | sign-off electrical |
+| Port register skew | 50 ps (5%) | met (23.1 ps) | 58.5 ps at SS, 20 of 366 registers over | sign-off clocks |
+| Static IR drop | 0.5% partition, 2.5% top | 0.30% | 1.90% VDD, 1.87% VSS | sign-off ir |
 | Block interval | 256 cycles | | 256 | bench workload run (sign-off bench) |
 | Bin latency | at most 14 cycles | | 13 (12 for even partitions) | bench, latency figures |
 | Rotation latency | at most 16 cycles | | 13 | bench, latency figures |
-| SLVT share | at most 25% | 10.4% of 57,019 cells | 9.7% of 18,014 cells | level figures on the final databases |
-| Partition utilization | 56% | 59.06% final (cells, taps and macros over the core); 56% placed | | level figures, flow report |
+| SLVT share | at most 25% | 10.0% of 57,486 cells | 10.6% of 19,006 cells | level figures on the final databases |
+| Partition utilization | 56% | 59.32% final (cells, taps and macros over the core); 55% placed | | level figures, flow report |
 | Channels between partitions | at most 10 um | | 9.72 um, all four | level figures |
 | fakeram7_128x64 in a netlist | none | none | none | level figures |
 | Scan flush | every chain | 5 passed (4 chains) | 29 passed (28 chains) | scripts/scan_flush.py on the final netlists |
-| Cells after synthesis | | 52,478 | 11,841 of its own | synthesis report |
+| Flat timing across the hierarchy | slack >= 0 | | 41 passed, 6 failed: setup -20.7 ps at SS (fold_out_data[18] to its port), hold -46.5 ps at SS and -27.8 ps at FF (bin_in_data into the west port registers) | scripts/checks/flat_timing.py |
+| Cells after synthesis | | 52,456 | 11,841 of its own | synthesis report |
 
 P = 6 was chosen from these counts: P x partition + top is 317,815 at P = 6
 and 419,997 at P = 8 after the first synthesis, against the 222,000
@@ -62,9 +66,9 @@ Closed in this state:
 - The specification (doc/interface.rst), the design plan, the review table
   (DR-1 to DR-19) and the rebank note with its bit check
   (scripts/check_rebank.py).
-- The reference model (model/), cycle-exact at the top ports. It now keeps
-  three stream rules that it had missed and the RTL had kept: an error is
-  used only when the two bins of its pair come in consecutive cycles,
+- The reference model (model/), cycle-exact at the top ports. It keeps
+  three stream rules that it had once missed and the RTL had kept: an error
+  is used only when the two bins of its pair come in consecutive cycles,
   err_in_first is ignored in the cycle of a later bin, and a pending matrix
   takes effect with the later bin of pair 0 (DR-19). The pair_gaps case
   covers them.
@@ -72,38 +76,50 @@ Closed in this state:
   from the RTL. Its ten runs pass bit-exact against the model's cases.
   Coverage is 100% in the partition and 99.5% of lines and 99.0% of
   branches at the top, and CI checks it.
-- Both levels routed to GDS and signed off by whole runs, with every miss
-  listed. The partition's drc and lvs pass, its hold, slew and scan port
-  buffers are met, and its SRAM pins route clean on the new floorplan.
+- The partition, signed off by a whole run: drc, lvs, routing, IR drop
+  (0.30%), setup and hold, slew, port skew, mutants and the rest.
+- Both power grids. The partition's M6 and M5 straps are denser and each
+  SRAM has its own macro grid; the top's M7, M8 and M9 straps are denser
+  and wider on the same 40 um bump lattice. The sizing is in the design
+  plan (section "Power grid") and runs/third_full_pass.rst.
 - Scan stitched by location at both levels, with buffered ports, and
   flushed by the project's own simulation.
 
 Open:
 
-- Static IR drop at both levels (partition 1.8% against 0.5%, top 12.5%
-  against 2.5%). Both power grids need more metal, which is a floorplan
-  change at both levels.
-- Setup at both levels (2.7 ps and 9.2 ps), the top's slews and one
-  capacitance. A routed repair was tried as a flow stage and its rerouting
-  took up every net again, so it was removed (runs/second_full_pass.rst).
-- The top's port registers on clk spread 57.6 ps against 50 ps. The
-  planned clock trunk up the south channel is not built, and the stock
-  tree builder balances the partitions by their views.
-- The top was placed and routed with an abstract of the partition that
-  differs from the final one by 38 nm at its east edge on 12 layers, so
-  the top must be placed again.
-- One M3 spacing violation in the partition, left by the router.
-- Flat timing across the hierarchy fails: setup -23.8 ps at SS on the
-  top's fold_out_valid output, and hold -5.9 ps at SS and -13.2 ps at FF
-  inside the partitions at their tap SRAM inputs, which the partition alone
-  meets by 6.1 ps. Every path between the top and the partitions passes.
-- `make signoff` has not run from a clean checkout. The stages were run one
-  by one with ORFS's own targets in build/flow, and the sign-off command and
-  the project's checks were run on the results.
-- Each scan flop's SI path took a hold buffer (4,464 in the partition), 4%
-  of the core. Ordering the chains along the clock tree would save most.
-- The partition's final utilization is 59.06% against the 56% target
-  (56% placed). The die was not resized at freeze.
+- The top's setup (-17.7 ps at SS, rot_shift into the rotation
+  estimator's scaled registers) and hold (-3.7 ps at SS, -5.8 ps at FF at
+  the west port registers). The routed repair only swaps threshold
+  voltages, and none helps the setup path. Hold needs delay cells, which
+  change placement and routing, and no repair of that kind is scripted.
+- The top's port registers on clk lie up to 58.5 ps from the mean arrival
+  against 50 ps. At the tree stage none was over; the routed register tree
+  is slower on its long leaf wires than the flow estimates. The planned
+  clock trunk up the south channel is not built.
+- One slew at the top, 0.334 ns against 0.32 ns, on a wire repaired at
+  global route to 70% of the limit.
+- Flat timing across the hierarchy fails: setup -20.7 ps at SS on the
+  top's fold_out_data[18] output and -16.9 ps on cfg_tap_shift into
+  partition 4, and hold -46.5 ps at SS and -27.8 ps at FF from bin_in_data
+  into the top's west port registers. Hold inside the partitions now
+  passes (it was -13.2 ps at their SRAM inputs), and so does every other
+  path between the top and the partitions.
+- `make signoff` has not run from a clean checkout. The stages were run by
+  the Makefile's targets in build/flow, the routed repair by ORFS's run
+  target, and the sign-off command and the project's checks were run on
+  the results. The renaming of the top's 28 clock gate delay nets was done
+  on its final database by hand-run commands; the tree stage now names
+  them apart, which a rebuild has not yet exercised.
+- The partition's flow SDC now gives its SRAM clock pins the setup
+  uncertainty as well as the hold margin. The third pass's partition was
+  built before that change, and no build has used it.
+- The sign-off drop analysis counts each SRAM at its Liberty power (about
+  2.8 mW) plus the 2 mW estimate of power.macro_mw, so 4.8 mW, where the
+  specification counts 2 mW. The grids are sized for the larger figure.
+- Each scan flop's SI path took a hold buffer (2,725 at the partition's
+  tree stage). Ordering the chains along the clock tree would save most.
+- The partition's final utilization is 59.32% against the 56% target (55%
+  placed). The die was not resized at freeze.
 - Review findings DR-15 (the error source must take its timing from the
   frame timing of the bins) and the DR-19 question whether the FFT can
   leave a gap inside a pair are open.
