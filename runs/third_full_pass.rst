@@ -142,7 +142,10 @@ signoff/fdeq_part.toml --record``):
      - N/A
      - record wrote 15 figures to runs/signoff.csv
 
-The verdict was ``SIGNOFF PASS fdeq_part: 27 passed``. The partition's
+The verdict was ``SIGNOFF PASS fdeq_part: 27 passed``. Its drc sampled 40
+windows, none over an SRAM stack, and the top's drc later found M4.W.3
+markers over every stack (see the top's sign-off below), so this PASS
+does not make the partition DRC clean. The partition's
 utilization is 59.3% (57,486 cells), power 126.2 mW of which 106.3 mW is
 the SRAMs' as the drop analysis counts them.
 
@@ -211,7 +214,56 @@ at the west port registers.
 Sign-off of the top
 -------------------
 
-TOP_SIGNOFF
+Top, whole run (``signoff run signoff/fdeq_top.toml --record``), second
+run after the nets were renamed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure or finding
+   * - lock, placement, size, structure, design, equiv, parasitics,
+       corners, crossings, grid, macros, bench, gatesim, coverage, power,
+       rtl, constrained, exceptions, sdc, routing, ir, lvs, mutants,
+       levels, goals
+     - PASS
+     - IR drop 1.90% on VDD and 1.87% on VSS at the 264 bump points
+       (10.4% and 12.5% in the second pass); routing clean; levels passed
+       on the partition's whole run; mutant survivors 19 and 111, as in the
+       second pass
+   * - slack
+     - OPEN
+     - setup -17.7 ps at SS, 17 of 6,420 endpoints (rot_shift into
+       rotation_estimator.scaled); hold -3.7 ps at SS (1 endpoint) and
+       -5.8 ps at FF (5 endpoints, bin_in_data into bin_lanes.west_data)
+   * - clocks
+     - OPEN
+     - port registers up to 58.5 ps from the mean at SS, 20 of 366 over
+       (40 in the second pass), worst fold_out_data[32]
+   * - electrical
+     - OPEN
+     - one pin over the slew limit, place9529/A at 0.334 ns against
+       0.32 ns (20 in the second pass); capacitance met
+   * - drc
+     - FAIL
+     - on 297 of the die's 1,485 windows: 12,616 M4.W.3 markers (M4
+       width an even multiple of its minimum) over the partitions' SRAM
+       stacks, and 163 M7.W.2 markers (M7 wider than 0.64 um) on the top's
+       1.056 um M7 straps
+   * - frozen, antenna, rebuilt, faults, record
+     - N/A
+     - record wrote 16 figures to runs/signoff.csv
+
+The verdict was ``SIGNOFF FAIL fdeq_top (not signed off): 25 passed;
+failed: drc; open: slack, clocks, electrical``. Both drc rules are new in
+this pass and come from the denser grids. M7.W.2 sets a maximum width of
+0.64 um on M7, which the 1.056 um straps exceed. The M4.W.3 markers lie
+only over the SRAM stacks, where the macro grids' V4 via arrays meet the
+macros' M4 rails. The partition's own drc had sampled 40 of its 196
+windows and passed, and none of them fell on a stack, so the partition's
+PASS does not cover these markers. Both grids need another change, and
+the drop must be checked again with it before the floorplans are rebuilt.
 
 Own checks
 ----------

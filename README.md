@@ -13,13 +13,18 @@ partitions (`fdeq_part`) under a top (`fdeq_top`).
 
 ![Routed top](runs/fdeq_top_routed.png)
 
-The partition is signed off: a whole `signoff run` of `fdeq_part` ends in
-SIGNOFF PASS (runs/third_full_pass.rst). The top is not. Both levels went
+The design is not signed off. A whole `signoff run` of the partition ends in
+SIGNOFF PASS (runs/third_full_pass.rst), but the top's drc, which reads the
+partitions' GDS too, found M4 width markers over every partition's SRAM
+stacks, from the partition's new SRAM macro grids. The partition's own drc
+samples 40 of its 196 windows and none fell there, so the partition is not
+DRC clean either. Both levels went
 through a third full pass with denser power grids, a finer top clock tree
 and a routed setup repair: scan stitched, clock trees, detailed routing,
 GDS and a whole `signoff run` of each level. The top's IR drop now passes;
-it misses setup by 17.7 ps, hold by 5.8 ps, port register skew by 8.5 ps
-and one slew limit. Every miss stands in signoff/pending with its figure.
+it misses setup by 17.7 ps, hold by 5.8 ps, port register skew by 8.5 ps,
+one slew limit, and drc on two rules (M4 width at the SRAM macro grids, M7
+maximum width at its own straps). Every miss stands in signoff/pending with its figure.
 The RTL is frozen (design plan, section "RTL freeze").
 
 ## Targets and results
@@ -34,12 +39,12 @@ SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS, 27 checks | TOP_VERDICT | `signoff run` of each level |
+| Whole sign-off run | SIGNOFF PASS | PASS, 27 checks (drc sampled, see below) | FAIL: drc; open: slack, clocks, electrical; 25 checks passed, levels included | `signoff run` of each level |
 | Setup, SS and FF, extracted | slack >= 0 | +11.7 ps (SS) | -17.7 ps at SS, 17 endpoints (rot_shift into rotation_estimator.scaled) | sign-off slack |
 | Hold, SS and FF, extracted | slack >= 0 | +14.5 ps (FF) | -3.7 ps at SS (1 endpoint), -5.8 ps at FF (5 endpoints, bin_in_data into the west port registers) | sign-off slack |
 | Setup and hold after global route | slack >= 0 | +10.5 ps, +20.0 ps, no overflow | +5.0 ps, +18.7 ps, no overflow | flow logs |
 | Detailed routing | no violation | 0 | 0 (sign-off routing passes) | sign-off routing |
-| DRC, LVS | stock-block classes only | pass, pass | TOP_DRC_LVS | sign-off drc, lvs |
+| DRC, LVS | stock-block classes only | drc pass on 40 sampled windows, lvs pass | drc FAIL: 12,616 M4.W.3 markers over the partitions' SRAM stacks, 163 M7.W.2 on the top's M7 straps (297 of 1,485 windows); lvs pass | sign-off drc, lvs |
 | Slew, capacitance | Liberty and SDC limits | met | one slew at 0.334 ns against 0.32 ns (place9529/A); capacitance met | sign-off electrical |
 | Port register skew | 50 ps (5%) | met (23.1 ps) | 58.5 ps at SS, 20 of 366 registers over | sign-off clocks |
 | Static IR drop | 0.5% partition, 2.5% top | 0.30% | 1.90% VDD, 1.87% VSS | sign-off ir |
@@ -76,8 +81,9 @@ Closed in this state:
   from the RTL. Its ten runs pass bit-exact against the model's cases.
   Coverage is 100% in the partition and 99.5% of lines and 99.0% of
   branches at the top, and CI checks it.
-- The partition, signed off by a whole run: drc, lvs, routing, IR drop
-  (0.30%), setup and hold, slew, port skew, mutants and the rest.
+- The partition's whole run passes: drc on its sampled windows, lvs,
+  routing, IR drop (0.30%), setup and hold, slew, port skew, mutants and
+  the rest. Its GDS still breaks M4.W.3 (see Open).
 - Both power grids. The partition's M6 and M5 straps are denser and each
   SRAM has its own macro grid; the top's M7, M8 and M9 straps are denser
   and wider on the same 40 um bump lattice. The sizing is in the design
@@ -87,6 +93,14 @@ Closed in this state:
 
 Open:
 
+- DRC. The partition's SRAM macro grids leave M4 shapes at their V4 via
+  arrays whose width is an even multiple of the minimum (M4.W.3), over
+  every SRAM stack: the top's drc counted 12,616 in its sampled windows,
+  and the partition's own drc, on 40 of 196 windows, hit none. The top's
+  M7 straps, 1.056 um wide, break M7's 0.64 um maximum width (M7.W.2, 163
+  markers). Both need the power grids changed again: M7 straps of 0.544 um
+  on a finer pitch, and macro grid straps or vias that leave legal M4
+  widths, each checked against the drop before the floorplans are rebuilt.
 - The top's setup (-17.7 ps at SS, rot_shift into the rotation
   estimator's scaled registers) and hold (-3.7 ps at SS, -5.8 ps at FF at
   the west port registers). The routed repair only swaps threshold
