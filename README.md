@@ -161,8 +161,9 @@ and coverage on both levels, the partition through global placement with the
 flow's constraint, layout and withdrawn-macro checks, `signoff run --early`
 on the placed partition and the synthesized top, and the bad inputs of the
 project's own checks. It ends with a line of the form `N passed, N failed`.
-On this machine (15 cores) it took 21 minutes in a clean clone of commit
-2849df5 while physical runs and sign-off runs shared the machine.
+On this machine (15 cores) it took about 34 minutes in a clean clone of
+commit d785061, at low priority while a sign-off run of the top used 12
+cores.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes the
 hand-off views under build/handoff (GDS, abstract, Liberty for each corner,
