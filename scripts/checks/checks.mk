@@ -5,8 +5,8 @@ CHECKS_JOBS ?= 4
 SIGNOFF_DIR ?= build/signoff
 CHECK_SCRIPTS = scripts/checks
 
-OWN_CHECKS = check-fourstate check-latency check-figures check-flat-timing
-OWN_CASES = case-fourstate case-latency case-figures case-flat-timing
+OWN_CHECKS = check-fourstate check-latency check-figures check-flat-timing check-sram-rails
+OWN_CASES = case-fourstate case-latency case-figures case-flat-timing case-sram-rails
 
 .PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES)
 
@@ -55,6 +55,22 @@ check-figures: | $(CHECKS_DIR)
 	if [ $$status -eq 124 ]; then echo "FAIL figures: openroad timed out after $(FIGURES_TIMEOUT) s"; \
 	elif [ $$status -ne 0 ] && ! grep -q "^level figures:" $(CHECKS_DIR)/figures.log; then \
 	  echo "FAIL figures: openroad exited $$status before the summary"; fi; \
+	exit $$status
+
+# SRAM RAILS AT THE TOP
+# The top's drc reads the partitions' GDS, in which the kit's SRAMs are not
+# drawn, so the macro grids' via enclosures on the SRAMs' M4 supply rails read
+# as M4.W.3 there. This check stands in for that one rule at the top: every
+# marker of it that the top's drc found must lie on such a rail.
+RAILS_MARKERS ?= $(SIGNOFF_DIR)/fdeq_top/drc/violations.txt
+
+check-sram-rails: | $(CHECKS_DIR)
+	@status=0; timeout $(FIGURES_TIMEOUT) openroad -python -no_splash -exit $(CHECK_SCRIPTS)/sram_rails.py \
+	  --top $(FIGURES_TOP_DB) --part $(FIGURES_PART_DB) --markers $(RAILS_MARKERS) \
+	  > $(CHECKS_DIR)/sram-rails.log 2>&1 || status=$$?; \
+	grep -v "^\[WARNING ORD-0039\]" $(CHECKS_DIR)/sram-rails.log; \
+	if [ $$status -eq 0 ] && ! grep -q "^sram rails: [0-9]* passed, 0 failed$$" $(CHECKS_DIR)/sram-rails.log; then \
+	  echo "FAIL sram rails: no summary line"; status=1; fi; \
 	exit $$status
 
 # LATENCIES
@@ -115,6 +131,13 @@ case-latency: | $(CHECKS_DIR)
 	! python3 $(CHECK_SCRIPTS)/latency_figures.py --log '$(CASES)/latency/run.test=workload.log' \
 	  > $(CHECKS_DIR)/case-latency.log 2>&1
 	$(call expect_failures,case-latency,latency:bin_latency_cycles)
+
+case-sram-rails: | $(CHECKS_DIR)
+	! timeout $(FIGURES_TIMEOUT) openroad -python -no_splash -exit $(CHECK_SCRIPTS)/sram_rails.py \
+	  --top $(CASES)/sram_rails/case_top.def --part $(CASES)/sram_rails/case_part.def --part-master case_part \
+	  --markers $(CASES)/sram_rails/violations.txt --lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	  --lef $(KIT_LEF)/fakeram7_64x28.lef --lef $(CASES)/sram_rails/case_part.lef > $(CHECKS_DIR)/case-sram-rails.log 2>&1
+	$(call expect_failures,case-sram-rails,rails/M4.W.3)
 
 own-cases:
 	@failed=0; for case in $(OWN_CASES); do \
