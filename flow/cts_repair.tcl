@@ -95,6 +95,189 @@ if {[info exists ::env(CLOCK_GATE_DELAY)] && $::env(CLOCK_GATE_DELAY) > 0} {
   global_connect
 }
 
+# BRANCH BALANCE
+# The tree builder leaves the top's register groups spread over about 95 ps
+# at the tree stage: some ungated leaf groups early, and clock gates whose
+# two delay buffers leave their registers early or late. The port budgets
+# count from the mean arrival, and a register pair that straddles the spread
+# pays it in setup or hold. With CLOCK_BALANCE_PS set, each clock gate's
+# delay chain is made longer or shorter (0 to 4 buffers), and buffers are put
+# in front of each early ungated leaf buffer (at most 3), so that each
+# group's mean arrival comes within half a buffer delay (CLOCK_BALANCE_PS) of
+# the mean, measured at the slow corner with placement parasitics. An ungated
+# group later than the mean is left as it is.
+proc ::balance_clock_groups {clock_name buffer_master step apply} {
+  set block [ord::get_db_block]
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all $clock_name]} { error "balance: no register on $clock_name" }
+  set groups {}
+  set total 0.0
+  set count 0
+  dict for {pin corners} [dict get $all $clock_name] {
+    set time [dict get $corners slow]
+    set total [expr {$total + $time}]
+    incr count
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    # Walk up through buffers to a clock gate, which then names the group.
+    set key [list leaf [$inst getName]]
+    set walk $inst
+    while {1} {
+      set master [[$walk getMaster] getName]
+      if {[string match ICG* $master]} { set key [list gate [$walk getName]]; break }
+      if {![string match BUF* $master]} break
+      set up [[[$walk findITerm A] getNet] getFirstOutput]
+      if {$up eq "NULL"} break
+      set walk [$up getInst]
+    }
+    if {[lindex $key 0] eq "leaf" && ![string match BUF* [[$inst getMaster] getName]]} continue
+    dict lappend groups $key $time
+  }
+  set mean [expr {$total / $count}]
+  set times [concat {*}[dict values $groups]]
+  set early [expr {([tcl::mathfunc::min {*}$times] - $mean) * 1e12}]
+  set late [expr {([tcl::mathfunc::max {*}$times] - $mean) * 1e12}]
+  set moved 0
+  set lowest 1.0
+  set highest -1.0
+  dict for {key times} $groups {
+    lassign $key kind name
+    set group_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set lowest [expr {min($lowest, $group_mean - $mean)}]
+    set highest [expr {max($highest, $group_mean - $mean)}]
+    set change [expr {round(($mean - $group_mean) / $step)}]
+    if {$change == 0 || !$apply} continue
+    set inst [$block findInst $name]
+    if {$kind eq "gate"} {
+      # The chain in front of the gate, nearest the gate first.
+      set chain {}
+      set feed [[$inst findITerm CLK] getNet]
+      while {1} {
+        set driver [$feed getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(gate_delay|clock_balance)_} [[$driver getInst] getName]]} break
+        lappend chain [$driver getInst]
+        set feed [[[$driver getInst] findITerm A] getNet]
+      }
+      set target [expr {max(0, min(4, [llength $chain] + $change))}]
+      while {[llength $chain] > $target} {
+        # Take out the buffer nearest the gate: the gate moves to its input net.
+        set chain [lassign $chain nearest]
+        set input [[$nearest findITerm A] getNet]
+        set output [[$nearest findITerm Y] getNet]
+        foreach load [$output getITerms] {
+          if {[$load getInst] eq $nearest} continue
+          $load disconnect
+          $load connect $input
+        }
+        odb::dbInst_destroy $nearest
+        odb::dbNet_destroy $output
+        incr moved
+      }
+      set added 0
+      while {[llength $chain] < $target} {
+        set buffer [::insert_clock_buffer $block $buffer_master [$inst findITerm CLK]]
+        set chain [linsert $chain 0 $buffer]
+        incr added
+        incr moved
+      }
+    } elseif {$change > 0} {
+      for {set stage 0} {$stage < min(3, $change)} {incr stage} {
+        ::insert_clock_buffer $block $buffer_master [$inst findITerm A]
+        incr moved
+      }
+    }
+  }
+  puts [format "Clock balance on %s: mean %.1f ps over %d registers (%.1f to %+.1f ps), %d groups from %.1f to %+.1f ps, %d buffers added or removed" \
+    $clock_name [expr {$mean * 1e12}] $count $early $late [dict size $groups] [expr {$lowest * 1e12}] [expr {$highest * 1e12}] $moved]
+
+  # HARDENED PARTITIONS
+  # A partition's registers lie its mean internal latency behind its clock
+  # pin. Where that comes earlier than the top's mean, buffers go in front of
+  # the pin.
+  if {[info exists ::clock_partition_latency]} {
+    dict for {master latency} $::clock_partition_latency {
+      foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+        set inst [sta::sta_to_db_inst $cell]
+        set iterm [$inst findITerm $clock_name]
+        set pin [sta::find_pin "[get_full_name $cell]/$clock_name"]
+        if {$pin eq "NULL" || $pin eq ""} { error "balance: no pin [get_full_name $cell]/$clock_name" }
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $arrivals $clock_name slow]} { error "balance: no clock arrival at [$inst getName]/$clock_name" }
+        set registers [expr {[dict get $arrivals $clock_name slow] + $latency}]
+        set change [expr {round(($mean - $registers) / $step)}]
+        puts [format "Clock balance: %s registers at %.1f ps, %+.1f ps from the mean" [$inst getName] \
+          [expr {$registers * 1e12}] [expr {($registers - $mean) * 1e12}]]
+        if {!$apply} continue
+        for {set stage 0} {$stage < min(6, $change)} {incr stage} {
+          ::insert_clock_buffer $block $buffer_master $iterm
+          incr moved
+        }
+      }
+    }
+  }
+  return $moved
+}
+
+# The partitions' mean internal latency at the slow corner, halfway between
+# the earliest and the latest register that their timing views give.
+proc ::partition_latencies {} {
+  set found {}
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {![regexp {/([^/]+)_slow\.lib$} $lib -> master]} continue
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    set times {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+      if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\)\[^v\]*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+        error "balance: $lib gives no $kind"
+      }
+      lappend times $value
+    }
+    dict set found $master [expr {([lindex $times 0] + [lindex $times 1]) / 2 * 1e-12}]
+    puts "Clock balance: $master registers [format %.1f [expr {([lindex $times 0] + [lindex $times 1]) / 2}]] ps behind its clock pin ($lib)"
+  }
+  return $found
+}
+
+# A buffer in front of one input pin: the pin moves to the buffer's output.
+set ::clock_balance_serial 0
+proc ::insert_clock_buffer {block master iterm} {
+  set name clock_balance_$::clock_balance_serial
+  incr ::clock_balance_serial
+  set feed [$iterm getNet]
+  set box [$iterm getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  return $buffer
+}
+
+if {[info exists ::env(CLOCK_BALANCE_PS)] && $::env(CLOCK_BALANCE_PS) > 0} {
+  source /opt/signoff/sdc.tcl
+  set_propagated_clock [all_clocks]
+  set ::clock_partition_latency [::partition_latencies]
+  set step [expr {$::env(CLOCK_BALANCE_PS) * 1e-12}]
+  for {set round 0} {$round < 3} {incr round} {
+    global_connect
+    estimate_parasitics -placement
+    if {![::balance_clock_groups clk $buffer_master $step 1]} break
+  }
+  global_connect
+  estimate_parasitics -placement
+  ::balance_clock_groups clk $buffer_master $step 0
+}
+
 # PORT BUDGETS
 # The SDC is read again with the tree built, so that every port delay counts
 # from the registers' mean clock arrival.

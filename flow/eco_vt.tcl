@@ -10,6 +10,9 @@ load_design 6_final.odb eco_func.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read: read it again with the wires' delays.
+read_sdc $::env(RESULTS_DIR)/eco_func.sdc
 
 # Setup is brought to this margin (ps) where it falls short.
 set margin 5

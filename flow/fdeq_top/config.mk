@@ -55,6 +55,9 @@ export CTS_CLUSTER_SIZE = 20
 # Two buffers in front of each clock gate bring the gated registers level with
 # the free tree: then no port register lay over 50 ps from the mean.
 export CLOCK_GATE_DELAY = 2
+# Then each gate's chain and each early ungated leaf group is balanced to the
+# mean arrival in steps of one buffer, about 24 ps at the slow corner.
+export CLOCK_BALANCE_PS = 24
 
 # REPAIR
 # In the second full pass, buffers that drove 150 um of spine wire met the
@@ -62,6 +65,12 @@ export CLOCK_GATE_DELAY = 2
 # 0.32 ns once routed and extracted, so the top repairs to 70% of the limits.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
+# In the third full pass, routing moved the top's clock arrivals by up to
+# 55 ps from the tree stage's estimate: setup fell from +5.0 ps at global
+# route to -17.7 ps at sign-off, and hold at the west port registers from
+# +18.7 ps to -5.8 ps. The top repairs to margins that cover those moves.
+export SETUP_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 40
 
 # FINISH
 # The partition's GDS is merged in for each of its instances.

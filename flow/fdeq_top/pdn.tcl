@@ -13,8 +13,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # Each partition's abstract is fed at its centre in sign-off's drop analysis,
-# about 180 mA a rail, so the straps above the partitions are dense.
-add_pdn_stripe -grid core -layer M7 -width 1.056 -spacing 0.416 -pitch 5.4 -offset 1.0
+# about 180 mA a rail, so the straps above the partitions are dense. M7 may be
+# at most 0.64 um wide (M7.W.2), so the metal of one 1.056 um strap on a
+# 5.4 um pitch is laid as 0.544 um straps on 2.7 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 2.7 -offset 1.0
 
 # MESH
 # M8 and M9 carry only power, at their widest strap on a pitch of 40/7 um. Each
