@@ -26,28 +26,37 @@ if {$setup_before >= $margin} {
 
 # SWAPS ON THE WORST PATH
 # repair_timing's swap-only sequence stops with a segmentation fault on this
-# database, so the worst path's RVT cells are swapped to LVT here, from the
-# endpoint back. A swap that does not raise the worst slack is undone, and
-# the repair stops when no cell on the worst path helps.
+# database, so the worst path's cells are swapped to a faster threshold
+# voltage here (RVT to LVT, else to SLVT; LVT to SLVT), from the endpoint
+# back. The worst path is taken over all path groups. A swap that does not
+# raise the worst setup slack, or that takes hold below the lesser of its
+# value before the repair and the hold floor, is undone, and the repair stops
+# when no cell on the worst path helps.
+set hold_floor [expr {min($hold_before, 2.0)}]
+set faster {R {L SL} L {SL}}
 set swapped 0
 while {[worst_slack -max] < $margin} {
   set worst [worst_slack -max]
-  set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
   set improved 0
   foreach point [lreverse [get_property $path points]] {
     set inst [get_cells -quiet -of_objects [get_property $point pin]]
     if {$inst eq ""} continue
     set master [get_property $inst ref_name]
-    if {![regexp {^(.*)_R$} $master -> stem] || [get_lib_cells -quiet */${stem}_L] eq ""} continue
+    if {![regexp {^(.*)_(R|L)$} $master -> stem flavour]} continue
     set name [get_full_name $inst]
-    replace_cell $inst [lindex [get_lib_cells */${stem}_L] 0]
-    if {[worst_slack -max] > $worst} {
-      puts "ECO swap: $name $master -> ${stem}_L, setup now [format %.1f [worst_slack -max]] ps"
-      incr swapped
-      set improved 1
-      break
+    foreach target [dict get $faster $flavour] {
+      if {[get_lib_cells -quiet */${stem}_$target] eq ""} continue
+      replace_cell $inst [lindex [get_lib_cells */${stem}_$target] 0]
+      if {[worst_slack -max] > $worst && [worst_slack -min] >= $hold_floor} {
+        puts "ECO swap: $name $master -> ${stem}_$target, setup now [format %.1f [worst_slack -max]] ps"
+        incr swapped
+        set improved 1
+        break
+      }
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
     }
-    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    if {$improved} break
   }
   if {!$improved} {
     puts "ECO: no swap on the worst path raises its slack"
