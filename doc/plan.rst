@@ -637,8 +637,8 @@ Power grid
      - its M6 pins
      - 0.5% (3.5 mV at 0.7 V)
    * - fdeq_top
-     - M1 rails in the spine and channels, M7 straps 1.056 um wide on a
-       5.4 um pitch over the whole die that drop onto the partitions' M6
+     - M1 rails in the spine and channels, M7 straps 0.544 um wide on a
+       2.7 um pitch over the whole die that drop onto the partitions' M6
        pins, M8 and M9 mesh of 2 um straps on a 40/7 um pitch
      - bump sites on M9
      - 2.5% (17.5 mV at 0.7 V)
@@ -666,7 +666,9 @@ the estimate, so 4.8 mW. The grids are sized for that figure, which is more
 than twice the 2 mW that the limit was set with. In the top's analysis, each
 partition is one load of about 126 mW, drawn from its M6 pins at the
 partition's centre line. That concentrates 180 mA a rail under each partition's centre,
-so the top's M7 straps are dense everywhere, not only at the bumps. In the
+so the top's M7 straps are dense everywhere, not only at the bumps. M7 may
+be at most 0.64 um wide, so its metal is laid as 0.544 um straps on a 2.7 um
+pitch (the third pass's 1.056 um straps on 5.4 um broke that rule). In the
 partition's analysis, each SRAM's current enters at the middle of its M4 rails, so
 the macro grids put an M5 strap of each rail within 0.5 um of any point of
 a rail. The macro grids' offsets keep the straps 0.24 um clear of the
@@ -704,6 +706,17 @@ each of the top's 14 clock gates. The builder had left the gated registers
 about 40 ps ahead of the free register tree, which holds most port
 registers, and the port budgets count from the mean arrival of all of
 them.
+
+From the fourth pass a balance step follows the tree. It measures each
+group's mean arrival at the slow corner with placement parasitics: the
+registers behind each clock gate, the registers of each ungated leaf
+buffer, and each partition's registers, taken as its clk pin's arrival plus
+the mean of the earliest and latest clock tree path in its timing view. It
+then sets each gate's delay chain to 0 to 4 buffers and puts buffers in front
+of early leaf buffers and partition clk pins, until every group lies within
+half a buffer of the mean of the top's registers. The builder had clocked the
+partitions' registers about 75 ps ahead of the top's, which the flat timing
+of the third pass showed as hold misses at the top's port registers.
 
 Partition count
 ---------------

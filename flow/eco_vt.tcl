@@ -18,9 +18,10 @@ read_sdc $::env(RESULTS_DIR)/eco_func.sdc
 set margin 5
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-puts [format "ECO before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
-if {$setup_before >= $margin} {
-  puts "ECO: setup meets the margin of $margin ps, nothing to do"
+set slews_before [sta::max_slew_violation_count]
+puts [format "ECO before: setup %.1f ps, hold %.1f ps, %d pins over their slew limit" $setup_before $hold_before $slews_before]
+if {$setup_before >= $margin && $slews_before == 0} {
+  puts "ECO: setup meets the margin of $margin ps and no slew limit is broken, nothing to do"
   exit
 }
 
@@ -64,9 +65,54 @@ while {[worst_slack -max] < $margin} {
   }
 }
 
+# SWAPS AT SLEW VIOLATIONS
+# A pin over its slew limit gets a faster threshold voltage at the driver of
+# its net, which drives harder from the same footprint. A swap is kept only if
+# fewer pins are over their limit, setup does not fall, and hold stays at or
+# above the floor.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  if {![llength $pins] && [sta::max_slew_violation_count]} {
+    error "ECO: no slew violator read from the report, the count is [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+foreach pin_name [slew_violators] {
+  set count [sta::max_slew_violation_count]
+  if {$count == 0} break
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  set net [get_nets -of_objects $pin]
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+  if {$driver eq ""} continue
+  set inst [get_cells -of_objects $driver]
+  set master [get_property $inst ref_name]
+  if {![regexp {^(.*)_(R|L)$} $master -> stem flavour]} continue
+  set setup_now [worst_slack -max]
+  foreach target [dict get $faster $flavour] {
+    if {[get_lib_cells -quiet */${stem}_$target] eq ""} continue
+    replace_cell $inst [lindex [get_lib_cells */${stem}_$target] 0]
+    if {[sta::max_slew_violation_count] < $count && [worst_slack -max] >= $setup_now
+        && [worst_slack -min] >= $hold_floor} {
+      puts "ECO swap: [get_full_name $inst] $master -> ${stem}_$target for the slew at $pin_name"
+      incr swapped
+      break
+    }
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+  }
+}
+set slews_after [sta::max_slew_violation_count]
+
 set setup_after [worst_slack -max]
 set hold_after [worst_slack -min]
-puts [format "ECO after: setup %.1f ps, hold %.1f ps, %d cells swapped" $setup_after $hold_after $swapped]
+puts [format "ECO after: setup %.1f ps, hold %.1f ps, %d pins over their slew limit, %d cells swapped" \
+  $setup_after $hold_after $slews_after $swapped]
 if {$swapped == 0} {
   puts "ECO: nothing changed, the database stays as it is"
   exit
