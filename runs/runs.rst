@@ -140,3 +140,13 @@ ones in the final report. The DRC column gives the detailed router's count.
      - 0
      - 0 (router)
      - 141,231 um2 core
+   * - ``fourth_full_pass``
+     - top, P = 6
+     - frozen RTL, 11,841 cells of its own, 19,130 placed
+     - detailed route, final, routed repair, whole sign-off
+     - +5.2 (sign-off, SS)
+     - 0
+     - +2.7 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 141,231 um2 core

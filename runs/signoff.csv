@@ -17,16 +17,16 @@ fdeq_part,wire_length_um,292356
 fdeq_top,bench_bin_latency_cycles,13
 fdeq_top,bench_block_interval_cycles,256
 fdeq_top,bench_rotation_latency_cycles,13
-fdeq_top,cell_area_um2,2633.41
+fdeq_top,cell_area_um2,2674.38
 fdeq_top,core_area_um2,141231
 fdeq_top,die_area_um2,142879
 fdeq_top,excepted_endpoints,1744
 fdeq_top,exceptions,16
-fdeq_top,hold_slack_ns,-0.005836
+fdeq_top,hold_slack_ns,0.002734
 fdeq_top,max_delays_ns,1
 fdeq_top,period_ns,1
-fdeq_top,power_mw,763.476
-fdeq_top,setup_slack_ns,-0.017664
+fdeq_top,power_mw,763.963
+fdeq_top,setup_slack_ns,0.005216
 fdeq_top,synth_cells,11841
 fdeq_top,timed_endpoints,13216
-fdeq_top,wire_length_um,419392
+fdeq_top,wire_length_um,418873

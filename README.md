@@ -13,50 +13,53 @@ partitions (`fdeq_part`) under a top (`fdeq_top`).
 
 ![Routed top](runs/fdeq_top_routed.png)
 
-The design is not signed off. A whole `signoff run` of the partition ends in
-SIGNOFF PASS (runs/third_full_pass.rst), but the top's drc, which reads the
-partitions' GDS too, found M4 width markers over every partition's SRAM
-stacks, from the partition's new SRAM macro grids. The partition's own drc
-samples 40 of its 196 windows and none fell there, so the partition is not
-DRC clean either. Both levels went
-through a third full pass with denser power grids, a finer top clock tree
-and a routed setup repair: scan stitched, clock trees, detailed routing,
-GDS and a whole `signoff run` of each level. The top's IR drop now passes;
-it misses setup by 17.7 ps, hold by 5.8 ps, port register skew by 8.5 ps,
-one slew limit, and drc on two rules (M4 width at the SRAM macro grids, M7
-maximum width at its own straps). Every miss stands in signoff/pending with its figure.
-The RTL is frozen (design plan, section "RTL freeze").
+The design is not signed off. In the fourth full pass the top was rebuilt
+from its floorplan with narrower M7 straps, a clock balance step after the
+tree and a routed repair that now finds the worst path, and its whole
+`signoff run` ends in SIGNOFF OPEN with 28 checks passed and one open:
+drc, on M4.W.3 markers that lie on the SRAMs' supply rails inside the
+partitions. The top's drc does not draw those SRAMs, so that item stands
+as a tool row with the project's own check in its place (see Open). Setup,
+hold, port register skew, slew, IR drop and routing now pass at the top.
+The partition is the third pass's: its whole run ended in SIGNOFF PASS,
+but its drc has not sampled a window over an SRAM. Flat timing across the
+hierarchy misses hold by 2.64 ps on one path into a partition. Every miss
+stands in signoff/pending with its figure. The RTL is frozen (design plan,
+section "RTL freeze").
 
 ## Targets and results
 
-Figures come from the third full pass, built from commit 44b6ad2's RTL with
-the flow of commits fe49d12 to 9237ea1 (runs/third_full_pass.rst), unless
-stated. The partition's flow SDC was corrected after its build (commit
-23a35ca), and that change has not been through a build. Timing is at
-SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and 10 ps hold
-uncertainty, propagated clocks and extracted parasitics. Paths through the
-SRAMs rest on their typical-only views and are estimates.
+Partition figures come from the third full pass, built from commit
+44b6ad2's RTL with the flow of commits fe49d12 to 9237ea1
+(runs/third_full_pass.rst). Top figures come from the fourth full pass,
+the same RTL with the flow of commits 3985b60 to e8cd41c on the third
+pass's partition (runs/fourth_full_pass.rst). The partition's flow SDC was
+corrected after its build (commit 23a35ca), and that change has not been
+through a build. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps
+setup and 10 ps hold uncertainty, propagated clocks and extracted
+parasitics. Paths through the SRAMs rest on their typical-only views and
+are estimates.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS, 27 checks (drc sampled, see below) | FAIL: drc; open: slack, clocks, electrical; 25 checks passed, levels included | `signoff run` of each level |
-| Setup, SS and FF, extracted | slack >= 0 | +11.7 ps (SS) | -17.7 ps at SS, 17 endpoints (rot_shift into rotation_estimator.scaled) | sign-off slack |
-| Hold, SS and FF, extracted | slack >= 0 | +14.5 ps (FF) | -3.7 ps at SS (1 endpoint), -5.8 ps at FF (5 endpoints, bin_in_data into the west port registers) | sign-off slack |
-| Setup and hold after global route | slack >= 0 | +10.5 ps, +20.0 ps, no overflow | +5.0 ps, +18.7 ps, no overflow | flow logs |
+| Whole sign-off run | SIGNOFF PASS | PASS, 27 checks (drc sampled, see below) | OPEN: drc (tool row, M4.W.3 in the partitions); 28 checks passed, levels included | `signoff run` of each level |
+| Setup, SS and FF, extracted | slack >= 0 | +11.7 ps (SS) | +5.2 ps (SS) | sign-off slack |
+| Hold, SS and FF, extracted | slack >= 0 | +14.5 ps (FF) | +2.7 ps (FF, shift mode), +8.1 ps (FF, functional) | sign-off slack |
+| Setup and hold after global route | slack >= 0 | +10.5 ps, +20.0 ps, no overflow | +25.0 ps, +21.0 ps, no overflow | flow logs |
 | Detailed routing | no violation | 0 | 0 (sign-off routing passes) | sign-off routing |
-| DRC, LVS | stock-block classes only | drc pass on 40 sampled windows, lvs pass | drc FAIL: 12,616 M4.W.3 markers over the partitions' SRAM stacks, 163 M7.W.2 on the top's M7 straps (297 of 1,485 windows); lvs pass | sign-off drc, lvs |
-| Slew, capacitance | Liberty and SDC limits | met | one slew at 0.334 ns against 0.32 ns (place9529/A); capacitance met | sign-off electrical |
-| Port register skew | 50 ps (5%) | met (23.1 ps) | 58.5 ps at SS, 20 of 366 registers over | sign-off clocks |
-| Static IR drop | 0.5% partition, 2.5% top | 0.30% | 1.90% VDD, 1.87% VSS | sign-off ir |
+| DRC, LVS | stock-block classes only | drc pass on 40 sampled windows, lvs pass | drc OPEN: 12,220 M4.W.3 markers, all on the partitions' SRAM supply rails (297 of 1,485 windows), no other rule; lvs pass | sign-off drc, lvs; check-sram-rails |
+| Slew, capacitance | Liberty and SDC limits | met | met | sign-off electrical |
+| Port register skew | 50 ps (5%) | met (23.1 ps) | 38.0 ps | sign-off clocks |
+| Static IR drop | 0.5% partition, 2.5% top | 0.30% | 1.78% | sign-off ir |
 | Block interval | 256 cycles | | 256 | bench workload run (sign-off bench) |
 | Bin latency | at most 14 cycles | | 13 (12 for even partitions) | bench, latency figures |
 | Rotation latency | at most 16 cycles | | 13 | bench, latency figures |
-| SLVT share | at most 25% | 10.0% of 57,486 cells | 10.6% of 19,006 cells | level figures on the final databases |
+| SLVT share | at most 25% | 10.0% of 57,486 cells | 10.1% of 19,130 cells | level figures on the final databases |
 | Partition utilization | 56% | 59.32% final (cells, taps and macros over the core); 55% placed | | level figures, flow report |
 | Channels between partitions | at most 10 um | | 9.72 um, all four | level figures |
 | fakeram7_128x64 in a netlist | none | none | none | level figures |
 | Scan flush | every chain | 5 passed (4 chains) | 29 passed (28 chains) | scripts/scan_flush.py on the final netlists |
-| Flat timing across the hierarchy | slack >= 0 | | 41 passed, 6 failed: setup -20.7 ps at SS (fold_out_data[18] to its port), hold -46.5 ps at SS and -27.8 ps at FF (bin_in_data into the west port registers) | scripts/checks/flat_timing.py |
+| Flat timing across the hierarchy | slack >= 0 | | 43 passed, 4 failed: hold -2.64 ps at FF in both modes (bin_lanes.column[0].data[22] into partition 0); setup +0.60 ps | scripts/checks/flat_timing.py |
 | Cells after synthesis | | 52,456 | 11,841 of its own | synthesis report |
 
 P = 6 was chosen from these counts: P x partition + top is 317,815 at P = 6
@@ -83,50 +86,56 @@ Closed in this state:
   branches at the top, and CI checks it.
 - The partition's whole run passes: drc on its sampled windows, lvs,
   routing, IR drop (0.30%), setup and hold, slew, port skew, mutants and
-  the rest. Its GDS still breaks M4.W.3 (see Open).
-- Both power grids. The partition's M6 and M5 straps are denser and each
-  SRAM has its own macro grid; the top's M7, M8 and M9 straps are denser
-  and wider on the same 40 um bump lattice. The sizing is in the design
-  plan (section "Power grid") and runs/third_full_pass.rst.
+  the rest.
+- The top's whole run passes every check but drc: setup +5.2 ps, hold
+  +2.7 ps, port register skew 38.0 ps, no slew or load over its limit,
+  IR drop 1.78%, routing and lvs clean (runs/fourth_full_pass.rst).
+- Both power grids. The partition's M6 and M5 straps are dense and each
+  SRAM has its own macro grid; the top's M7 straps are 0.544 um on 2.7 um
+  (within M7's 0.64 um maximum), and M8 and M9 are 2 um straps on the 40 um
+  bump lattice. The sizing is in the design plan (section "Power grid"),
+  runs/third_full_pass.rst and runs/fourth_full_pass.rst.
+- The top's clock: after the tree a balance step levels the gated and
+  ungated register groups and the partitions' registers with the mean of
+  the top's registers (design plan, section "Clock structure").
 - Scan stitched by location at both levels, with buffered ports, and
   flushed by the project's own simulation.
 
 Open:
 
-- DRC. The partition's SRAM macro grids leave M4 shapes at their V4 via
-  arrays whose width is an even multiple of the minimum (M4.W.3), over
-  every SRAM stack: the top's drc counted 12,616 in its sampled windows,
-  and the partition's own drc, on 40 of 196 windows, hit none. The top's
-  M7 straps, 1.056 um wide, break M7's 0.64 um maximum width (M7.W.2, 163
-  markers). Both need the power grids changed again: M7 straps of 0.544 um
-  on a finer pitch, and macro grid straps or vias that leave legal M4
-  widths, each checked against the drop before the floorplans are rebuilt.
-- The top's setup (-17.7 ps at SS, rot_shift into the rotation
-  estimator's scaled registers) and hold (-3.7 ps at SS, -5.8 ps at FF at
-  the west port registers). The routed repair only swaps threshold
-  voltages, and none helps the setup path. Hold needs delay cells, which
-  change placement and routing, and no repair of that kind is scripted.
-- The top's port registers on clk lie up to 58.5 ps from the mean arrival
-  against 50 ps. At the tree stage none was over; the routed register tree
-  is slower on its long leaf wires than the flow estimates. The planned
-  clock trunk up the south channel is not built.
-- One slew at the top, 0.334 ns against 0.32 ns, on a wire repaired at
-  global route to 70% of the limit.
-- Flat timing across the hierarchy fails: setup -20.7 ps at SS on the
-  top's fold_out_data[18] output and -16.9 ps on cfg_tap_shift into
-  partition 4, and hold -46.5 ps at SS and -27.8 ps at FF from bin_in_data
-  into the top's west port registers. Hold inside the partitions now
-  passes (it was -13.2 ps at their SRAM inputs), and so does every other
-  path between the top and the partitions.
-- `make signoff` has not run from a clean checkout. The stages were run by
-  the Makefile's targets in build/flow, the routed repair by ORFS's run
-  target, and the sign-off command and the project's checks were run on
-  the results. The renaming of the top's 28 clock gate delay nets was done
-  on its final database by hand-run commands; the tree stage now names
-  them apart, which a rebuild has not yet exercised.
-- The partition's flow SDC now gives its SRAM clock pins the setup
-  uncertainty as well as the hold margin. The third pass's partition was
-  built before that change, and no build has used it.
+- DRC at the top, as a tool row. The top's drc draws a kit SRAM as its pin
+  shapes only where the top's own database places one, and the SRAMs
+  inside the partitions' GDS have no layout. Each V4 via enclosure of the
+  partition's SRAM macro grids then stands alone and reads as M4.W.3 (M4
+  width twice the minimum); on the SRAM's 14.4 um M4 rail it is part of
+  the rail, as the partition's own drc draws it. The project's check
+  `make check-sram-rails` stands in for this one rule at the top: all
+  12,220 markers of the fourth pass lie on SRAM supply rails, and its case
+  with a marker off a rail fails. The partition's own drc sampled 40 of its
+  196 windows and none over an SRAM, so no sign-off drc has yet read a
+  window over an SRAM with the SRAM drawn.
+- Flat timing across the hierarchy misses hold by 2.64 ps at FF in both
+  modes (TNS -5.65 ps), from the top's bin_lanes.column[0].data[22] into
+  partition 0's bin_data[22] register, whose clock arrives 75.4 ps after
+  the launch. The top alone, timed with the partition's views, passes. The
+  balance step is measured at SS, and at FF the partitions' registers
+  arrive 18.9 ps after the top's on average (10.3 ps at SS).
+- The planned clock trunk up the south channel is not built; the tree
+  builder's tree with the balance step stands in for it.
+- A routed hold and slew repair with incremental rerouting was tried on a
+  scratch copy of the third pass's top and read setup -89.2 ps after it, so
+  the routed repair stays with footprint-preserving threshold-voltage
+  swaps; a routed fix that needs new cells has no scripted stage.
+- `make signoff` has not run from a clean checkout. The fourth pass's top
+  stages were run by ORFS's stage targets with the Makefile's settings,
+  the routed repair by ORFS's run target, and the sign-off command and the
+  project's checks on the results. The tree stage names the clock gate
+  delay nets apart from their buffers; the fourth pass's top is the first
+  build that exercised it.
+- The partition was not rebuilt in the fourth pass. Its flow SDC gives its
+  SRAM clock pins the setup uncertainty as well as the hold margin since
+  commit 23a35ca, and no build has used that; the routed repair's changes
+  were run on its final database and change nothing there.
 - The sign-off drop analysis counts each SRAM at its Liberty power (about
   2.8 mW) plus the 2 mW estimate of power.macro_mw, so 4.8 mW, where the
   specification counts 2 mW. The grids are sized for the larger figure.
@@ -170,7 +179,8 @@ hand-off views under build/handoff (GDS, abstract, Liberty for each corner,
 netlist, SPEF for each corner, SDC for each mode), runs `signoff run` on the
 partition and then the top, and then the project's own checks: flat timing
 across the hierarchy, the four-state simulation, the level figures, the
-latency figures and the scan flush of both levels. It takes several hours.
+latency figures, the check of the top's M4.W.3 markers against the SRAMs'
+supply rails, and the scan flush of both levels. It takes several hours.
 Other targets: `make part-gds`, `make part-abstract`, `make top-gds` (each
 rebuilds from committed files), `make images` for the layout pictures,
 `bash tb/run_bench.sh` for the bench alone, `python3 model/gen_cases.py` to
