@@ -165,8 +165,15 @@ rail, as the partition's own drc draws it. The project's check
 SRAM supply pin of every partition instance in the top's coordinates and
 found all 12,220 markers on those rails (12,616 of 12,616 in the third
 pass); its case (tests/cases/sram_rails) plants one marker off a rail, and
-the check fails on it. The item stays open as a tool row, and the
-partition's own drc still has not sampled a window over an SRAM.
+the check fails on it. The item stays open as a tool row.
+
+The partition's drc was then run alone with two other draws of windows
+(``signoff run signoff/fdeq_part.toml --only drc --seed 11``, and
+``--seed 12``, each with its own ``--out``; such a run is no sign-off).
+Of their 40 windows each, 4 (seed 11) and 3 (seed 12) were cut with 845 to
+1,185 V4 cuts of the SRAM macro grids, counted inside the SRAMs' outlines
+in the windows' GDS. Both passed, with no M4.W.3 marker, where the SRAMs
+are drawn as their pins.
 
 Own checks
 ----------

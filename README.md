@@ -22,7 +22,8 @@ partitions. The top's drc does not draw those SRAMs, so that item stands
 as a tool row with the project's own check in its place (see Open). Setup,
 hold, port register skew, slew, IR drop and routing now pass at the top.
 The partition is the third pass's: its whole run ended in SIGNOFF PASS,
-but its drc has not sampled a window over an SRAM. Flat timing across the
+and its drc, run again alone on two other draws of windows that include
+windows over the SRAM macro grids, passed. Flat timing across the
 hierarchy misses hold by 2.64 ps on one path into a partition. Every miss
 stands in signoff/pending with its figure. The RTL is frozen (design plan,
 section "RTL freeze").
@@ -111,9 +112,10 @@ Open:
   the rail, as the partition's own drc draws it. The project's check
   `make check-sram-rails` stands in for this one rule at the top: all
   12,220 markers of the fourth pass lie on SRAM supply rails, and its case
-  with a marker off a rail fails. The partition's own drc sampled 40 of its
-  196 windows and none over an SRAM, so no sign-off drc has yet read a
-  window over an SRAM with the SRAM drawn.
+  with a marker off a rail fails. The partition's own drc, run alone with
+  two other draws of windows (`--seed 11` and `--seed 12`), cut 3 and 4
+  windows over the SRAM macro grids and found no M4.W.3 marker there; its
+  whole sign-off run (third pass) had drawn none over an SRAM.
 - Flat timing across the hierarchy misses hold by 2.64 ps at FF in both
   modes (TNS -5.65 ps), from the top's bin_lanes.column[0].data[22] into
   partition 0's bin_data[22] register, whose clock arrives 75.4 ps after
@@ -170,9 +172,9 @@ and coverage on both levels, the partition through global placement with the
 flow's constraint, layout and withdrawn-macro checks, `signoff run --early`
 on the placed partition and the synthesized top, and the bad inputs of the
 project's own checks. It ends with a line of the form `N passed, N failed`.
-On this machine (15 cores) it took about 34 minutes in a clean clone of
-commit d785061, at low priority while a sign-off run of the top used 12
-cores.
+On this machine (15 cores) it took about 21 minutes in a clean clone of
+commit 1ab7c51, with an empty HOME, while two drc runs of 3 cores each ran
+beside it.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes the
 hand-off views under build/handoff (GDS, abstract, Liberty for each corner,
