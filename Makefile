@@ -320,12 +320,18 @@ scan-case: | $(WORK_DIR)
 # Every level from a clean checkout to GDS, then the sign-off command on each
 # level and the project's own checks. The command writes each level's report
 # under build/signoff/LEVEL, where the top's run looks for the partition's
-# verdict.
-SIGNOFF_FULL = signoff run -j 8
+# verdict. The partition's run needs only the partition's results, so under
+# 'make -j2 signoff' it runs beside the top's flow, with fewer threads.
+SIGNOFF_PART_JOBS ?= 8
+SIGNOFF_TOP_JOBS ?= 8
 
-signoff: handoff
-	-$(SIGNOFF_FULL) signoff/fdeq_part.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_part.log 2>&1
-	-$(SIGNOFF_FULL) signoff/fdeq_top.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_top.log 2>&1
+.PHONY: signoff signoff-part
+
+signoff-part: $(PART_RESULTS)/6_final.gds $(PART_VIEWS)
+	-signoff run -j $(SIGNOFF_PART_JOBS) signoff/fdeq_part.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_part.log 2>&1
+
+signoff: handoff signoff-part
+	-signoff run -j $(SIGNOFF_TOP_JOBS) signoff/fdeq_top.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_top.log 2>&1
 	-$(MAKE) --no-print-directory own-checks own-cases > build/own-checks.log 2>&1
 	-$(MAKE) --no-print-directory part-scan top-scan scan-case > build/scan.log 2>&1
 	@for level in fdeq_part fdeq_top; do echo "$$level: $$(tail -1 build/signoff-$$level.log)"; done

@@ -14,6 +14,15 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# PARTITION HOLD MARGIN
+# Flat timing across the hierarchy read hold into a partition's registers 10.7 ps worse than the top timed with the
+# partition's views did (fourth full pass), so the repair keeps 15 ps more at every partition's inputs. An
+# uncertainty on a pin replaces the clock's for setup too, so both are given. The sign-off SDCs keep the clock's own
+# uncertainty.
+set part_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fdeq_part" *] -filter "name == clk"]
+set_clock_uncertainty -setup 30 $part_clock_pins
+set_clock_uncertainty -hold 25 $part_clock_pins
+
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set fabric_clock [at_mean_arrival hclk]
