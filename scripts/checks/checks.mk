@@ -5,8 +5,8 @@ CHECKS_JOBS ?= 4
 SIGNOFF_DIR ?= build/signoff
 CHECK_SCRIPTS = scripts/checks
 
-OWN_CHECKS = check-fourstate check-latency check-figures check-flat-timing check-sram-rails
-OWN_CASES = case-fourstate case-latency case-figures case-flat-timing case-sram-rails
+OWN_CHECKS = check-fourstate check-latency check-figures check-flat-timing check-sram-rails check-tap-init-proof
+OWN_CASES = case-fourstate case-latency case-figures case-flat-timing case-sram-rails case-tap-init-proof
 
 .PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES)
 
@@ -73,6 +73,13 @@ check-sram-rails: | $(CHECKS_DIR)
 	  echo "FAIL sram rails: no summary line"; status=1; fi; \
 	exit $$status
 
+# TAP ACCESS INITIALIZATION TERM
+# The sign-off mutant analysis leaves '!init_active' stuck at 1 in the tap access's host_active undecided. This
+# proof shows that the host issue is the same without that term, in every cycle from the all-zero state with every
+# partition input free.
+check-tap-init-proof: | $(CHECKS_DIR)
+	python3 $(CHECK_SCRIPTS)/tap_init_proof.py --out $(CHECKS_DIR)/tap_init_proof
+
 # LATENCIES
 # The bench runs in a folder of its own, so that the figures come from this
 # checkout's RTL and bench.
@@ -138,6 +145,14 @@ case-sram-rails: | $(CHECKS_DIR)
 	  --markers $(CASES)/sram_rails/violations.txt --lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
 	  --lef $(KIT_LEF)/fakeram7_64x28.lef --lef $(CASES)/sram_rails/case_part.lef > $(CHECKS_DIR)/case-sram-rails.log 2>&1
 	$(call expect_failures,case-sram-rails,rails/M4.W.3)
+
+# Without the initialization term in the bank-free test as well, a host access can issue during initialization.
+case-tap-init-proof: | $(CHECKS_DIR)
+	! python3 $(CHECK_SCRIPTS)/tap_init_proof.py --drop-bank-guard --out $(CHECKS_DIR)/case-tap-init-proof \
+	  > $(CHECKS_DIR)/case-tap-init-proof.log 2>&1
+	@grep -q "^FAIL proof/mutant111: counterexample" $(CHECKS_DIR)/case-tap-init-proof.log || \
+	  { echo "FAIL case-tap-init-proof: no counterexample"; exit 1; }
+	$(call expect_failures,case-tap-init-proof,proof/mutant111)
 
 own-cases:
 	@failed=0; for case in $(OWN_CASES); do \
