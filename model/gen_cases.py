@@ -21,6 +21,10 @@ KIND_CFG_READ = 3
 KIND_TAP_READ_TRAFFIC = 4
 KIND_ROT_READ = 5
 KIND_TAP_READ = 1
+KIND_TAP_READ_CROSSING = 6
+KIND_TAP_WRITE_CROSSING = 7
+KIND_ROT_READ_CROSSING = 8
+KIND_CFG_WRITE_CROSSING = 9
 
 
 # STIMULUS
@@ -212,15 +216,15 @@ def host_write(model, kind, partition, local_bin, data):
         model.write_config(data)
 
 
-def loaded_model(setup):
-    model = Tracker(PARTITIONS)
+def loaded_model(setup, rerun=False):
+    model = Tracker(PARTITIONS, rerun)
     for record in setup:
         host_write(model, *record)
     return model
 
 
-def simulate(stimulus, setup=(), ops=()):
-    model = loaded_model(setup)
+def simulate(stimulus, setup=(), ops=(), rerun=False):
+    model = loaded_model(setup, rerun)
     model_ops = [(cycle, kind, partition, local_bin,
                   arith.unpack_quad(data) if kind == KIND_TAP_WRITE else data)
                  for cycle, kind, partition, local_bin, data in ops]
@@ -641,6 +645,108 @@ def case_tap_steps():
     return stimulus, lines, setup, final, ops
 
 
+def case_reset_command():
+    rng = random.Random(0x5EED000B)
+    config = arith.make_config(tap_adapt_en=1, rot_adapt_en=1, tap_shift=7, rot_shift=0)
+    setup = [(KIND_CFG_WRITE, 0, 0, config)]
+    low = 10
+    settle = 260
+    load = 80
+
+    # hclk repeats every 5 cycles, so every crossing command starts on a
+    # multiple of 5 and sees the same hclk phase
+    def aligned(cycle):
+        return cycle - cycle % 5
+
+    # (kind, partition, local bin, cycles from the start of the command to the fall)
+    sweep = [
+        (KIND_TAP_READ_CROSSING, 0, 20, 4),
+        (KIND_TAP_WRITE_CROSSING, 1, 61, 6),
+        (KIND_TAP_READ_CROSSING, 2, 22, 10),
+        (KIND_TAP_WRITE_CROSSING, 3, 63, 10),
+        (KIND_TAP_READ_CROSSING, 4, 24, 14),
+        (KIND_TAP_WRITE_CROSSING, 5, 65, 16),
+        (KIND_CFG_WRITE_CROSSING, 0, 0, 5),
+        (KIND_TAP_READ_CROSSING, 1, 90, 120),
+    ]
+    waiting = (3, 201)
+    touched = [(q, b) for kind, q, b, _ in sweep if kind != KIND_CFG_WRITE_CROSSING] + [waiting]
+    quiet = quiet_pairs(touched)
+
+    def traffic(blocks):
+        cycles = []
+        for n in range(blocks):
+            errors = random_errors(rng, quiet) if n >= 2 else None
+            cycles += block_cycles(random_block(rng), errors)
+        return cycles
+
+    def reset_at(stimulus, fall):
+        return stimulus[:fall] + [Cycle(rst_n=0) for _ in range(low)]
+
+    # ROT_READ in block 3, after the matrix update of block 2
+    ops = []
+    fall = aligned(3 * BLOCK + 96) + 5
+    ops.append((fall - 5, KIND_ROT_READ_CROSSING, 0, 0, 0))
+    stimulus = reset_at(traffic(4), fall)
+
+    # TAP_READ in block 2 after the reset. Updates take every bank cycle,
+    # so the read waits in its partition for its own bin read, which
+    # falls after the reset.
+    start = len(stimulus)
+    ops.append((start + settle, KIND_CFG_WRITE, 0, 0, config))
+    ops.append((start + settle + load, KIND_TAP_WRITE, *waiting, quad_word(random_taps(rng))))
+    stimulus += idle_cycles(settle + 2 * load)
+    first = len(stimulus)
+    stimulus += traffic(3)
+    command = aligned(first + 2 * BLOCK + 16)
+    fall = first + 2 * BLOCK + 120
+    assert fall < first + 2 * BLOCK + waiting[1]
+    ops.append((command, KIND_TAP_READ_CROSSING, *waiting, 0))
+    stimulus = reset_at(stimulus, fall)
+
+    # idle sweep of the command's start against the fall
+    for kind, q, b, lead in sweep:
+        start = len(stimulus)
+        command = aligned(start + settle + load)
+        data = 0
+        if kind == KIND_TAP_READ_CROSSING:
+            ops.append((start + settle, KIND_TAP_WRITE, q, b, quad_word(random_taps(rng))))
+        elif kind == KIND_TAP_WRITE_CROSSING:
+            data = quad_word(random_taps(rng))
+        else:
+            data = arith.make_config(tap_adapt_en=1, rot_adapt_en=1, tap_shift=5, rot_shift=3)
+        ops.append((command, kind, q, b, data))
+        stimulus += idle_cycles(command + lead - start)
+        stimulus = reset_at(stimulus, len(stimulus))
+
+    # traffic that adapts again after the last reset
+    start = len(stimulus)
+    ops.append((start + settle, KIND_CFG_WRITE, 0, 0, config))
+    stimulus += idle_cycles(settle + load) + traffic(3)
+
+    # either outcome of every crossing command must leave one stream
+    model, lines, _ = simulate(stimulus, setup, ops)
+    rerun_model, rerun_lines, _ = simulate(stimulus, setup, ops, rerun=True)
+    assert [expect_line(line) for line in lines] == [expect_line(line) for line in rerun_lines]
+    crossing = [index for index, op in enumerate(ops) if op[1] in tracker.CROSSING_KINDS]
+    assert len(model.results) == len(crossing) == len(rerun_model.results)
+    reset_words = {KIND_TAP_READ_CROSSING: quad_word(arith.INITIAL_TAPS),
+                   KIND_ROT_READ_CROSSING: quad_word(arith.IDENTITY_STATE)}
+    for index, before, again in zip(crossing, model.results, rerun_model.results):
+        cycle, kind, q, b, data = ops[index]
+        if kind in reset_words:
+            assert again == reset_words[kind] and before != again
+            ops[index] = (cycle, kind, q, b, before)
+        else:
+            assert before == again == data
+    assert len(model.events) == 2 and model.read_state() != arith.IDENTITY_STATE
+
+    checked = touched + spread_bins(rng, 8)
+    final = final_checks(model, checked)
+    assert final == final_checks(rerun_model, checked)
+    return stimulus, lines, setup, final, ops
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -652,6 +758,7 @@ CASES = {
     "flags": case_flags,
     "pair_gaps": case_pair_gaps,
     "tap_steps": case_tap_steps,
+    "reset_command": case_reset_command,
 }
 
 

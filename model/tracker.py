@@ -12,6 +12,13 @@ FLAG_MARGIN = 200           # first bin_in_first that the model accepts after rs
 BLOCK_CYCLES = 256
 PAIRS = 128
 
+# HOST COMMANDS
+TAP_READ = 0x1
+TAP_WRITE = 0x2
+CFG_READ = 0x3
+CFG_WRITE = 0x4
+ROT_READ = 0x5
+
 
 class ModelError(Exception):
     pass
@@ -48,7 +55,11 @@ class MatrixEvent:
 
 
 class Tracker:
-    def __init__(self, partitions=8):
+    """rerun picks the outcome of a command that a core reset meets in
+    flight: completed before the reset (False) or executed again once the
+    initialization ends (True)."""
+
+    def __init__(self, partitions=8, rerun=False):
         if partitions % 2:
             raise ModelError("the partition count must be even")
         self.partitions = partitions
@@ -58,6 +69,10 @@ class Tracker:
         self.events = []
         self.in_reset = False
         self.rise_cycle = None
+        self.rerun = rerun
+        self.command = None
+        self.deferred = None
+        self.results = []
         self.reset_core()
 
     # RESET
@@ -106,6 +121,33 @@ class Tracker:
         self.state = tuple(state)
         self.matrix = arith.matrix_of(self.state)
 
+    def execute(self, opcode, partition=0, local_bin=0, data=0):
+        """Run one host command. data and the result are DATA3 to DATA0 as one word."""
+        if opcode == TAP_READ:
+            return arith.pack_quad(self.read_tap(partition, local_bin))
+        if opcode == TAP_WRITE:
+            self.write_tap(partition, local_bin, arith.unpack_quad(data))
+            return data
+        if opcode == CFG_READ:
+            return self.read_config()
+        if opcode == CFG_WRITE:
+            self.write_config(data)
+            return data
+        if opcode == ROT_READ:
+            return arith.pack_quad(self.read_state())
+        raise ModelError(f"opcode {opcode} starts no command")
+
+    # COMMAND ACROSS A CORE RESET
+    # The command stays in flight until rst_n falls. Its result goes to
+    # results, from the state before the reset or from the reset state.
+
+    def post_command(self, opcode, partition=0, local_bin=0, data=0):
+        if self.command is not None or self.deferred is not None:
+            raise ModelError(f"cycle {self.cycle}: a command is already in flight")
+        if self.in_reset:
+            raise ModelError(f"cycle {self.cycle}: CMD write while rst_n is low")
+        self.command = (opcode, partition, local_bin, data)
+
     # CYCLE
 
     def step(self, inputs):
@@ -116,12 +158,20 @@ class Tracker:
         if not inputs.rst_n:
             if not self.in_reset:
                 self.lines = [line for line in self.lines if line.out_cycle <= t]
+                if self.command is not None and not self.rerun:
+                    self.results.append(self.execute(*self.command))
+                elif self.command is not None:
+                    self.deferred = self.command
+                self.command = None
                 self.reset_core()
                 self.in_reset = True
             return
         if self.in_reset:
             self.in_reset = False
             self.rise_cycle = t
+        if self.deferred is not None and t >= self.rise_cycle + INIT_CYCLES:
+            self.results.append(self.execute(*self.deferred))
+            self.deferred = None
 
         if not inputs.bin_valid:
             return
@@ -244,12 +294,17 @@ class Tracker:
 
 # RUNNING A CASE
 
+CROSSING_KINDS = {6: TAP_READ, 7: TAP_WRITE, 8: ROT_READ, 9: CFG_WRITE}
+
+
 def run(model, stimulus, ops=()):
     """Step through the stimulus, applying host operations at their cycles.
 
     ops holds (cycle, kind, partition, local_bin, data) with the case file
-    kinds (1 tap write, 2 config write, 4 tap read). A tap read returns the
-    word at its cycle in the result list.
+    kinds (1 tap write, 2 config write, 4 tap read, and 6 to 9 for a command
+    that the next core reset meets). A tap read returns the word at its
+    cycle in the result list. A command met by a reset leaves its result in
+    model.results.
     """
     pending = sorted(ops, key=lambda op: op[0])
     reads = []
@@ -262,11 +317,15 @@ def run(model, stimulus, ops=()):
                 model.write_config(data)
             elif kind == 4:
                 reads.append(model.read_tap(partition, local_bin))
+            elif kind in CROSSING_KINDS:
+                model.post_command(CROSSING_KINDS[kind], partition, local_bin, data)
             else:
                 raise ModelError(f"unknown operation kind {kind}")
         model.step(inputs)
     if pending:
         raise ModelError("operations past the end of the stimulus")
+    if model.command is not None or model.deferred is not None:
+        raise ModelError("a command still in flight at the end of the stimulus")
     lines = sorted(model.lines, key=lambda line: line.out_cycle)
     for before, after in zip(lines, lines[1:]):
         if before.out_cycle == after.out_cycle:

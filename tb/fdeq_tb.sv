@@ -138,6 +138,8 @@ module fdeq_tb;
   int stim_cycle = -1;
   bit core_reset_window = 1'b0;  // core reset near, on, or initializing
   int core_reset_serial = 0;
+  realtime core_reset_fall_ns = 0.0;
+  bit command_crossing = 1'b0;  // a host command is in flight towards a core reset
   bit ahb_owned = 1'b0;
   logic [31:0] config_expected = CONFIG_DEFAULT;
 
@@ -592,12 +594,13 @@ module fdeq_tb;
 
   // CONFIG must read back its default after a core reset. A command that
   // was in flight across the reset runs again first, and the check is then
-  // left to the case.
+  // left to the case. A local command that runs again can be done before
+  // busy is read, so a command known to cross the reset skips it as well.
   task automatic held_config_default_check();
     logic [31:0] status;
     logic [127:0] word;
     held_read(ADDR_STATUS, status, "STATUS after core reset");
-    if (status[0]) begin
+    if (status[0] || command_crossing) begin
       $display("fdeq_tb: command in flight across the core reset, CONFIG default left to the case");
       return;
     end
@@ -1025,6 +1028,7 @@ module fdeq_tb;
     for (int i = 0; i < count; i++) begin
       @(negedge rst_n);
       core_reset_window = 1'b1;
+      core_reset_fall_ns = $realtime;
       core_reset_serial++;
       if (receiver_position >= 0 && receiver_position < 255)
         receiver_resets_inside++;
@@ -1070,6 +1074,12 @@ module fdeq_tb;
     data = record[127:0];
     where = $sformatf("ops line %0d at cycle %0d", index, stim_cycle);
 
+    if (kind >= 6 && kind <= 9) begin
+      where = $sformatf("ops line %0d at cycle %0d", index, int'(record[183:152]));
+      command_across_reset(int'(record[183:152]), kind, partition, bin, data, where);
+      return;
+    end
+
     wait (!core_reset_window);
     case (kind)
       1: begin
@@ -1095,13 +1105,195 @@ module fdeq_tb;
   endtask
 
   task automatic run_ops();
+    int lead;
     for (int i = 0; i < ops_count; i++) begin
-      wait (stim_cycle >= int'(ops_mem[i][183:152]) || stream_done);
+      lead = 0;
+      if (ops_mem[i][151:144] >= 8'd6 && ops_mem[i][151:144] <= 8'd9)
+        lead = STAGING_LEAD;
+      wait (stim_cycle >= int'(ops_mem[i][183:152]) - lead || stream_done);
       run_op(i);
     end
 
     if (test_name == "fabric_reset" && !(fabric_read_done && fabric_write_done))
       fail("fabric_reset case has no TAP_READ and TAP_WRITE during traffic for the resets to fall on");
+  endtask
+
+  // HOST COMMANDS ACROSS A CORE RESET
+  // The CMD write starts in its stimulus cycle, and STATUS is read back to
+  // back until rst_n falls. The command must then have completed before the
+  // reset or run again after the initialization, against the reset state.
+  localparam int STAGING_LEAD = 40;  // cycles for the DATA writes ahead of a crossing command
+
+  int crossing_before = 0;  // commands that completed before the reset
+  int crossing_again = 0;  // commands that ran again after the initialization
+
+  function automatic logic [3:0] crossing_opcode(input int kind);
+    case (kind)
+      6: return OP_TAP_READ;
+      7: return OP_TAP_WRITE;
+      8: return OP_ROT_READ;
+      default: return OP_CFG_WRITE;
+    endcase
+  endfunction
+
+  function automatic string opcode_name(input logic [3:0] opcode);
+    case (opcode)
+      OP_TAP_READ: return "TAP_READ";
+      OP_TAP_WRITE: return "TAP_WRITE";
+      OP_ROT_READ: return "ROT_READ";
+      default: return "CFG_WRITE";
+    endcase
+  endfunction
+
+  function automatic int reset_after(input int cycle);
+    for (int i = cycle; i < stim_count; i++) begin
+      if (!stim_mem[i][4])
+        return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit bins_between(input int first, input int last);
+    for (int i = first < 0 ? 0 : first; i <= last && i < stim_count; i++) begin
+      if (stim_mem[i][0])
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic command_across_reset(input int cycle, input int kind, input int partition, input int bin,
+                                      input logic [127:0] data, input string where);
+    logic [3:0] opcode;
+    logic [31:0] status;
+    logic [127:0] word;
+    logic [127:0] staged;
+    logic [127:0] reset_word;
+    realtime address_ns;
+    realtime command_end_ns;
+    real lead_ns;
+    int fall_cycle;
+    int serial;
+    bit traffic;
+    bit busy_fell;  // STATUS.busy read as 0 at any time after the CMD write
+    bit done_before;  // and in a read that ended before rst_n fell
+    bit again;
+    string what;
+    string outcome;
+
+    opcode = crossing_opcode(kind);
+    what = $sformatf("%s, %s partition %0d bin %0d", where, opcode_name(opcode), partition, bin);
+    fall_cycle = reset_after(cycle);
+    if (fall_cycle < 0)
+      fail($sformatf("%s: no core reset after the command", what));
+    traffic = bins_between(cycle - 256, fall_cycle);
+    reset_word = opcode == OP_ROT_READ ? ROT_INITIAL : TAP_INITIAL;
+
+    // A read starts from DATA words that neither outcome gives, so that a
+    // dropped command shows.
+    staged = data;
+    if (opcode == OP_TAP_READ || opcode == OP_ROT_READ) begin
+      staged = ~data;
+      if (staged === reset_word)
+        staged[0] = ~staged[0];
+    end
+
+    // The stream holds core_reset_window up from 24 cycles ahead of the
+    // fall, so the bus is taken here without waiting for it.
+    wait (!ahb_owned);
+    ahb_owned = 1'b1;
+    for (int i = 0; i < 4; i++)
+      xfer_set(i, 1'b1, ADDR_DATA0 + 12'(4 * i), 3'd2, staged[32*i +: 32]);
+    ahb_run(4, 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      if (xfer_error[i])
+        fail($sformatf("%s: staging write to 0x%03h answered ERROR", what, xfer_addr[i]));
+    end
+    wait (stim_cycle >= cycle);
+    if (stim_cycle != cycle || rst_n !== 1'b1)
+      fail($sformatf("bench: %s started in cycle %0d, expected cycle %0d", what, stim_cycle, cycle));
+
+    // CMD write and STATUS until the fall
+    serial = core_reset_serial;
+    command_crossing = 1'b1;
+    xfer_set(0, 1'b1, ADDR_CMD, 3'd2, cmd_word(opcode, partition, bin));
+    ahb_run(1, 1'b0);
+    command_end_ns = $realtime;
+    address_ns = command_end_ns - hclk_ns;
+    if (xfer_error[0])
+      fail($sformatf("%s: CMD write answered ERROR", what));
+    if (opcode == OP_TAP_WRITE)
+      add_mask(partition, bin);
+    busy_fell = 1'b0;
+    done_before = 1'b0;
+    while (core_reset_serial == serial) begin
+      held_read(ADDR_STATUS, status, what);
+      if (status[2])
+        fail($sformatf("%s: STATUS 0x%08h shows cmd_error after an accepted command", what, status));
+      if (core_reset_serial == serial && !status[1])
+        fail($sformatf("%s: STATUS 0x%08h shows core_ready 0 before rst_n fell", what, status));
+      if (status[0] && busy_fell)
+        fail($sformatf("%s: STATUS.busy rose again after it fell, with no CMD write", what));
+      if (!status[0])
+        busy_fell = 1'b1;
+      if (!status[0] && core_reset_serial == serial)
+        done_before = 1'b1;
+    end
+    ahb_release();
+    if (core_reset_fall_ns <= address_ns)
+      fail($sformatf("bench: %s, rst_n fell before the address phase of the CMD write", what));
+    lead_ns = core_reset_fall_ns - command_end_ns;
+
+    // result once the initialization has ended
+    wait (core_reset_serial == serial + 1 && !core_reset_window);
+    command_crossing = 1'b0;
+    command_wait(INIT_CYCLES * clk_ns + command_limit_ns(1'b0), what);
+    read_data_words(word);
+    case (opcode)
+      OP_TAP_READ, OP_ROT_READ: begin
+        again = word !== data;
+        if (word !== data && word !== reset_word)
+          fail($sformatf("%s: DATA3..DATA0 0x%032h after the core reset, expected 0x%032h from before the reset or 0x%032h from the reset state",
+                         what, word, data, reset_word));
+      end
+      OP_TAP_WRITE: begin
+        if (word !== data)
+          fail($sformatf("%s: DATA3..DATA0 0x%032h after the core reset, written 0x%032h", what, word, data));
+        tap_read(partition, bin, word, 1'b0);
+        again = word !== TAP_INITIAL;
+        if (word !== data && word !== TAP_INITIAL)
+          fail($sformatf("%s: tap word 0x%032h after the core reset, expected 0x%032h if the write completed before the reset or 0x%032h if it ran again",
+                         what, word, TAP_INITIAL, data));
+      end
+      default: begin
+        if (word !== data)
+          fail($sformatf("%s: DATA3..DATA0 0x%032h after the core reset, written 0x%032h", what, word, data));
+        command_start(OP_CFG_READ, 0, 0, 128'h0, 1'b0);
+        command_wait(command_limit_ns(1'b0), {what, ", CFG_READ"});
+        read_data_words(word);
+        again = (word[31:0] & CONFIG_FIELDS) !== (CONFIG_DEFAULT & CONFIG_FIELDS);
+        if ((again && (word[31:0] & CONFIG_FIELDS) !== (data[31:0] & CONFIG_FIELDS)) || word[127:32] !== 96'h0)
+          fail($sformatf("%s: CFG_READ after the core reset read DATA3..DATA0 0x%032h, expected CONFIG 0x%08h if the write completed before the reset or 0x%08h if it ran again",
+                         what, word, CONFIG_DEFAULT, data[31:0]));
+        config_expected = again ? data[31:0] : CONFIG_DEFAULT;
+      end
+    endcase
+
+    // outcomes that the timing decides
+    if (again && busy_fell)
+      fail($sformatf("%s: STATUS.busy fell before the core reset, yet the command ran again after it", what));
+    if (!again && lead_ns < 0.0)
+      fail($sformatf("%s: rst_n fell %0.1f ns before the CMD data phase ended, yet the command completed before the reset",
+                     what, -lead_ns));
+    if (!done_before && lead_ns > command_limit_ns(traffic))
+      fail($sformatf("%s: STATUS.busy still 1 when rst_n fell, %0.1f ns after the CMD write", what, lead_ns));
+    if (again) begin
+      outcome = "executed again after the initialization";
+      crossing_again++;
+    end else begin
+      outcome = "completed before the reset";
+      crossing_before++;
+    end
+    $display("fdeq_tb: %s, rst_n fell %0.1f ns after the CMD data phase, %s", what, lead_ns, outcome);
   endtask
 
   // HOST INTERFACE CHECKS WITHOUT TRAFFIC
@@ -1469,7 +1661,7 @@ module fdeq_tb;
     if (test_name != "workload" && test_name != "gaps" && test_name != "tap_idle" &&
         test_name != "tap_traffic" && test_name != "core_reset" && test_name != "fabric_reset" &&
         test_name != "rotation" && test_name != "flags" && test_name != "pair_gaps" &&
-        test_name != "tap_steps")
+        test_name != "tap_steps" && test_name != "reset_command")
       fail($sformatf("unknown test %s", test_name));
     load_case(test_name);
     core_reset_count = count_core_resets();
@@ -1531,6 +1723,10 @@ module fdeq_tb;
 
     if (test_name == "core_reset" && receiver_resets_inside == 0)
       fail("core_reset case has no core reset inside a block at the output");
+
+    if (test_name == "reset_command" && (crossing_before == 0 || crossing_again == 0))
+      fail($sformatf("reset_command case left every command to one outcome (%0d completed before the reset, %0d ran again)",
+                     crossing_before, crossing_again));
 
     // The workload has no gaps, so the first pair after a gap is measured here.
     if (test_name == "gaps")

@@ -8,7 +8,8 @@ mkdir -p "$out"
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload gaps tap_idle tap_traffic core_reset fabric_reset rotation flags pair_gaps tap_steps)
+  runs=(workload gaps tap_idle tap_traffic core_reset fabric_reset rotation flags pair_gaps tap_steps
+        reset_command)
 fi
 period_ns=${PERIOD_NS:-1.0}
 

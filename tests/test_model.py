@@ -532,6 +532,83 @@ def test_core_reset():
         tracker.run(model(), early)
 
 
+# HOST COMMAND ACROSS A CORE RESET
+
+LOADED_TAPS = ((0x1234, -0x0567), (-3, 4), (0x0100, 0), (-0x2000, 0x0FFF))
+WRITTEN_TAPS = ((-0x1111, 0x2222), (5, -6), (0, 0x0400), (0x3000, -0x0100))
+WRITTEN_CONFIG = arith.make_config(1, 1, 3, 9)
+
+
+def crossing(kind, local_bin=0, data=0, fall=20, low=8, after=200):
+    """A command posted in cycle 10 that a core reset meets in cycle fall"""
+    stimulus = idle(fall) + [Cycle(rst_n=0) for _ in range(low)] + idle(after)
+    return stimulus, [(10, kind, 1, local_bin, data)]
+
+
+def crossing_run(rerun, kind, local_bin=0, data=0, **timing):
+    sim = Tracker(P, rerun)
+    sim.write_tap(1, 7, LOADED_TAPS)
+    sim.write_config(arith.make_config(1, 0, 6, 0))
+    sim.set_state(SWAP_STATE)
+    stimulus, ops = crossing(kind, local_bin, data, **timing)
+    tracker.run(sim, stimulus, ops)
+    return sim
+
+
+@pytest.mark.parametrize("rerun", [False, True], ids=["before", "again"])
+def test_read_across_core_reset(rerun):
+    sim = crossing_run(rerun, 6, local_bin=7)
+    word = arith.INITIAL_TAPS if rerun else LOADED_TAPS
+    assert sim.results == [arith.pack_quad(word)]
+    assert sim.read_tap(1, 7) == arith.INITIAL_TAPS
+
+    sim = crossing_run(rerun, 8)
+    state = arith.IDENTITY_STATE if rerun else SWAP_STATE
+    assert sim.results == [arith.pack_quad(state)]
+    assert sim.read_state() == arith.IDENTITY_STATE
+
+
+@pytest.mark.parametrize("rerun", [False, True], ids=["before", "again"])
+def test_write_across_core_reset(rerun):
+    word = arith.pack_quad(WRITTEN_TAPS)
+    sim = crossing_run(rerun, 7, local_bin=7, data=word)
+    assert sim.results == [word]
+    assert sim.read_tap(1, 7) == (WRITTEN_TAPS if rerun else arith.INITIAL_TAPS)
+
+    sim = crossing_run(rerun, 9, data=WRITTEN_CONFIG)
+    assert sim.read_config() == (WRITTEN_CONFIG if rerun else arith.CONFIG_DEFAULT)
+
+
+def test_command_runs_again_when_the_initialization_ends():
+    word = arith.pack_quad(WRITTEN_TAPS)
+    sim = Tracker(P, rerun=True)
+    sim.post_command(tracker.TAP_WRITE, 1, 3, word)
+    for inputs in [Cycle(rst_n=0)] * 8 + idle(tracker.INIT_CYCLES):
+        sim.step(inputs)
+    assert sim.results == [] and sim.read_tap(1, 3) == arith.INITIAL_TAPS
+    sim.step(Cycle())
+    assert sim.results == [word] and sim.read_tap(1, 3) == WRITTEN_TAPS
+
+    # a second reset inside the initialization keeps the command for the next one
+    sim = Tracker(P, rerun=True)
+    sim.post_command(tracker.CFG_WRITE, data=WRITTEN_CONFIG)
+    for inputs in [Cycle(rst_n=0)] * 8 + idle(50) + [Cycle(rst_n=0)] * 8 + idle(tracker.INIT_CYCLES):
+        sim.step(inputs)
+    assert sim.results == [] and sim.read_config() == arith.CONFIG_DEFAULT
+    sim.step(Cycle())
+    assert sim.results == [WRITTEN_CONFIG] and sim.read_config() == WRITTEN_CONFIG
+
+
+def test_command_needs_a_core_reset():
+    with pytest.raises(ModelError):
+        tracker.run(Tracker(P), idle(30), [(10, 6, 0, 0, 0)])
+    stimulus, ops = crossing(6)
+    with pytest.raises(ModelError):
+        tracker.run(Tracker(P), stimulus, ops + [(12, 8, 0, 0, 0)])
+    with pytest.raises(ModelError):
+        tracker.run(Tracker(P), stimulus, [(22, 6, 0, 0, 0)])
+
+
 def test_block_pipeline_matches_cycle_model():
     rng = random.Random(11)
     config = arith.make_config(1, 0, 5, 12)
@@ -645,7 +722,7 @@ def test_cma_converges_with_matrix_held(state):
 # CASE FILES
 
 def test_case_files_match_generator(tmp_path):
-    for name in ("tap_idle", "flags", "pair_gaps", "tap_steps"):
+    for name in ("tap_idle", "flags", "pair_gaps", "tap_steps", "reset_command"):
         gen_cases.write_case(str(tmp_path), name, *gen_cases.CASES[name]())
         for file_name in ("stim.hex", "expect.hex", "setup.hex", "final.hex", "ops.hex", "meta.hex"):
             with open(tmp_path / name / file_name) as fresh, \
@@ -701,3 +778,19 @@ def test_core_reset_case_frames_after_reset():
     assert sum(line["src"] > block_start for line in before) == 100
     after = [line for line in lines if line["out"] > fall]
     assert after[0]["flags"] == 2 and after[0]["pair"] == 0
+
+
+def test_reset_command_case_meets_every_command_with_a_reset():
+    with open(os.path.join(ROOT, "tests", "cases", "reset_command", "stim.hex")) as handle:
+        ctrl = [int(row[-2:], 16) for row in handle.read().split()]
+    falls = [cycle for cycle in range(1, len(ctrl)) if ctrl[cycle - 1] & 0x10 and not ctrl[cycle] & 0x10]
+    with open(os.path.join(ROOT, "tests", "cases", "reset_command", "ops.hex")) as handle:
+        ops = [(int(row[0:8], 16), int(row[8:10], 16)) for row in handle.read().split()][:-1]
+    commands = [cycle for cycle, kind in ops if kind in tracker.CROSSING_KINDS]
+    assert len(commands) == len(falls) == 10
+    leads = []
+    for cycle, fall in zip(commands, falls):
+        assert cycle % 5 == 0 and cycle < fall
+        assert not any(cycle < other < fall for other, _ in ops)
+        leads.append(fall - cycle)
+    assert min(leads) == 4 and max(leads) == 120
