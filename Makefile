@@ -77,9 +77,12 @@ $(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(CTS_HOOKS) $(PART_SDC)
 $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/4_cts.odb
 	$(PART_ORFS) do-route 2>&1 | tee $(WORK_DIR)/part-route.log
 
-# The final database takes the routed setup repair (flow/eco_vt.tcl), timed
-# with the functional mode's sign-off SDC.
-$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb flow/eco_vt.tcl constraints/fdeq_part_func.sdc
+# The routing repair (flow/route_repair.tcl) reroutes the nets of any
+# violation that detailed routing left, and writes 5_route.odb from the
+# router's database. The final database takes the routed setup repair
+# (flow/eco_vt.tcl), timed with the functional mode's sign-off SDC.
+$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb flow/route_repair.tcl flow/eco_vt.tcl constraints/fdeq_part_func.sdc
+	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl 2>&1 | tee $(WORK_DIR)/part-route-repair.log
 	$(PART_ORFS) do-finish 2>&1 | tee $(WORK_DIR)/part-finish.log
 	cp constraints/fdeq_part_func.sdc $(PART_RESULTS)/eco_func.sdc
 	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl 2>&1 | tee $(WORK_DIR)/part-eco.log
@@ -121,7 +124,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-route 2>&1 | tee $(WORK_DIR)/top-route.log
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/eco_vt.tcl constraints/fdeq_top_func.sdc
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/route_repair.tcl flow/eco_vt.tcl constraints/fdeq_top_func.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl 2>&1 | tee $(WORK_DIR)/top-route-repair.log
 	$(TOP_ORFS) do-finish 2>&1 | tee $(WORK_DIR)/top-finish.log
 	cp constraints/fdeq_top_func.sdc $(TOP_RESULTS)/eco_func.sdc
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl 2>&1 | tee $(WORK_DIR)/top-eco.log
