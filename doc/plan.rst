@@ -718,6 +718,12 @@ half a buffer of the mean of the top's registers. The builder had clocked the
 partitions' registers about 75 ps ahead of the top's, which the flat timing
 of the third pass showed as hold misses at the top's port registers.
 
+The top's views of a partition read hold at its inputs up to 10.7 ps better
+than flat timing does (fourth pass). From the fifth pass the top's flow SDC
+therefore gives each partition's clk pin a hold uncertainty of 25 ps, 15 ps
+above the clock's, so that the top's repair keeps that margin on every path
+into a partition. The sign-off SDCs keep the clock's own uncertainty.
+
 Partition count
 ---------------
 

@@ -150,3 +150,23 @@ ones in the final report. The DRC column gives the detailed router's count.
      - 0
      - 0 (router)
      - 141,231 um2 core
+   * - ``fifth_full_pass``
+     - partition
+     - frozen RTL, 57,491 cells at the end
+     - ``make signoff`` from a clean checkout, whole sign-off
+     - +5.6 (sign-off, SS)
+     - 0
+     - +10.4 (sign-off, FF)
+     - 0
+     - 2 (router and sign-off routing)
+     - 18,813 um2 core, 59.31%
+   * - ``fifth_full_pass``
+     - top, P = 6
+     - frozen RTL, 11,841 cells of its own, 18,889 at the end
+     - ``make signoff`` from a clean checkout, whole sign-off
+     - +6.7 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 141,231 um2 core

@@ -13,54 +13,56 @@ partitions (`fdeq_part`) under a top (`fdeq_top`).
 
 ![Routed top](runs/fdeq_top_routed.png)
 
-The design is not signed off. In the fourth full pass the top was rebuilt
-from its floorplan with narrower M7 straps, a clock balance step after the
-tree and a routed repair that now finds the worst path, and its whole
-`signoff run` ends in SIGNOFF OPEN with 28 checks passed and one open:
-drc, on M4.W.3 markers that lie on the SRAMs' supply rails inside the
-partitions. The top's drc does not draw those SRAMs, so that item stands
-as a tool row with the project's own check in its place (see Open). Setup,
-hold, port register skew, slew, IR drop and routing now pass at the top.
-The partition is the third pass's: its whole run ended in SIGNOFF PASS,
-and its drc, run again alone on two other draws of windows that include
-windows over the SRAM macro grids, passed. Flat timing across the
-hierarchy misses hold by 2.64 ps on one path into a partition. Every miss
-stands in signoff/pending with its figure. The RTL is frozen (design plan,
-section "RTL freeze").
+Both pictures are of the fifth full pass's final databases (`make images`).
+
+The design is not signed off. The fifth full pass is the first run of
+`make signoff` from a clean checkout: both levels from RTL to GDS, the
+sign-off command on each level and the project's own checks, in one
+command (runs/fifth_full_pass.rst). The partition's run, repeated once its two misses were listed as
+pending, ends in SIGNOFF OPEN with 25 checks passed and two open, routing (2 M3 spacing markers
+that detailed routing left) and clocks (clock slew 63.05 ps at TT against
+60 ps on 4 clock pins of one leaf). The top's run ends in SIGNOFF FAIL
+with 26 checks passed, electrical failed on one pin over its slew limit
+(388 ps against 320 ps at SS, on a 150 um wire to an AHB output buffer),
+and drc and levels open. The drc item is the tool row for the partitions'
+SRAM rails (see Open), and levels follows the partition's OPEN. Setup,
+hold, port register skew, clock slew, IR drop, routing and lvs pass at
+the top. Every miss stands in signoff/pending with its figure. The RTL is
+frozen (design plan, section "RTL freeze").
 
 ## Targets and results
 
-Partition figures come from the third full pass, built from commit
-44b6ad2's RTL with the flow of commits fe49d12 to 9237ea1
-(runs/third_full_pass.rst). Top figures come from the fourth full pass,
-the same RTL with the flow of commits 3985b60 to e8cd41c on the third
-pass's partition (runs/fourth_full_pass.rst). The partition's flow SDC was
-corrected after its build (commit 23a35ca), and that change has not been
-through a build. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps
-setup and 10 ps hold uncertainty, propagated clocks and extracted
-parasitics. Paths through the SRAMs rest on their typical-only views and
-are estimates.
+Figures come from the fifth full pass, `make signoff` in a fresh clone of
+commit b66a7d5, fast-forwarded to commit 9a6e8f7 (bench and checks only)
+before its sign-off runs, on commit 44b6ad2's frozen RTL
+(runs/fifth_full_pass.rst). The partition's verdict is from its second
+sign-off run on the same results, after its misses were listed in commit
+5961ec5; its figures are the same in both runs. Timing is at
+SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and 10 ps hold
+uncertainty, propagated clocks and extracted parasitics. Paths through the
+SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS, 27 checks (drc sampled, see below) | OPEN: drc (tool row, M4.W.3 in the partitions); 28 checks passed, levels included | `signoff run` of each level |
-| Setup, SS and FF, extracted | slack >= 0 | +11.7 ps (SS) | +5.2 ps (SS) | sign-off slack |
-| Hold, SS and FF, extracted | slack >= 0 | +14.5 ps (FF) | +2.7 ps (FF, shift mode), +8.1 ps (FF, functional) | sign-off slack |
-| Setup and hold after global route | slack >= 0 | +10.5 ps, +20.0 ps, no overflow | +25.0 ps, +21.0 ps, no overflow | flow logs |
-| Detailed routing | no violation | 0 | 0 (sign-off routing passes) | sign-off routing |
-| DRC, LVS | stock-block classes only | drc pass on 40 sampled windows, lvs pass | drc OPEN: 12,220 M4.W.3 markers, all on the partitions' SRAM supply rails (297 of 1,485 windows), no other rule; lvs pass | sign-off drc, lvs; check-sram-rails |
-| Slew, capacitance | Liberty and SDC limits | met | met | sign-off electrical |
-| Port register skew | 50 ps (5%) | met (23.1 ps) | 38.0 ps | sign-off clocks |
+| Whole sign-off run | SIGNOFF PASS | OPEN: routing, clocks; 25 checks passed | FAIL: electrical; open: drc (tool row), levels (the partition's OPEN); 26 checks passed | `signoff run` of each level |
+| Setup, SS and FF, extracted | slack >= 0 | +5.6 ps (SS) | +6.7 ps (SS) | sign-off slack |
+| Hold, SS and FF, extracted | slack >= 0 | +10.4 ps (FF) | +19.5 ps (FF) | sign-off slack |
+| Setup and hold after global route | slack >= 0 | +10.2 ps, no overflow | +24.2 ps, +20.0 ps, no overflow | flow logs |
+| Detailed routing | no violation | 2 M3 spacing markers (open) | 0 (sign-off routing passes) | sign-off routing |
+| DRC, LVS | stock-block classes only | drc pass on 40 sampled windows, lvs pass | drc OPEN: 12,616 M4.W.3 markers on 297 of 1,485 windows, no other rule; lvs pass | sign-off drc, lvs; check-sram-rails |
+| Slew, capacitance | Liberty and SDC limits | met | 1 pin over: 388 ps at SS against 320 ps | sign-off electrical |
+| Clock slew at TT | at most 60 ps | 63.05 ps on 4 of 5,027 pins (open) | 42.0 ps | sign-off clocks |
+| Port register skew | 50 ps (5%) | 23.3 ps | 29.8 ps (clk), 38.5 ps of 125 (hclk) | sign-off clocks |
 | Static IR drop | 0.5% partition, 2.5% top | 0.30% | 1.78% | sign-off ir |
 | Block interval | 256 cycles | | 256 | bench workload run (sign-off bench) |
 | Bin latency | at most 14 cycles | | 13 (12 for even partitions) | bench, latency figures |
 | Rotation latency | at most 16 cycles | | 13 | bench, latency figures |
-| SLVT share | at most 25% | 10.0% of 57,486 cells | 10.1% of 19,130 cells | level figures on the final databases |
-| Partition utilization | 56% | 59.32% final (cells, taps and macros over the core); 55% placed | | level figures, flow report |
+| SLVT share | at most 25% | 10.2% of 57,491 cells | 9.6% of 18,889 cells | level figures on the final databases |
+| Partition utilization | 56% | 59.31% final (cells, taps and macros over the core); 56% placed | | level figures, flow report |
 | Channels between partitions | at most 10 um | | 9.72 um, all four | level figures |
 | fakeram7_128x64 in a netlist | none | none | none | level figures |
-| Scan flush | every chain | 5 passed (4 chains) | 29 passed (28 chains) | scripts/scan_flush.py on the final netlists |
-| Flat timing across the hierarchy | slack >= 0 | | 43 passed, 4 failed: hold -2.64 ps at FF in both modes (bin_lanes.column[0].data[22] into partition 0); setup +0.60 ps | scripts/checks/flat_timing.py |
+| Scan flush | every chain | 5 passed (4 chains) | 29 passed (28 chains, 32,580 flops) | scripts/scan_flush.py on the final netlists |
+| Flat timing across the hierarchy | slack >= 0 | | 46 passed, 1 failed: setup -7.59 ps at SS, functional (err_in_data[31] into error_lanes.east_data[31]); hold +13.10 ps at FF | scripts/checks/flat_timing.py |
 | Cells after synthesis | | 52,456 | 11,841 of its own | synthesis report |
 
 P = 6 was chosen from these counts: P x partition + top is 317,815 at P = 6
@@ -82,15 +84,18 @@ Closed in this state:
   takes effect with the later bin of pair 0 (DR-19). The pair_gaps case
   covers them.
 - The RTL of both levels, frozen, and the top-level bench, written apart
-  from the RTL. Its ten runs pass bit-exact against the model's cases.
+  from the RTL. Its eleven runs pass bit-exact against the model's cases.
+  The reset_command run meets ten host commands in flight with a core
+  reset and accepts only the outcomes that the specification allows.
   Coverage is 100% in the partition and 99.5% of lines and 99.0% of
   branches at the top, and CI checks it.
-- The partition's whole run passes: drc on its sampled windows, lvs,
-  routing, IR drop (0.30%), setup and hold, slew, port skew, mutants and
-  the rest.
-- The top's whole run passes every check but drc: setup +5.2 ps, hold
-  +2.7 ps, port register skew 38.0 ps, no slew or load over its limit,
-  IR drop 1.78%, routing and lvs clean (runs/fourth_full_pass.rst).
+- `make signoff` from a clean checkout: both levels to GDS, the hand-off
+  views, the sign-off command on each level and the project's checks
+  (fifth full pass, 5 h 26 min on this machine).
+- At the top: setup +6.7 ps, hold +19.5 ps, port register skew 29.8 ps,
+  clock slew 42.0 ps, IR drop 1.78%, routing and lvs clean.
+- In the partition: setup +5.6 ps, hold +10.4 ps, port register skew
+  23.3 ps, IR drop 0.30%, drc on its sampled windows, lvs.
 - Both power grids. The partition's M6 and M5 straps are dense and each
   SRAM has its own macro grid; the top's M7 straps are 0.544 um on 2.7 um
   (within M7's 0.64 um maximum), and M8 and M9 are 2 um straps on the 40 um
@@ -98,12 +103,30 @@ Closed in this state:
   runs/third_full_pass.rst and runs/fourth_full_pass.rst.
 - The top's clock: after the tree a balance step levels the gated and
   ungated register groups and the partitions' registers with the mean of
-  the top's registers (design plan, section "Clock structure").
+  the top's registers, and the top's flow keeps 15 ps more hold at the
+  partitions' inputs (design plan, section "Clock structure").
 - Scan stitched by location at both levels, with buffered ports, and
   flushed by the project's own simulation.
 
 Open:
 
+- Partition routing: 2 M3 spacing markers against VSS, which detailed
+  routing left after its set 6 iterations. The routing repair stage
+  (flow/route_repair.tcl, in the Makefile since commit 4d030f2) cleared
+  them on a copy of this pass's partition, but no build has run it, and
+  the figures above are without it.
+- Partition clock slew: 63.05 ps at TT against 60 ps on 4 registers of one
+  leaf of the gated request clock's H-tree, 52 to 53 um from its buffer.
+  A faster threshold voltage at that buffer and the one above it was not
+  enough, and neither a tighter cluster diameter nor a clock transition
+  limit in the SDC changed the leaf at the tree stage. The flow does not yet
+  give such a leaf a buffer of its own.
+- Top slew: output2760/A, the output buffer of ahb_hrdata[14] on the south
+  edge, reads 388 ps at SS against 320 ps, at the end of a wire of about
+  150 um from the spine down the channel between partitions 0 and 2. The
+  routed repair's threshold-voltage swap does not bring it under the limit,
+  and the flow has no routed repair that adds a buffer. The top's run,
+  made before this pin was listed as pending, reads FAIL on it.
 - DRC at the top, as a tool row. The top's drc draws a kit SRAM as its pin
   shapes only where the top's own database places one, and the SRAMs
   inside the partitions' GDS have no layout. Each V4 via enclosure of the
@@ -111,50 +134,56 @@ Open:
   width twice the minimum); on the SRAM's 14.4 um M4 rail it is part of
   the rail, as the partition's own drc draws it. The project's check
   `make check-sram-rails` stands in for this one rule at the top: all
-  12,220 markers of the fourth pass lie on SRAM supply rails, and its case
-  with a marker off a rail fails. The partition's own drc, run alone with
-  two other draws of windows (`--seed 11` and `--seed 12`), cut 3 and 4
-  windows over the SRAM macro grids and found no M4.W.3 marker there; its
-  whole sign-off run (third pass) had drawn none over an SRAM.
-- Flat timing across the hierarchy misses hold by 2.64 ps at FF in both
-  modes (TNS -5.65 ps), from the top's bin_lanes.column[0].data[22] into
-  partition 0's bin_data[22] register, whose clock arrives 75.4 ps after
-  the launch. The top alone, timed with the partition's views, passes. The
-  balance step is measured at SS, and at FF the partitions' registers
-  arrive 18.9 ps after the top's on average (10.3 ps at SS).
+  12,616 markers of the fifth pass lie on SRAM supply rails, and its case
+  with a marker off a rail fails. In the fourth pass the partition's own
+  drc, run alone with two other draws of windows
+  (`--seed 11` and `--seed 12`), cut 3 and 4 windows over the SRAM macro
+  grids and found no M4.W.3 marker there.
+- The top's levels check is open because the partition's run is.
+- Flat timing across the hierarchy misses setup by 7.59 ps at SS in
+  functional mode (TNS -7.92 ps), from the input port err_in_data[31] into
+  error_lanes.east_data[31]. Flat, the port budget counts from the register
+  nearest the mean over every register of the hierarchy, and the
+  partitions' registers arrive 16.78 ps after the top's on average at SS
+  (28.31 ps at FF), so the path has 14.3 ps less than the top alone reads.
+  The balance step levels them with placement parasitics only. Flat hold
+  now passes (+13.10 ps at FF; fourth pass -2.64 ps).
 - The planned clock trunk up the south channel is not built; the tree
   builder's tree with the balance step stands in for it.
 - A routed hold and slew repair with incremental rerouting was tried on a
   scratch copy of the third pass's top and read setup -89.2 ps after it, so
   the routed repair stays with footprint-preserving threshold-voltage
-  swaps; a routed fix that needs new cells has no scripted stage.
-- `make signoff` has not run from a clean checkout. The fourth pass's top
-  stages were run by ORFS's stage targets with the Makefile's settings,
-  the routed repair by ORFS's run target, and the sign-off command and the
-  project's checks on the results. The tree stage names the clock gate
-  delay nets apart from their buffers; the fourth pass's top is the first
-  build that exercised it.
-- The partition was not rebuilt in the fourth pass. Its flow SDC gives its
-  SRAM clock pins the setup uncertainty as well as the hold margin since
-  commit 23a35ca, and no build has used that; the routed repair's changes
-  were run on its final database and change nothing there.
+  swaps.
+- The make run's sign-off runs had lock as N/A, because the clone had no
+  locked limits beside it. The limits in signoff/ are the locked ones.
 - The sign-off drop analysis counts each SRAM at its Liberty power (about
   2.8 mW) plus the 2 mW estimate of power.macro_mw, so 4.8 mW, where the
   specification counts 2 mW. The grids are sized for the larger figure.
 - Each scan flop's SI path took a hold buffer (2,725 at the partition's
-  tree stage). Ordering the chains along the clock tree would save most.
-- The partition's final utilization is 59.32% against the 56% target (55%
+  tree stage in the third pass). Ordering the chains along the clock tree
+  would save most.
+- The partition's final utilization is 59.31% against the 56% target (56%
   placed). The die was not resized at freeze.
 - Review findings DR-15 (the error source must take its timing from the
   frame timing of the bins) and the DR-19 question whether the FFT can
   leave a gap inside a pair are open.
-- Mutants that survive, each reasoned and not proved: a clock gate's test
-  enable inverted at the back rotation's error gate, which acts in
-  functional mode like the weighted load stuck at 1, and neither changes
-  an output because the extra load edge always finds its inputs unchanged;
-  the initialization term of the tap access; and a tap access read issued
-  on a write, whose effect is on write responses, which the top never
-  copies to its ports.
+- Mutants that survive. At the top, the initialization term of the tap
+  access ('!init_active' stuck at 1 in host_active) is proved redundant by
+  the project's own proof (`make check-tap-init-proof`, SymbiYosys on a
+  copy of the partition RTL with its clock gates open; its bad input, the
+  same term also taken out of the bank-free test, gives a counterexample).
+  The others are reasoned and not proved: a clock gate's test enable
+  inverted at the back rotation's error gate (top), which acts in
+  functional mode like the weighted load stuck at 1 (partition), and
+  neither changes an output because the extra load edge always finds its
+  inputs unchanged; and a tap access read issued on a write (partition),
+  whose effect is on write responses, which the top never copies to its
+  ports.
+- A dropped host write at a core reset cannot be told from one that
+  completed before it, because the reset restores the same word, so the
+  reset_command run catches only dropped reads. Where the specification is
+  silent, that run assumes that CMD and DATA keep their contents across a
+  core reset (document "Test cases", section "Cases").
 
 ## Building and testing
 
@@ -172,19 +201,25 @@ and coverage on both levels, the partition through global placement with the
 flow's constraint, layout and withdrawn-macro checks, `signoff run --early`
 on the placed partition and the synthesized top, and the bad inputs of the
 project's own checks. It ends with a line of the form `N passed, N failed`.
-On this machine (15 cores) it took about 21 minutes in a clean clone of
-commit 1ab7c51, with an empty HOME, while two drc runs of 3 cores each ran
-beside it.
+On this machine (15 cores) it took about 20 minutes in a clean clone of
+commit 9a6e8f7, with an empty HOME, while the partition's build ran beside
+it.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, writes the
-hand-off views under build/handoff (GDS, abstract, Liberty for each corner,
-netlist, SPEF for each corner, SDC for each mode), runs `signoff run` on the
-partition and then the top, and then the project's own checks: flat timing
-across the hierarchy, the four-state simulation, the level figures, the
-latency figures, the check of the top's M4.W.3 markers against the SRAMs'
-supply rails, and the scan flush of both levels. It takes several hours.
-Other targets: `make part-gds`, `make part-abstract`, `make top-gds` (each
-rebuilds from committed files), `make images` for the layout pictures,
+The full build and sign-off, as the fifth pass ran it:
+
+    make -j2 signoff NUM_CORES=10 SIGNOFF_PART_JOBS=4 SIGNOFF_TOP_JOBS=14
+
+It rebuilds both levels from a clean checkout to GDS, writes the hand-off
+views under build/handoff (GDS, abstract, Liberty for each corner, netlist,
+SPEF for each corner, SDC for each mode), runs `signoff run` on the
+partition beside the top's flow and then on the top, and then the project's
+own checks: flat timing across the hierarchy, the four-state simulation,
+the level figures, the latency figures, the check of the top's M4.W.3
+markers against the SRAMs' supply rails, the tap access proof, and the scan
+flush of both levels. It took 5 h 26 min on this machine. The flow's
+results repeat exactly only at the same NUM_CORES. Other targets:
+`make part-gds`, `make part-abstract`, `make top-gds` (each rebuilds from
+committed files), `make images` for the layout pictures,
 `bash tb/run_bench.sh` for the bench alone, `python3 model/gen_cases.py` to
 regenerate the bench cases.
 
