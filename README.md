@@ -18,17 +18,20 @@ Both pictures are of the fifth full pass's final databases (`make images`).
 The design is not signed off. The fifth full pass is the first run of
 `make signoff` from a clean checkout: both levels from RTL to GDS, the
 sign-off command on each level and the project's own checks, in one
-command (runs/fifth_full_pass.rst). The partition's run, repeated once its two misses were listed as
-pending, ends in SIGNOFF OPEN with 25 checks passed and two open, routing (2 M3 spacing markers
-that detailed routing left) and clocks (clock slew 63.05 ps at TT against
-60 ps on 4 clock pins of one leaf). The top's run ends in SIGNOFF FAIL
-with 26 checks passed, electrical failed on one pin over its slew limit
-(388 ps against 320 ps at SS, on a 150 um wire to an AHB output buffer),
-and drc and levels open. The drc item is the tool row for the partitions'
-SRAM rails (see Open), and levels follows the partition's OPEN. Setup,
-hold, port register skew, clock slew, IR drop, routing and lvs pass at
-the top. Every miss stands in signoff/pending with its figure. The RTL is
-frozen (design plan, section "RTL freeze").
+command (runs/fifth_full_pass.rst). The partition's run, repeated once its
+two misses were listed as pending, ends in SIGNOFF OPEN with 25 checks
+passed and two open, routing (2 M3 spacing markers that detailed routing
+left) and clocks (clock slew 63.05 ps at TT against 60 ps on 4 clock pins
+of one leaf). The top's run ends in SIGNOFF FAIL with 26 checks passed,
+electrical failed on one pin over its slew limit (388 ps against 320 ps at
+SS, on a 150 um wire to an AHB output buffer), and drc and levels open.
+The drc item is the tool row for the partitions' SRAM rails (see Open),
+and levels follows the partition's OPEN. Run again with sign-off 1.6d, the
+drc tool row still reads 12,616 M4.W.3 markers, all on those rails. Setup,
+hold, port register skew, clock slew, IR drop, routing and lvs pass at the
+top. Flat timing across the hierarchy passes hold and misses setup by 7.59
+ps on one input port path. Every miss stands in signoff/pending with its
+figure. The RTL is frozen (design plan, section "RTL freeze").
 
 ## Targets and results
 
