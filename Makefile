@@ -115,7 +115,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/scan_swap.tcl fl
     flow/fdeq_top/macros.tcl flow/fdeq_top/pins.tcl flow/fdeq_top/pdn.tcl
 	$(TOP_ORFS) do-floorplan 2>&1 | tee $(WORK_DIR)/top-floorplan.log
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_HOOKS) flow/fdeq_top/place_repair.tcl
 	$(TOP_ORFS) do-place 2>&1 | tee $(WORK_DIR)/top-place.log
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb

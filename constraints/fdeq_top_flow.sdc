@@ -27,8 +27,17 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set fabric_clock [at_mean_arrival hclk]
 
+# FLAT PORT MARGIN
+# Flat timing across the hierarchy counts the port budgets from the mean clock
+# arrival over every register of the hierarchy, most of them the partitions'.
+# In the fifth full pass those arrived 16.78 ps after the top's own mean at SS
+# once routed, and the input err_in_data[31] read -7.59 ps flat against
+# +6.7 ps at the top. The flow therefore times the core clock's inputs 20 ps
+# later than the sign-off SDC does.
+set flat_input_margin 20
+
 # BINS IN, WEST EDGE
-set_input_delay {*}$core_clock -max 400 [get_ports bin_in_*]
+set_input_delay {*}$core_clock -max [expr {400 + $flat_input_margin}] [get_ports bin_in_*]
 set_input_delay {*}$core_clock -min 0 [get_ports bin_in_*]
 
 # FOLDED BINS OUT, EAST EDGE
@@ -36,7 +45,7 @@ set_output_delay {*}$core_clock -max 400 [get_ports fold_out_*]
 set_output_delay {*}$core_clock -min 0 [get_ports fold_out_*]
 
 # ERROR SPECTRUM IN, EAST EDGE
-set_input_delay {*}$core_clock -max 500 [get_ports err_in_*]
+set_input_delay {*}$core_clock -max [expr {500 + $flat_input_margin}] [get_ports err_in_*]
 set_input_delay {*}$core_clock -min 0 [get_ports err_in_*]
 
 # AHB-LITE, SOUTH EDGE

@@ -64,6 +64,58 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
+# FAR LEAF SINKS
+# The tree builder's H-tree can leave a leaf buffer far from some of its
+# sinks. In the fifth full pass four registers of the partition lay 66 to 68
+# um (Manhattan) from their leaf buffer, whose other sinks were within 36 um,
+# and read 63.05 ps of clock slew at TT after routing against 60 ps, while no
+# leaf pin within 50 um went over. So the register and clock gate pins of a
+# tree buffer's net that lie farther than CTS_LEAF_REACH (50 um unless set)
+# from the buffer get a buffer of their own at their centroid, fed from the
+# same net. Buffers, inverters, delay cells and macros are left where they are.
+set leaf_reach 50
+if {[info exists ::env(CTS_LEAF_REACH)]} { set leaf_reach $::env(CTS_LEAF_REACH) }
+if {$leaf_reach > 0} {
+  set reach [expr {$leaf_reach * [$block getDbUnitsPerMicron]}]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master getType] ne "CORE" || [regexp {^(BUF|INV|HB)} [$master getName]]} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+      lappend far $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {![llength $far]} continue
+    set name clock_leaf_$split
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block ${name}_clock]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    puts "Far leaf sinks: [llength $far] of [$net getName] moved to $name"
+    incr split
+  }
+  puts "Far leaf sinks: $split leaf nets split at $leaf_reach um"
+  global_connect
+}
+
 # CLOCK GATE DELAY
 # The tree builder balances the gated branches only coarsely against the free
 # register tree. At the top the gated registers came about 40 ps ahead of the
