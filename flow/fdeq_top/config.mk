@@ -65,12 +65,14 @@ export CLOCK_BALANCE_PS = 24
 # 0.32 ns once routed and extracted, so the top repairs to 70% of the limits.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
-# The margin did not cover every long wire: in the fifth full pass a 154 um
-# net down a channel read 388 ps. After the stock placement repair, nets
-# longer than 100 um are split by buffers (flow/fdeq_top/place_repair.tcl).
-# A wire's own share of the slew grows with the square of its length, so
-# each half of that net carries about a quarter of it.
-export MAX_WIRE_LENGTH = 100
+# The margin did not cover every long wire: in the fifth full pass a net of
+# 140 um at placement (154 um routed, down a channel) read 388 ps. After the
+# stock placement repair, nets longer than 120 um are split by buffers
+# (flow/fdeq_top/place_repair.tcl). A wire's own share of the slew grows with
+# the square of its length, so each half of that net carries about a quarter
+# of it. On the fifth pass's placement this split 760 nets with 1,074 buffers
+# (0.2% more area), and the setup repair after it found no violation.
+export MAX_WIRE_LENGTH = 120
 export POST_RESIZE_TCL = $(FLOW_DIR)/fdeq_top/place_repair.tcl
 # In the third full pass, routing moved the top's clock arrivals by up to
 # 55 ps from the tree stage's estimate: setup fell from +5.0 ps at global
