@@ -620,6 +620,12 @@ P = 6 there are three columns, and with the 139.32 um partition the die is
 The top routes signals up to M7. Partitions block M1 to M6, and M7 is
 vertical, so every horizontal top net runs in the spine.
 
+The nets that rise in the channel are long: in the fifth pass the output
+buffer of one AHB-Lite read bit, fed by a buffer in the spine over 154 um of
+routed M2 and M3 wire, read 388 ps of slew at SS against 320 ps. From the
+sixth pass the top's placement splits every net longer than 120 um with
+buffers, which the channels' rows take.
+
 Power grid
 ----------
 
@@ -723,6 +729,21 @@ than flat timing does (fourth pass). From the fifth pass the top's flow SDC
 therefore gives each partition's clk pin a hold uncertainty of 25 ps, 15 ps
 above the clock's, so that the top's repair keeps that margin on every path
 into a partition. The sign-off SDCs keep the clock's own uncertainty.
+
+From the sixth pass the tree step at both levels gives the register and
+clock gate pins of a leaf buffer that lie more than 50 um (Manhattan) from it
+a buffer of their own at their centroid. In the fifth pass four partition
+registers 66 to 68 um from a leaf buffer of the gated request clock read
+63.05 ps of clock slew at TT once routed, against 60 ps. In the partition
+the rule splits that leaf and one other of the same clock.
+
+The balance step measures with placement parasitics. Once routed, the
+partitions' registers came 16.78 ps after the top's mean at SS in the fifth
+pass. Flat timing counts the port budgets from the mean over every register
+of the hierarchy, most of them the partitions', so an input into one of the
+top's registers loses about that much there. From the sixth pass the top's
+flow SDC times the core clock's inputs 20 ps later than the sign-off SDC
+does. The sign-off SDCs are unchanged.
 
 Partition count
 ---------------
