@@ -121,7 +121,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_HOOKS) flow/f
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) do-cts 2>&1 | tee $(WORK_DIR)/top-cts.log
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/fdeq_top/grt_strips.tcl
 	$(TOP_ORFS) do-route 2>&1 | tee $(WORK_DIR)/top-route.log
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/route_repair.tcl flow/eco_vt.tcl constraints/fdeq_top_func.sdc

@@ -81,6 +81,12 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/fdeq_top/place_repair.tcl
 export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN = 40
 
+# ROUTING
+# The strips between the partitions and the die edge hold no cell, so a wire
+# there cannot be buffered; the global router may cross them only on M6 and
+# M7 (flow/fdeq_top/grt_strips.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fdeq_top/grt_strips.tcl
+
 # FINISH
 # The partition's GDS is merged in for each of its instances.
 export ADDITIONAL_GDS = $(BLOCK_DIR)/6_final.gds
