@@ -626,6 +626,15 @@ routed M2 and M3 wire, read 388 ps of slew at SS against 320 ps. From the
 sixth pass the top's placement splits every net longer than 120 um with
 buffers, which the channels' rows take.
 
+The 2.16 um strips between the partitions and the die edge hold no row, but
+they do hold routing tracks. In the seventh pass the global router carried
+south-edge scan inputs for partitions 2, 4 and 5 from the mouth of the west
+channel to the mouth of the east channel through the strip under
+partition 2, 145 um on M2 and M3, where no buffer can stand; four such nets
+read 364 to 418 ps of slew at SS. From then on the top's global routing
+gives the strips no capacity on M2 to M5 (flow/fdeq_top/grt_strips.tcl), so
+a net that crosses one uses M6 or M7.
+
 Power grid
 ----------
 

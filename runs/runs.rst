@@ -170,3 +170,53 @@ ones in the final report. The DRC column gives the detailed router's count.
      - 0
      - 0 (router)
      - 141,231 um2 core
+   * - ``sixth_full_pass``
+     - partition
+     - frozen RTL
+     - from the tree stage, whole sign-off
+     - +17.1 (sign-off, SS)
+     - 0
+     - +8.8 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 18,813 um2 core
+   * - ``sixth_full_pass``
+     - top, P = 6
+     - frozen RTL
+     - detailed route, cut off by the machine's shutdown
+     - +17.2 (global route)
+     - 0
+     - +19.2 (global route)
+     - 0
+     - not finished
+     - 141,231 um2 core
+   * - ``seventh_full_pass``
+     - partition
+     - frozen RTL, 57,498 cells at the end
+     - ``make signoff`` from an empty build folder, whole sign-off
+     - +17.1 (sign-off, SS)
+     - 0
+     - +8.8 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 18,813 um2, 59.32%
+   * - ``seventh_full_pass``
+     - top, P = 6, first build
+     - frozen RTL, 20,494 cells at the end
+     - ``make signoff`` from an empty build folder, whole sign-off
+     - +6.2 (sign-off, SS)
+     - 0
+     - +28.6 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 141,231 um2 core
+   * - ``seventh_full_pass``
+     - top, P = 6, second build (edge strips)
+     - frozen RTL, 20,118 cells at the end
+     - from the netlist, whole sign-off with ``--record``
+     - +6.9 (sign-off, SS)
+     - 0
+     - +27.6 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 141,231 um2 core

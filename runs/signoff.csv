@@ -2,31 +2,31 @@ name,figure,value
 fdeq_part,bench_bin_latency_cycles,13
 fdeq_part,bench_block_interval_cycles,256
 fdeq_part,bench_rotation_latency_cycles,13
-fdeq_part,cell_area_um2,7942.06
+fdeq_part,cell_area_um2,7940.31
 fdeq_part,core_area_um2,18812.9
 fdeq_part,die_area_um2,19410.1
 fdeq_part,excepted_endpoints,0
 fdeq_part,exceptions,2
-fdeq_part,hold_slack_ns,0.014543
+fdeq_part,hold_slack_ns,0.008812
 fdeq_part,period_ns,1
-fdeq_part,power_mw,126.211
-fdeq_part,setup_slack_ns,0.011655
+fdeq_part,power_mw,126.185
+fdeq_part,setup_slack_ns,0.017082
 fdeq_part,synth_cells,52456
 fdeq_part,timed_endpoints,22406
-fdeq_part,wire_length_um,292356
+fdeq_part,wire_length_um,291714
 fdeq_top,bench_bin_latency_cycles,13
 fdeq_top,bench_block_interval_cycles,256
 fdeq_top,bench_rotation_latency_cycles,13
-fdeq_top,cell_area_um2,2674.38
+fdeq_top,cell_area_um2,2901.71
 fdeq_top,core_area_um2,141231
 fdeq_top,die_area_um2,142879
 fdeq_top,excepted_endpoints,1744
 fdeq_top,exceptions,16
-fdeq_top,hold_slack_ns,0.002734
+fdeq_top,hold_slack_ns,0.027557
 fdeq_top,max_delays_ns,1
 fdeq_top,period_ns,1
-fdeq_top,power_mw,763.963
-fdeq_top,setup_slack_ns,0.005216
+fdeq_top,power_mw,763.839
+fdeq_top,setup_slack_ns,0.006923
 fdeq_top,synth_cells,11841
 fdeq_top,timed_endpoints,13216
-fdeq_top,wire_length_um,418873
+fdeq_top,wire_length_um,426270

@@ -13,59 +13,56 @@ partitions (`fdeq_part`) under a top (`fdeq_top`).
 
 ![Routed top](runs/fdeq_top_routed.png)
 
-Both pictures are of the fifth full pass's final databases (`make images`).
+Both pictures are of the seventh full pass's final databases (`make images`;
+the top from its second build).
 
-The design is not signed off. The fifth full pass is the first run of
-`make signoff` from a clean checkout: both levels from RTL to GDS, the
-sign-off command on each level and the project's own checks, in one
-command (runs/fifth_full_pass.rst). The partition's run, repeated once its
-two misses were listed as pending, ends in SIGNOFF OPEN with 25 checks
-passed and two open, routing (2 M3 spacing markers that detailed routing
-left) and clocks (clock slew 63.05 ps at TT against 60 ps on 4 clock pins
-of one leaf). The top's run ends in SIGNOFF FAIL with 26 checks passed,
-electrical failed on one pin over its slew limit (388 ps against 320 ps at
-SS, on a 150 um wire to an AHB output buffer), and drc and levels open.
-The drc item is the tool row for the partitions' SRAM rails (see Open),
-and levels follows the partition's OPEN. Run again with sign-off 1.6d, the
-drc tool row still reads 12,616 M4.W.3 markers, all on those rails. Setup,
-hold, port register skew, clock slew, IR drop, routing and lvs pass at the
-top. Flat timing across the hierarchy passes hold and misses setup by 7.59
-ps on one input port path. Every miss stands in signoff/pending with its
-figure. The RTL is frozen (design plan, section "RTL freeze").
+The partition is signed off: the seventh full pass, `make signoff` from an
+empty build folder, ends its run in SIGNOFF PASS with 28 checks passed
+(runs/seventh_full_pass.rst). The top is not signed off. Its run ends in
+SIGNOFF OPEN with 27 checks passed and two open, both listed in
+signoff/pending with their figures: electrical, 2 pins over the 320 ps slew
+limit at SS (378.1 and 328.6 ps, on scan input nets that the global router
+runs 145 um along a partition's south edge, where no buffer can stand), and
+drc, the tool row for the partitions' SRAM rails (12,589 M4.W.3 markers,
+every one on an SRAM supply rail by the project's own check). Setup, hold,
+port register skew, clock slew, IR drop, routing, lvs and levels pass at
+the top, and flat timing across the hierarchy passes in both modes at both
+corners. The RTL is frozen (design plan, section "RTL freeze").
 
 ## Targets and results
 
-Figures come from the fifth full pass, `make signoff` in a fresh clone of
-commit b66a7d5, fast-forwarded to commit 9a6e8f7 (bench and checks only)
-before its sign-off runs, on commit 44b6ad2's frozen RTL
-(runs/fifth_full_pass.rst). The partition's verdict is from its second
-sign-off run on the same results, after its misses were listed in commit
-5961ec5; its figures are the same in both runs. Timing is at
-SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and 10 ps hold
-uncertainty, propagated clocks and extracted parasitics. Paths through the
-SRAMs rest on their typical-only views and are estimates.
+Figures come from the seventh full pass on commit 44b6ad2's frozen RTL
+(runs/seventh_full_pass.rst). The partition and the top's first build ran
+under `make -j2 signoff NUM_CORES=11 SIGNOFF_PART_JOBS=4 SIGNOFF_TOP_JOBS=14`
+on commit fdc4c64 from an empty build folder. The top's column is its
+second build, on commit 16f3446 (the first with the edge-strip rule), whose
+sign-off run was made with `--record` and whose own checks ran as
+`make signoff` runs them. Timing is at SS (0.63 V, 100 C) and FF with 5%
+OCV, 30 ps setup and 10 ps hold uncertainty, propagated clocks and
+extracted parasitics. Paths through the SRAMs rest on their typical-only
+views and are estimates.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | OPEN: routing, clocks; 25 checks passed | FAIL: electrical; open: drc (tool row), levels (the partition's OPEN); 26 checks passed | `signoff run` of each level |
-| Setup, SS and FF, extracted | slack >= 0 | +5.6 ps (SS) | +6.7 ps (SS) | sign-off slack |
-| Hold, SS and FF, extracted | slack >= 0 | +10.4 ps (FF) | +19.5 ps (FF) | sign-off slack |
-| Setup and hold after global route | slack >= 0 | +10.2 ps, no overflow | +24.2 ps, +20.0 ps, no overflow | flow logs |
-| Detailed routing | no violation | 2 M3 spacing markers (open) | 0 (sign-off routing passes) | sign-off routing |
-| DRC, LVS | stock-block classes only | drc pass on 40 sampled windows, lvs pass | drc OPEN: 12,616 M4.W.3 markers on 297 of 1,485 windows, no other rule; lvs pass | sign-off drc, lvs; check-sram-rails |
-| Slew, capacitance | Liberty and SDC limits | met | 1 pin over: 388 ps at SS against 320 ps | sign-off electrical |
-| Clock slew at TT | at most 60 ps | 63.05 ps on 4 of 5,027 pins (open) | 42.0 ps | sign-off clocks |
-| Port register skew | 50 ps (5%) | 23.3 ps | 29.8 ps (clk), 38.5 ps of 125 (hclk) | sign-off clocks |
+| Whole sign-off run | SIGNOFF PASS | PASS: 28 checks passed | OPEN: electrical, drc (tool row); 27 checks passed | `signoff run` of each level |
+| Setup, SS and FF, extracted | slack >= 0 | +17.1 ps (SS) | +6.9 ps (SS) | sign-off slack |
+| Hold, SS and FF, extracted | slack >= 0 | +8.8 ps (FF) | +27.6 ps (FF) | sign-off slack |
+| Setup and hold after global route | slack >= 0 | +10.1 ps, no overflow | +23.1 ps, +23.0 ps, no overflow | flow logs |
+| Detailed routing | no violation | 0 | 0 | sign-off routing |
+| DRC, LVS | stock-block classes only | drc pass on 40 sampled windows, lvs pass | drc OPEN: 12,589 M4.W.3 markers, no other rule; lvs pass | sign-off drc, lvs; check-sram-rails |
+| Slew, capacitance | Liberty and SDC limits | met (worst slew 309.4 ps at SS) | 2 pins over: 378.1 and 328.6 ps at SS against 320 ps | sign-off electrical |
+| Clock slew at TT | at most 60 ps | 38.16 ps | 45.12 ps | sign-off clocks |
+| Port register skew | 50 ps (5%) | 32.7 ps | 16.9 ps (clk), 36.9 ps of 125 (hclk) | sign-off clocks |
 | Static IR drop | 0.5% partition, 2.5% top | 0.30% | 1.78% | sign-off ir |
 | Block interval | 256 cycles | | 256 | bench workload run (sign-off bench) |
 | Bin latency | at most 14 cycles | | 13 (12 for even partitions) | bench, latency figures |
 | Rotation latency | at most 16 cycles | | 13 | bench, latency figures |
-| SLVT share | at most 25% | 10.2% of 57,491 cells | 9.6% of 18,889 cells | level figures on the final databases |
-| Partition utilization | 56% | 59.31% final (cells, taps and macros over the core); 56% placed | | level figures, flow report |
+| SLVT share | at most 25% | 10.2% of 57,498 cells | 9.0% of 20,118 cells | level figures on the final databases |
+| Partition utilization | 56% | 59.32% final (cells, taps and macros over the core); 56% placed | | level figures, flow report |
 | Channels between partitions | at most 10 um | | 9.72 um, all four | level figures |
 | fakeram7_128x64 in a netlist | none | none | none | level figures |
-| Scan flush | every chain | 5 passed (4 chains) | 29 passed (28 chains, 32,580 flops) | scripts/scan_flush.py on the final netlists |
-| Flat timing across the hierarchy | slack >= 0 | | 46 passed, 1 failed: setup -7.59 ps at SS, functional (err_in_data[31] into error_lanes.east_data[31]); hold +13.10 ps at FF | scripts/checks/flat_timing.py |
+| Scan flush | every chain | 5 passed (4 chains, 5,027 flops) | 29 passed (28 chains, 32,580 flops) | scripts/scan_flush.py on the final netlists |
+| Flat timing across the hierarchy | slack >= 0 | | 47 passed: setup +2.08 ps at SS, hold +11.74 ps at FF (functional and shift) | scripts/checks/flat_timing.py |
 | Cells after synthesis | | 52,456 | 11,841 of its own | synthesis report |
 
 P = 6 was chosen from these counts: P x partition + top is 317,815 at P = 6
@@ -94,11 +91,20 @@ Closed in this state:
   branches at the top, and CI checks it.
 - `make signoff` from a clean checkout: both levels to GDS, the hand-off
   views, the sign-off command on each level and the project's checks
-  (fifth full pass, 5 h 26 min on this machine).
-- At the top: setup +6.7 ps, hold +19.5 ps, port register skew 29.8 ps,
-  clock slew 42.0 ps, IR drop 1.78%, routing and lvs clean.
-- In the partition: setup +5.6 ps, hold +10.4 ps, port register skew
-  23.3 ps, IR drop 0.30%, drc on its sampled windows, lvs.
+  (seventh full pass, from an empty build folder: partition, top's first
+  build, both sign-off runs and the own checks in 3 h 6 min).
+- The partition: SIGNOFF PASS, with setup +17.1 ps, hold +8.8 ps, clock
+  slew 38.16 ps at TT, port register skew 32.7 ps, IR drop 0.30%, no
+  routing violation, drc on its sampled windows and lvs. A clock-tree step
+  gives register pins more than 50 um from their leaf buffer a buffer of
+  their own, and a routing repair stage reroutes any net that the router
+  leaves in violation (design plan, section "Clock structure").
+- At the top: setup +6.9 ps, hold +27.6 ps, port register skew 16.9 ps,
+  clock slew 45.12 ps, IR drop 1.78%, routing and lvs clean, levels passed.
+- Flat timing across the hierarchy passes in both modes at both corners.
+  The top's flow times the core clock's inputs 20 ps later than the
+  sign-off SDC, since flat timing counts port budgets from the mean over
+  every register of the hierarchy.
 - Both power grids. The partition's M6 and M5 straps are dense and each
   SRAM has its own macro grid; the top's M7 straps are 0.544 um on 2.7 um
   (within M7's 0.64 um maximum), and M8 and M9 are 2 um straps on the 40 um
@@ -113,23 +119,20 @@ Closed in this state:
 
 Open:
 
-- Partition routing: 2 M3 spacing markers against VSS, which detailed
-  routing left after its set 6 iterations. The routing repair stage
-  (flow/route_repair.tcl, in the Makefile since commit 4d030f2) cleared
-  them on a copy of this pass's partition, but no build has run it, and
-  the figures above are without it.
-- Partition clock slew: 63.05 ps at TT against 60 ps on 4 registers of one
-  leaf of the gated request clock's H-tree, 52 to 53 um from its buffer.
-  A faster threshold voltage at that buffer and the one above it was not
-  enough, and neither a tighter cluster diameter nor a clock transition
-  limit in the SDC changed the leaf at the tree stage. The flow does not yet
-  give such a leaf a buffer of its own.
-- Top slew: output2760/A, the output buffer of ahb_hrdata[14] on the south
-  edge, reads 388 ps at SS against 320 ps, at the end of a wire of about
-  150 um from the spine down the channel between partitions 0 and 2. The
-  routed repair's threshold-voltage swap does not bring it under the limit,
-  and the flow has no routed repair that adds a buffer. The top's run,
-  made before this pin was listed as pending, reads FAIL on it.
+- Top slew: 2 pins over the 320 ps limit at SS, wire9906/A (378.1 ps) and
+  wire14825/A (328.6 ps). Each is a buffer at the mouth of the east channel
+  fed over about 145 um from a buffer at the mouth of the west channel, on
+  the net of a south-edge scan input to a partition's chain. The global
+  router runs such nets along partition 2's south edge on M2. The
+  edge-strip rule (flow/fdeq_top/grt_strips.tcl) took the first build's 4
+  pins (worst 417.6 ps) down to these 2, but it ends at the partition's
+  outline, while the partition's abstract leaves 1.06 um inside its outline
+  free of obstruction, and the router used that margin. A rule 5 um wider
+  failed global routing with congestion on a copy and was not tried
+  further. The flow has no routed repair that adds a buffer, and there is
+  no site for one under the partition. Routing these nets up the west
+  channel and along the spine, or closing only the margin, are the next
+  tries.
 - DRC at the top, as a tool row. The top's drc draws a kit SRAM as its pin
   shapes only where the top's own database places one, and the SRAMs
   inside the partitions' GDS have no layout. Each V4 via enclosure of the
@@ -137,35 +140,29 @@ Open:
   width twice the minimum); on the SRAM's 14.4 um M4 rail it is part of
   the rail, as the partition's own drc draws it. The project's check
   `make check-sram-rails` stands in for this one rule at the top: all
-  12,616 markers of the fifth pass lie on SRAM supply rails, and its case
-  with a marker off a rail fails. In the fourth pass the partition's own
-  drc, run alone with two other draws of windows
-  (`--seed 11` and `--seed 12`), cut 3 and 4 windows over the SRAM macro
-  grids and found no M4.W.3 marker there.
-- The top's levels check is open because the partition's run is.
-- Flat timing across the hierarchy misses setup by 7.59 ps at SS in
-  functional mode (TNS -7.92 ps), from the input port err_in_data[31] into
-  error_lanes.east_data[31]. Flat, the port budget counts from the register
-  nearest the mean over every register of the hierarchy, and the
-  partitions' registers arrive 16.78 ps after the top's on average at SS
-  (28.31 ps at FF), so the path has 14.3 ps less than the top alone reads.
-  The balance step levels them with placement parasitics only. Flat hold
-  now passes (+13.10 ps at FF; fourth pass -2.64 ps).
-- The planned clock trunk up the south channel is not built; the tree
-  builder's tree with the balance step stands in for it.
+  12,589 markers of the seventh pass lie on SRAM supply rails, and its
+  case with a marker off a rail fails. In the fourth pass the partition's
+  own drc, run alone with two other draws of windows (`--seed 11` and
+  `--seed 12`), cut 3 and 4 windows over the SRAM macro grids and found no
+  M4.W.3 marker there. Run again with sign-off 1.6d, the row still holds.
+- The top's verdict comes from a sign-off run made with `--record`, which
+  judges no record item. The run under make on the top's first build
+  failed record on the cell area and the hold slack, against figures
+  recorded in the fourth pass, before the long-wire split; runs/signoff.csv
+  now holds the seventh pass's figures for both levels.
 - A routed hold and slew repair with incremental rerouting was tried on a
   scratch copy of the third pass's top and read setup -89.2 ps after it, so
   the routed repair stays with footprint-preserving threshold-voltage
   swaps.
-- The make run's sign-off runs had lock as N/A, because the clone had no
-  locked limits beside it. The limits in signoff/ are the locked ones.
+- The planned clock trunk up the south channel is not built; the tree
+  builder's tree with the balance step stands in for it.
 - The sign-off drop analysis counts each SRAM at its Liberty power (about
   2.8 mW) plus the 2 mW estimate of power.macro_mw, so 4.8 mW, where the
   specification counts 2 mW. The grids are sized for the larger figure.
 - Each scan flop's SI path took a hold buffer (2,725 at the partition's
   tree stage in the third pass). Ordering the chains along the clock tree
   would save most.
-- The partition's final utilization is 59.31% against the 56% target (56%
+- The partition's final utilization is 59.32% against the 56% target (56%
   placed). The die was not resized at freeze.
 - Review findings DR-15 (the error source must take its timing from the
   frame timing of the bins) and the DR-19 question whether the FFT can
@@ -204,24 +201,29 @@ and coverage on both levels, the partition through global placement with the
 flow's constraint, layout and withdrawn-macro checks, `signoff run --early`
 on the placed partition and the synthesized top, and the bad inputs of the
 project's own checks. It ends with a line of the form `N passed, N failed`.
-On this machine (15 cores) it took about 20 minutes in a clean clone of
-commit 9a6e8f7, with an empty HOME, while the partition's build ran beside
-it.
+On this machine (15 cores) it took 14 min 36 s in a clean clone of commit
+fdc4c64, with an empty HOME, while the partition's build ran beside it, and
+passed 7 of 7.
 
-The full build and sign-off, as the fifth pass ran it:
+The full build and sign-off, as the seventh pass ran it:
 
-    make -j2 signoff NUM_CORES=10 SIGNOFF_PART_JOBS=4 SIGNOFF_TOP_JOBS=14
+    make part-place NUM_CORES=10
+    make -j2 signoff NUM_CORES=11 SIGNOFF_PART_JOBS=4 SIGNOFF_TOP_JOBS=14
 
-It rebuilds both levels from a clean checkout to GDS, writes the hand-off
-views under build/handoff (GDS, abstract, Liberty for each corner, netlist,
-SPEF for each corner, SDC for each mode), runs `signoff run` on the
-partition beside the top's flow and then on the top, and then the project's
-own checks: flat timing across the hierarchy, the four-state simulation,
-the level figures, the latency figures, the check of the top's M4.W.3
-markers against the SRAMs' supply rails, the tap access proof, and the scan
-flush of both levels. It took 5 h 26 min on this machine. The flow's
-results repeat exactly only at the same NUM_CORES. Other targets:
-`make part-gds`, `make part-abstract`, `make top-gds` (each rebuilds from
+(`make -j2 signoff` alone builds the placement too; the seventh pass placed
+the partition at 10 threads first, to keep the placement that the earlier
+passes had.) It rebuilds both levels from a clean checkout to GDS, writes
+the hand-off views under build/handoff (GDS, abstract, Liberty for each
+corner, netlist, SPEF for each corner, SDC for each mode), runs `signoff
+run` on the partition beside the top's flow and then on the top, and then
+the project's own checks: flat timing across the hierarchy, the four-state
+simulation, the level figures, the latency figures, the check of the top's
+M4.W.3 markers against the SRAMs' supply rails, the tap access proof, and
+the scan flush of both levels. From an empty build folder it took 3 h 6
+min on this machine. A sign-off run whose figures have moved from
+runs/signoff.csv fails record; `signoff run --record` writes the new ones.
+The flow's results repeat exactly only at the same NUM_CORES. Other
+targets: `make part-gds`, `make part-abstract`, `make top-gds` (each rebuilds from
 committed files), `make images` for the layout pictures,
 `bash tb/run_bench.sh` for the bench alone, `python3 model/gen_cases.py` to
 regenerate the bench cases.
