@@ -301,8 +301,12 @@ the 1.06 um inside the outline that the partition's abstract leaves free
 of obstruction (its M2 obstruction starts at y = 1.057 um). The edge-strip
 rule, which ends at the outline, leaves both open. A wider rule, 5 um into
 the partitions, was tried with global routing alone on a copy of this
-build's tree-stage database and failed with congestion (GRT-0116); it was
-not tried further, and the committed rule is the one that ran here.
+build's tree-stage database and failed with congestion (GRT-0116), and so
+did a rule 1.2 um into the partitions, just past their M2 obstruction's
+edge. A likely cause, not checked on the congestion map, is the south pin
+band, whose pins east of x = 151.2 um and west of x = 141.48 um stand in
+front of partitions 2 and 0 and reach the channel only through the strips.
+The committed rule is the one that ran here.
 
 The project's own checks on the second build, run as ``make signoff``
 runs them, all passed: flat timing 47 of 47 (setup +2.08 ps at SS, hold

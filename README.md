@@ -127,9 +127,12 @@ Open:
   edge-strip rule (flow/fdeq_top/grt_strips.tcl) took the first build's 4
   pins (worst 417.6 ps) down to these 2, but it ends at the partition's
   outline, while the partition's abstract leaves 1.06 um inside its outline
-  free of obstruction, and the router used that margin. A rule 5 um wider
-  failed global routing with congestion on a copy and was not tried
-  further. The flow has no routed repair that adds a buffer, and there is
+  free of obstruction, and the router used that margin. Rules 5 um and
+  1.2 um wider (into that margin) each failed global routing alone with
+  congestion on a copy of the tree-stage database. A likely cause, not yet
+  checked on the congestion map, is the south pin band: its pins east of
+  x = 151.2 um and west of x = 141.48 um stand in front of partitions 2
+  and 0 and reach the channel only through the strips. The flow has no routed repair that adds a buffer, and there is
   no site for one under the partition. Routing these nets up the west
   channel and along the spine, or closing only the margin, are the next
   tries.
