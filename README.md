@@ -204,9 +204,9 @@ and coverage on both levels, the partition through global placement with the
 flow's constraint, layout and withdrawn-macro checks, `signoff run --early`
 on the placed partition and the synthesized top, and the bad inputs of the
 project's own checks. It ends with a line of the form `N passed, N failed`.
-On this machine (15 cores) it took 14 min 36 s in a clean clone of commit
-fdc4c64, with an empty HOME, while the partition's build ran beside it, and
-passed 7 of 7.
+On this machine (15 cores) it took 14 min 49 s in a clean clone of commit
+3df3a1b, with an empty HOME, beside a global-routing trial, and passed 7 of
+7.
 
 The full build and sign-off, as the seventh pass ran it:
 
