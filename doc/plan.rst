@@ -571,17 +571,17 @@ which gave 10,532 um2 of cells after placement repair plus macros.
      - 18,807
    * - core (um x um)
      - 113 x 108 (12,204 um2, 56.2%)
-     - 137.16 x 137.16 (18,813 um2, 56.0%)
+     - 136.08 x 136.08 (18,518 um2, 56.9%)
    * - die (um x um)
      -
-     - 139.32 x 139.32
+     - 138.24 x 138.24
 
 The core is 1.08 um inside the die. The macro columns are 10 x 6.0 + 42.0 =
 102 um high, and with the 0.576 um gaps above the history macro and between
-the tap macros 108.4 um, so the square core leaves 28.8 um of rows above the
-stacks across their width.
-Placement on this outline gives 10,517 um2, 55.9% of the core. The outline
-becomes a goal on die_area_um2 at RTL freeze.
+the tap macros 108.4 um, so the square core leaves 27.7 um of rows above the
+stacks across their width. The first seven full passes used a die of
+139.32 um, and the outline is now the specification's goal on die_area_um2
+(section "RTL freeze" below).
 
 The pin script places every signal pin on the north edge, on M5, and leaves
 their order to the pin placer.
@@ -594,11 +594,11 @@ west to east. Column m holds partition 2m in the south row, as drawn, and
 partition 2m+1 in the north row, mirrored about the x axis, so every pin edge
 faces the spine and the two partitions of a column have the same pin order
 facing each other. The channels between neighbouring partitions are
-9.72 um, the spine is 40.5 um high, and the partitions keep 2.16 um from the
+9.744 um, the spine is 40.5 um high, and the partitions keep 2.16 um from the
 die edge. The flow derives the die from P and the partition's abstract. At
-P = 6 there are three columns, and with the 139.32 um partition the die is
-2 x 2.16 + 3 x 139.32 + 2 x 9.72 = 441.72 um wide and
-2 x 2.16 + 2 x 139.32 + 40.5 = 323.46 um high.
+P = 6 there are three columns, and with the 138.24 um partition the die is
+2 x 2.16 + 3 x 138.24 + 2 x 9.744 = 438.528 um wide and
+2 x 2.16 + 2 x 138.24 + 40.5 = 321.3 um high.
 
 - The west input registers sit at the west end of the spine, the east output
   and error input registers at the east end. The port budgets (400 ps for
@@ -609,13 +609,16 @@ P = 6 there are three columns, and with the 139.32 um partition the die is
 - Bins in use the west edge at the spine, folded bins out and errors in use
   the east edge at the spine, since no top signal can cross a partition
   horizontally.
-- The AHB-Lite, clock, reset and scan pins are on the south edge, within
-  40 um of edge centred on the channel nearest the die centre. At P = 6 the
-  die centre (x = 220.86 um) falls on the middle column, so two channels are
-  equally near, and the pin script takes the west one, centred at
-  x = 146.34 um (design review, DR-9). The nets rise to the spine in that
-  channel or on M7 over the south row, and run east along the spine to the
-  slave and the clock root at the spine centre.
+- The AHB-Lite, clock, reset and scan pins are on the south edge, in the
+  mouth of the channel nearest the die centre, on M3 and M5. At P = 6 the
+  die centre (x = 219.264 um) falls on the middle column, so two channels are
+  equally near, and the pin script takes the west one, from x = 140.4 to
+  150.144 um (design review, DR-9). The pins keep 0.5 um from the partitions'
+  corners. The nets rise to the spine in that channel, where rows stand for
+  their buffers, and run east along the spine to the slave and the clock
+  root at the spine centre. A 40 um window was used up to the seventh full
+  pass, and its outer pins reached the channel only through the strips
+  below the partitions.
 
 The top routes signals up to M7. Partitions block M1 to M6, and M7 is
 vertical, so every horizontal top net runs in the spine.
@@ -884,17 +887,18 @@ Partition pins
   The north edge carries 570 signal pins: 138 for tap requests, 129 each for
   tap responses and the gradient, 65 for the matrix, 41 for folded bins, 34
   for bins, 18 for errors, 9 for scan, 5 for configuration, clk and rst_n.
-  The stacks end 28.8 um below the north edge, so the whole 139.32 um edge is
-  free for pins. On M5 (48 nm pitch) that is 2,902 tracks, and with a pin on
-  every second track the 570 pins take 39% of the 1,451 places.
+  The stacks end 27.7 um below the north edge, so the whole 138.24 um edge is
+  free for pins. On M5 (48 nm pitch) that is 2,880 tracks, and with a pin on
+  every second track the 570 pins take 40% of the 1,440 places.
 
 Top pins
   At P = 6 the west edge carries 194 pins (192 bits, valid and first) and
   the east edge 171 (121 out, 50 in). They sit on M4 within the 40.5 um of
   spine, which has 843 tracks and 421 places at every second track, so 46%
   and 41% are used. On the south edge 154 pins (93 AHB-Lite, 4 clock and
-  reset, 57 scan) share the 40 um window round the west middle channel, 416
-  places on M5, so 37% are used. That channel also carries the clock trunk.
+  reset, 57 scan) stand in the 8.744 um mouth of the west middle channel, on
+  M3 (36 nm pitch) and M5 (48 nm). At every second track that gives 121 and
+  91 places, so 73% are used.
 
 Spine tracks
   Just west of the spine centre about 920 nets cross at P = 6: bins for
@@ -945,7 +949,9 @@ failing test that calls for it.
 From the frozen RTL the placed partition holds 10,444 um2 of cells and
 macros. At 56% that needs a core of 18,650 um2, a square of 136.6 um, and a
 die of 138.7 um. On our 1.08 um floorplan grid the nearest sizes are a die
-of 138.24 um (56.4%) and the present 139.32 um (55.5% placed). The tree,
-hold and routing repair add about 4% of the core, so the routed partition
-stands above 56% at either size. This pass keeps 139.32 um.
+of 138.24 um (56.4%) and the 139.32 um of the first seven full passes (55.5%
+placed). The tree, hold and routing repair add about 4% of the core, so the
+routed partition stands above 56% at either size. From the eighth full pass
+the die is 138.24 um square (19,110 um2), under the specification's outline
+goal of 19,245 um2, and the core is 136.08 um square.
 

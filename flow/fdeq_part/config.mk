@@ -10,8 +10,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/fdeq_part_flow.sdc
 USED_MACROS = fakeram7_64x28 fakeram_256x64
 
 # FLOORPLAN
-export DIE_AREA = 0 0 139.32 139.32
-export CORE_AREA = 1.08 1.08 138.24 138.24
+export DIE_AREA = 0 0 138.24 138.24
+export CORE_AREA = 1.08 1.08 137.16 137.16
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/fdeq_part/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/fdeq_part/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/fdeq_part/pdn.tcl

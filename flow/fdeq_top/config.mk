@@ -19,13 +19,16 @@ BLOCK_DIR = $(WORK_HOME)/results/asap7/fdeq_part/base
 BLOCK_LEFS = $(BLOCK_DIR)/fdeq_part.lef
 BLOCK_SLOW_LIBS = $(BLOCK_DIR)/fdeq_part_slow.lib
 BLOCK_FAST_LIBS = $(BLOCK_DIR)/fdeq_part_fast.lib
+BLOCK_TYPICAL_LIBS = $(BLOCK_DIR)/fdeq_part_typical.lib
 
 # FLOORPLAN
 # Two rows of P/2 partitions stand round the spine, with channels between the
 # columns and a margin to the die edge. The die follows from P in the RTL and
 # from the partition's own abstract, and the core is 1.08 um inside it.
 export TOP_MARGIN = 2.16
-export TOP_CHANNEL = 9.72
+# The column pitch, partition and channel, is a multiple of the M5 pitch
+# (48 nm), so that every column's pins lie on the top's tracks.
+export TOP_CHANNEL = 9.744
 export TOP_SPINE = 40.5
 PARTITIONS := $(shell sed -n 's/^ *parameter int NUM_PARTITIONS = \([0-9]*\).*/\1/p' $(PROJECT_DIR)/rtl/top/fdeq_top.sv)
 PARTITION_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(BLOCK_LEFS) 2>/dev/null)
@@ -39,7 +42,8 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/fdeq_top/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/fdeq_top/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
-export IO_PLACER_V = M5
+# The south pins fill the channel's mouth only with two layers.
+export IO_PLACER_V = M3 M5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60

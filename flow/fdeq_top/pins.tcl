@@ -36,6 +36,8 @@ foreach left_part [lrange $south_row 0 end-1] right_part [lrange $south_row 1 en
   set middle [expr {([lindex $left_part 1] + [lindex $right_part 0]) / 2.0}]
   if {$channel_centre eq "" || abs($middle - $centre) < abs($channel_centre - $centre) - $dbu} {
     set channel_centre $middle
+    set channel_left [lindex $left_part 1]
+    set channel_right [lindex $right_part 0]
   }
 }
 if {$channel_centre eq ""} {
@@ -51,8 +53,11 @@ set_io_pin_constraint -pin_names [port_names {bin_in_*}] -region left:$spine_ban
 set_io_pin_constraint -pin_names [port_names {fold_out_* err_in_*}] -region right:$spine_band
 
 # SOUTH
-# The host, scan, clock and reset pins share 40 um of the south edge round the
-# channel nearest the centre, where the clock trunk rises to the spine.
-set south_band [expr {$channel_centre / $dbu - 20}]-[expr {$channel_centre / $dbu + 20}]
+# The host, scan, clock and reset pins stand in the mouth of the channel
+# nearest the centre, on M3 and M5. In the seventh full pass they spread over
+# 40 um, and the pins in front of the partitions could reach the channel only
+# through the 2.16 um strip below them, where no buffer stands. The mouth
+# keeps 0.5 um from each partition's corner.
+set south_band [expr {$channel_left / $dbu + 0.5}]-[expr {$channel_right / $dbu - 0.5}]
 set_io_pin_constraint -pin_names [port_names {ahb_* scan_* clk rst_n hclk hresetn}] \
   -region bottom:$south_band
