@@ -330,6 +330,154 @@ if {[info exists ::env(CLOCK_BALANCE_PS)] && $::env(CLOCK_BALANCE_PS) > 0} {
   ::balance_clock_groups clk $buffer_master $step 0
 }
 
+# SCAN ORDER ALONG THE TREE
+# The chains were stitched by location before the tree existed, so about
+# half of their links joined flops on different leaf nets, and the skew
+# between leaves cost a hold buffer on most of them (3,782 buffers on SI
+# paths in the seventh full pass). Each chain keeps its flops and its ends,
+# and in either half of the chain the flops of each clock gate, and within
+# it those of each leaf net, are made to follow one another in their stitched
+# order. The groups keep the order of their mean position, so the chain
+# still runs out from the pins and back.
+proc ::scan_loads {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      }
+    }
+  }
+  return $found
+}
+
+# The clock gate above a leaf net, or the clock port for an ungated leaf.
+proc ::scan_gate_of {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [$inst getName] }
+    set net [$input getNet]
+  }
+}
+
+# Groups of {leaf index inst} members, by the mean index of their members.
+proc ::scan_by_mean_position {groups} {
+  set keyed {}
+  foreach members $groups {
+    set total 0
+    foreach member $members { incr total [lindex $member 1] }
+    lappend keyed [list [expr {double($total) / [llength $members]}] $members]
+  }
+  return [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+}
+
+set ::scan_old_buffers {}
+set chain_links_before 0
+set chain_links_after 0
+set reordered 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} continue
+  # At the top the partitions' chains pass straight through to their ports.
+  set head_buffer [$block findInst "scan_port_buffer_scan_in_${bit}_"]
+  if {$head_buffer eq "NULL"} continue
+  set port_buffer [$block findInst "scan_port_buffer_scan_out_${bit}_"]
+  if {$port_buffer eq "NULL"} { utl::error FLW 940 "Chain $bit has no output port buffer." }
+  set head_net [[$head_buffer findITerm Y] getNet]
+  set order {}
+  set net $head_net
+  while {1} {
+    set loads [::scan_loads $net]
+    if {[llength $loads] == 0} break
+    if {[llength $loads] > 1} { utl::error FLW 941 "Chain $bit forks at [$net getName]." }
+    set inst [[lindex $loads 0] getInst]
+    lappend order $inst
+    set net [[$inst findITerm QN] getNet]
+    if {[llength $order] > 100000} { utl::error FLW 942 "Chain $bit does not end." }
+  }
+  if {[[[$port_buffer findITerm A] getNet] getName] ne [$net getName]} {
+    utl::error FLW 943 "Chain $bit does not end at its output port buffer."
+  }
+
+  set groups {}
+  set half [expr {[llength $order] / 2}]
+  set index 0
+  set previous_leaf ""
+  foreach inst $order {
+    set leaf_net [[$inst findITerm CLK] getNet]
+    set leaf [$leaf_net getName]
+    if {$leaf ne $previous_leaf} { incr chain_links_before }
+    set previous_leaf $leaf
+    set side [expr {$index >= $half}]
+    dict lappend groups [list [::scan_gate_of $leaf_net] $side] [list $leaf $index $inst]
+    incr index
+  }
+  # Gates first, then leaves within a gate, each by mean position.
+  set new_order {}
+  foreach gate_group [::scan_by_mean_position [dict values $groups]] {
+    set leaves {}
+    foreach member $gate_group { dict lappend leaves [lindex $member 0] $member }
+    foreach leaf_group [::scan_by_mean_position [dict values $leaves]] {
+      foreach member $leaf_group { lappend new_order [lindex $member 2] }
+    }
+  }
+
+  foreach inst $order {
+    set driver [[[$inst findITerm SI] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]
+           && ![string match scan_port_buffer_* [[$driver getInst] getName]]} {
+      lappend ::scan_old_buffers [[$driver getInst] getName]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+  }
+
+  set previous $head_net
+  set previous_leaf ""
+  foreach inst $new_order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$leaf ne $previous_leaf} { incr chain_links_after }
+    set previous_leaf $leaf
+  }
+  set end_pin [$port_buffer findITerm A]
+  $end_pin disconnect
+  $end_pin connect $previous
+  incr reordered
+}
+
+if {!$reordered} { utl::error FLW 944 "No scan chain with port buffers found to order." }
+
+# Buffers that drove only SI pins of the old order are left without a load.
+set removed_total 0
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach name $::scan_old_buffers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]] || [llength [$output getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  incr removed_total $removed
+}
+puts "Scan order: $reordered chains, leaf changes along the chains $chain_links_before before, $chain_links_after after, $removed_total unloaded buffers removed"
+
 # PORT BUDGETS
 # The SDC is read again with the tree built, so that every port delay counts
 # from the registers' mean clock arrival.
