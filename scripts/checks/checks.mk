@@ -42,6 +42,7 @@ check-fourstate: | $(CHECKS_DIR)
 
 # LEVEL FIGURES
 FIGURES_PART_DB ?= $(WORK_DIR)/results/asap7/fdeq_part/base/6_final.odb
+FIGURES_PART_PLACED_DB ?= $(WORK_DIR)/results/asap7/fdeq_part/base/3_place.odb
 FIGURES_TOP_DB ?= $(WORK_DIR)/results/asap7/fdeq_top/base/6_final.odb
 FIGURES_NETLISTS ?= $(wildcard $(WORK_DIR)/results/asap7/fdeq_part/base/*.v $(WORK_DIR)/results/asap7/fdeq_top/base/*.v \
                       $(SIGNOFF_DIR)/fdeq_part/layout/final.v $(SIGNOFF_DIR)/fdeq_top/layout/final.v)
@@ -49,7 +50,8 @@ FIGURES_TIMEOUT = 900
 
 check-figures: | $(CHECKS_DIR)
 	@status=0; timeout $(FIGURES_TIMEOUT) openroad -python -no_splash -exit $(CHECK_SCRIPTS)/level_figures.py \
-	  --part $(FIGURES_PART_DB) --top $(FIGURES_TOP_DB) --netlist $(FIGURES_NETLISTS) \
+	  --part $(FIGURES_PART_DB) --part-placed $(FIGURES_PART_PLACED_DB) --top $(FIGURES_TOP_DB) \
+	  --netlist $(FIGURES_NETLISTS) \
 	  > $(CHECKS_DIR)/figures.log 2>&1 || status=$$?; \
 	grep -v "^\[WARNING ORD-0039\]" $(CHECKS_DIR)/figures.log; \
 	if [ $$status -eq 124 ]; then echo "FAIL figures: openroad timed out after $(FIGURES_TIMEOUT) s"; \
@@ -132,7 +134,7 @@ case-figures: | $(CHECKS_DIR)
 	  --lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(KIT_LEF)/fakeram7_64x28.lef \
 	  --lef $(KIT_LEF)/fakeram7_128x64.lef --netlist $(CASES)/figures/bad_top.v > $(CHECKS_DIR)/case-figures.log 2>&1
 	$(call expect_failures,case-figures,figures:slvt/fdeq_part figures:utilization/fdeq_part \
-	  figures:channel/partition_0 figures:withdrawn/top figures:withdrawn/$(CASES)/figures/bad_top.v)
+	  figures:channel/partition_0 figures:outline/partition_0 figures:withdrawn/top figures:withdrawn/$(CASES)/figures/bad_top.v)
 
 case-latency: | $(CHECKS_DIR)
 	! python3 $(CHECK_SCRIPTS)/latency_figures.py --log '$(CASES)/latency/run.test=workload.log' \

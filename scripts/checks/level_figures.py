@@ -73,7 +73,7 @@ def check_slvt(report, level, counts):
                  "tap, filler and decap cells not counted")
 
 
-def check_utilization(report, level, block):
+def check_utilization(report, level, block, stage=""):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     cells = 0.0
@@ -85,7 +85,7 @@ def check_utilization(report, level, block):
         elif not FILL.match(master.getName()):
             cells += area(block, master)
     utilization = 100.0 * (cells + macros) / core_area if core_area else 0.0
-    report.check(f"figures:utilization/{level}", utilization >= UTILIZATION_TARGET_PCT,
+    report.check(f"figures:utilization/{level}{stage}", utilization >= UTILIZATION_TARGET_PCT,
                  f"{utilization:.2f}% of the {core_area:.0f} um2 core (cells and taps {cells:.0f} um2, "
                  f"macros {macros:.0f} um2), target {UTILIZATION_TARGET_PCT:g}% for die cost; "
                  "a lower figure means a die larger than the target")
@@ -116,6 +116,96 @@ def check_channels(report, block, part_master):
     return len(parts)
 
 
+def overlaps(box, outline):
+    return box.xMin() < outline.xMax() and outline.xMin() < box.xMax() and \
+        box.yMin() < outline.yMax() and outline.yMin() < box.yMax()
+
+
+def contains(outer, inner, tolerance):
+    return outer.xMin() - tolerance <= inner.xMin() and inner.xMax() <= outer.xMax() + tolerance and \
+        outer.yMin() - tolerance <= inner.yMin() and inner.yMax() <= outer.yMax() + tolerance
+
+
+def partition_pins(block, inst):
+    """Pin shapes of a partition instance in the top's coordinates, by layer."""
+    transform = inst.getTransform()
+    pins = {}
+    for mterm in inst.getMaster().getMTerms():
+        for mpin in mterm.getMPins():
+            for geometry in mpin.getGeometry():
+                layer = geometry.getTechLayer()
+                if layer is None:
+                    continue
+                corners = [odb.Point(geometry.xMin(), geometry.yMin()), odb.Point(geometry.xMax(), geometry.yMax())]
+                for corner in corners:
+                    transform.apply(corner)
+                xs = sorted(corner.x() for corner in corners)
+                ys = sorted(corner.y() for corner in corners)
+                pins.setdefault(layer.getName(), []).append(odb.Rect(xs[0], ys[0], xs[1], ys[1]))
+    return pins
+
+
+def check_outlines(report, block, part_master):
+    """No top cell, and no top wire below M7, inside a partition's outline.
+
+    A wire may reach into the outline only as far as one of that partition's
+    pins on the same layer, to connect to it.
+    """
+    tolerance = int(0.05 * block.getDbUnitsPerMicron())
+    owned = {f"M{index}" for index in range(1, 7)}
+    parts = [inst for inst in block.getInsts() if inst.getMaster().getName() == part_master]
+    outlines = [(inst, inst.getBBox(), partition_pins(block, inst)) for inst in parts]
+    report.check("figures:outline/partitions", bool(outlines), f"{len(outlines)} instances of {part_master}")
+    cells = {inst.getName(): [] for inst in parts}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() == part_master or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        for part, outline, _ in outlines:
+            if overlaps(box, outline):
+                cells[part.getName()].append(inst.getName())
+    wires = {inst.getName(): set() for inst in parts}
+    for net in block.getNets():
+        shapes = []
+        if net.getWire() is not None:
+            walker = odb.dbWirePathItr()
+            walker.begin(net.getWire())
+            path = odb.dbWirePath()
+            step = odb.dbWirePathShape()
+            while walker.getNextPath(path):
+                while walker.getNextShape(step):
+                    shape = step.shape
+                    if shape.isVia():
+                        continue
+                    layer = shape.getTechLayer()
+                    if layer is None or layer.getName() not in owned:
+                        continue
+                    shapes.append((layer.getName(),
+                                   odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia():
+                    continue
+                layer = sbox.getTechLayer()
+                if layer is None or layer.getName() not in owned:
+                    continue
+                shapes.append((layer.getName(), odb.Rect(sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())))
+        for layer, box in shapes:
+            for part, outline, pins in outlines:
+                if not overlaps(box, outline):
+                    continue
+                inside = odb.Rect(max(box.xMin(), outline.xMin()), max(box.yMin(), outline.yMin()),
+                                  min(box.xMax(), outline.xMax()), min(box.yMax(), outline.yMax()))
+                if any(contains(pin, inside, tolerance) for pin in pins.get(layer, [])):
+                    continue
+                wires[part.getName()].add(f"{net.getName()} on {layer}")
+    for part, _, _ in outlines:
+        name = part.getName()
+        report.check(f"figures:outline/{name}", not cells[name] and not wires[name],
+                     f"{len(cells[name])} top cells {cells[name][:3]} and {len(wires[name])} top wires below M7 "
+                     f"{sorted(wires[name])[:3]} inside the outline")
+
+
 def check_withdrawn(report, netlists, blocks):
     pattern = re.compile(rf"\b{WITHDRAWN}\b")
     report.check("figures:withdrawn/netlists", bool(netlists), f"{len(netlists)} netlists to search")
@@ -140,6 +230,7 @@ def main():
     parser = argparse.ArgumentParser(description="SLVT share, utilization, channels and withdrawn macros.")
     parser.add_argument("--part", required=True, help="the partition's final database, or a DEF with --lef")
     parser.add_argument("--top", required=True, help="the top's final database, or a DEF with --lef")
+    parser.add_argument("--part-placed", help="the partition's placed database, for its utilization at placement")
     parser.add_argument("--part-master", default="fdeq_part")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--netlist", nargs="*", default=[])
@@ -147,7 +238,10 @@ def main():
 
     report = Report()
     blocks = {}
-    for level, path in (("part", args.part), ("top", args.top)):
+    inputs = [("part", args.part), ("top", args.top)]
+    if args.part_placed:
+        inputs.append(("part_placed", args.part_placed))
+    for level, path in inputs:
         if not Path(path).is_file():
             report.check(f"figures:input/{level}", False, f"{path} missing")
             continue
@@ -163,11 +257,14 @@ def main():
         part_counts = threshold_counts(part)
         check_slvt(report, part.getName(), part_counts)
         check_utilization(report, part.getName(), part)
+    if "part_placed" in blocks:
+        check_utilization(report, blocks["part_placed"].getName(), blocks["part_placed"], "/placed")
     if "top" in blocks:
         top = blocks["top"]
         top_counts = threshold_counts(top)
         check_slvt(report, top.getName(), top_counts)
         instances = check_channels(report, top, args.part_master)
+        check_outlines(report, top, args.part_master)
         if "part" in blocks:
             flat = {flavour: top_counts.get(flavour, 0) + instances * part_counts.get(flavour, 0)
                     for flavour in set(top_counts) | set(part_counts)}
