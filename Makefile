@@ -64,10 +64,11 @@ PART_VIEWS = $(PART_RESULTS)/fdeq_part.lef $(PART_RESULTS)/fdeq_part_slow.lib $(
              $(PART_RESULTS)/fdeq_part_typical.lib
 ABSTRACT_STAGE ?= 6_final
 
-$(PART_VIEWS) &: $(PART_RESULTS)/$(ABSTRACT_STAGE).odb
+$(PART_VIEWS) &: $(PART_RESULTS)/$(ABSTRACT_STAGE).odb flow/fdeq_part/abstract_outline.py
 	$(PART_ORFS) ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=slow do-generate_abstract 2>&1 | tee $(WORK_DIR)/part-abstract.log
 	$(PART_ORFS) ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=fast do-generate_abstract 2>&1 | tee -a $(WORK_DIR)/part-abstract.log
 	$(PART_ORFS) ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=typical do-generate_abstract 2>&1 | tee -a $(WORK_DIR)/part-abstract.log
+	python3 flow/fdeq_part/abstract_outline.py $(PART_RESULTS)/fdeq_part.lef 2>&1 | tee -a $(WORK_DIR)/part-abstract.log
 
 CTS_HOOKS = flow/cts_prepare.tcl flow/cts_repair.tcl
 
@@ -281,23 +282,33 @@ ci-early-top:
 
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty for each corner, netlist, SPEF for each corner and SDC
-# for each mode, one folder a level. ASAP7 has one set of extraction rules, so
-# each corner's SPEF is the same extraction.
+# for each mode, one folder a level, and a manifest of them. ASAP7 has one set
+# of extraction rules, so each corner's SPEF is the same extraction. The top's
+# views are written like the partition's, one corner a session.
 HANDOFF = $(CURDIR)/build/handoff
+TOP_VIEWS = $(TOP_RESULTS)/fdeq_top.lef $(TOP_RESULTS)/fdeq_top_slow.lib $(TOP_RESULTS)/fdeq_top_fast.lib \
+            $(TOP_RESULTS)/fdeq_top_typical.lib
+
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) CORNERS=slow do-generate_abstract 2>&1 | tee $(WORK_DIR)/top-abstract.log
+	$(TOP_ORFS) CORNERS=fast do-generate_abstract 2>&1 | tee -a $(WORK_DIR)/top-abstract.log
+	$(TOP_ORFS) CORNERS=typical do-generate_abstract 2>&1 | tee -a $(WORK_DIR)/top-abstract.log
 
 define handoff_level
-	mkdir -p $(HANDOFF)/$(1)
+	rm -rf $(HANDOFF)/$(1); mkdir -p $(HANDOFF)/$(1)
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	for corner in slow fast; do cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done
+	cp $(2)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	for corner in slow typical fast; do cp $(2)/$(1)_$$corner.lib $(HANDOFF)/$(1)/$(1)_$$corner.lib; done
+	for corner in slow typical fast; do cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done
 	for mode in func shift; do cp constraints/$(1)_$$mode.sdc $(HANDOFF)/$(1)/$(1)_$$mode.sdc; done
 endef
 
-handoff: $(PART_RESULTS)/6_final.gds $(PART_VIEWS) $(TOP_RESULTS)/6_final.gds
+handoff: $(PART_RESULTS)/6_final.gds $(PART_VIEWS) $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS) scripts/handoff_manifest.py
 	$(call handoff_level,fdeq_part,$(PART_RESULTS))
-	cp $(PART_VIEWS) $(HANDOFF)/fdeq_part/
 	$(call handoff_level,fdeq_top,$(TOP_RESULTS))
-	@ls -l $(HANDOFF)/*
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --results fdeq_part=$(PART_RESULTS) \
+	  --results fdeq_top=$(TOP_RESULTS) --out $(HANDOFF)/MANIFEST.txt
 
 # SCAN SHIFT
 # The top's netlist holds the partitions as instances, so its flush reads the
@@ -329,13 +340,15 @@ scan-case: | $(WORK_DIR)
 SIGNOFF_PART_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 8
 
-.PHONY: signoff signoff-part
+.PHONY: signoff signoff-part signoff-top
 
 signoff-part: $(PART_RESULTS)/6_final.gds $(PART_VIEWS)
 	-signoff run -j $(SIGNOFF_PART_JOBS) signoff/fdeq_part.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_part.log 2>&1
 
-signoff: handoff signoff-part
+signoff-top: signoff-part $(TOP_RESULTS)/6_final.gds
 	-signoff run -j $(SIGNOFF_TOP_JOBS) signoff/fdeq_top.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_top.log 2>&1
+
+signoff: signoff-top handoff
 	-$(MAKE) --no-print-directory own-checks own-cases > build/own-checks.log 2>&1
 	-$(MAKE) --no-print-directory part-scan top-scan scan-case > build/scan.log 2>&1
 	@for level in fdeq_part fdeq_top; do echo "$$level: $$(tail -1 build/signoff-$$level.log)"; done

@@ -12,9 +12,9 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)
-# The typical corner serves only the partition's timing view, which the top's
-# sign-off reads for its typical corner.
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+# The typical corner serves only the levels' timing views. The top's sign-off
+# reads the partition's for its typical corner.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_TYPICAL_LIBS)
 
 # MACROS
 # The 128x64 single-port shape is withdrawn, so it is dropped from the kit's
