@@ -356,3 +356,4 @@ signoff: signoff-top handoff
 	@grep -E "^[0-9]+ passed|^PASS scan-case|^FAIL" build/scan.log
 
 include scripts/checks/checks.mk
+include tb/rebank/rebank.mk

@@ -241,3 +241,66 @@ The failing run prints, among its lines::
    check_rebank: FAIL, 64 tap bits stored more than once
 
 ``tests/test_rebank.py`` runs all four cases under pytest.
+
+Latency before and after the rebank
+-----------------------------------
+
+We run the top-level testbench on the whole top once with each map. For the
+map before the rebank, ``tb/rebank`` holds a simulation copy of
+``fdeq_tap_ram`` with the two macros of each bank side by side, as in the old
+map above. Its macro is ``rebank_old_sram_128x64``, a behavioural model that
+stands in for the withdrawn fakeram7_128x64, because the kit ships only an
+empty stub for that shape. The model has a name of its own, and no synthesis
+or sign-off file list names a file in ``tb/rebank``, so the withdrawn shape
+cannot reach a netlist. The two builds share every other source, the write
+buffers and the history macros included.
+
+``make check-rebank-latency`` builds both with Verilator and runs all eleven
+bench cases on each. It fails unless every run passes and both maps print the
+same figures. The bench prints the worst partition, which is an odd one. The
+even partitions are one cycle faster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bench run
+     - Bound
+     - Before the rebank
+     - After the rebank
+   * - bin latency (cycles)
+     - workload
+     - 14
+     - 13
+     - 13
+   * - bin latency, first pair after a gap (cycles)
+     - gaps
+     - 14
+     - 13
+     - 13
+   * - rotation latency (cycles)
+     - rotation
+     - 16
+     - 13
+     - 13
+   * - block interval (cycles)
+     - workload
+     - 256
+     - 256
+     - 256
+
+The bench compares every folded line in its exact cycle, so a run that passes
+has the latency that it prints. Note that the tap bank does not set that
+latency, because the valid pipeline of the partition does not pass through it.
+A bank that answers a cycle late leaves ``fold_out_valid`` in its cycle and
+corrupts the data, and the bench stops at the first folded line. The case in
+``tests/cases/rebank_late_read`` is the old map's bank with one more read
+stage, and ``make case-rebank-latency`` shows that the check fails on it::
+
+   FAIL rebank:bench/old/workload: BENCH FAIL cycle 13: fold_out lane 0 (partition 0, pair 0, folded bin 0) X I: expected 0x023, got 0x000
+   FAIL rebank:bin_latency_cycles: printed by no run of the old map
+   rebank latency: 5 passed, 6 failed
+
+The check keeps its logs and the Verilator objects under
+``build/checks/rebank``. It builds with two threads and takes about two
+minutes, nearly all of it in the two builds.

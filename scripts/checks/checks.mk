@@ -5,8 +5,10 @@ CHECKS_JOBS ?= 4
 SIGNOFF_DIR ?= build/signoff
 CHECK_SCRIPTS = scripts/checks
 
-OWN_CHECKS = check-fourstate check-latency check-figures check-flat-timing check-sram-rails check-tap-init-proof
-OWN_CASES = case-fourstate case-latency case-figures case-flat-timing case-sram-rails case-tap-init-proof
+OWN_CHECKS = check-fourstate check-latency check-figures check-flat-timing check-sram-rails check-tap-init-proof \
+             check-rebank-latency
+OWN_CASES = case-fourstate case-latency case-figures case-flat-timing case-sram-rails case-tap-init-proof \
+            case-rebank-latency
 
 .PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES)
 
