@@ -696,66 +696,136 @@ Clock structure
 ---------------
 
 In the partition the tree starts at the clk pin on the north edge, next to
-the pin registers. The macros' clock pins hang on the register
-tree, not on a separate macro tree, so that each macro and its capture
-registers see nearly the same arrival. The clock gates are part of the tree.
-The partition's insertion delay is taken from its routed timing views,
-written one corner per session, and handed to the top.
+the pin registers, and the tree builder (``clock_tree_synthesis``) builds it
+from BUFx12_ASAP7_75t_L alone. The macros' clock pins are taken off the
+clock net before the tree is built. Each macro then gets a buffer of its own
+at its pin, fed one level above the nearest ungated leaf buffer of the
+register tree, so that each macro and its capture registers see nearly the
+same arrival. The clock gates are part of the tree. The partition's
+insertion delay is taken from its routed timing views, written one corner
+per session, and handed to the top.
 
-In the top, clk enters on the south edge at the west channel next to the
-centre (x = 146.34 um at P = 6), runs up that channel to the spine and east
-along it to the root at the spine centre (x = 220.86 um). From the root a
-balanced trunk ends in one tap at the centre of each column (x = 71.82,
-220.86 and 369.90 um). The middle tap lies at the root and is balanced
-against the outer two, 149 um away. A column tap drives the clk pins of its
-two partitions, which face each other 40.5 um apart, and the column's spine
-registers. The spine
-registers are delayed by the partitions' insertion delay, so that a register
-in the spine and a pin register inside a partition are clocked together. The
-west and east port registers hang on the end taps. hclk follows the same
-channel to the slave at the spine centre and has only a local tree there.
+At both levels, register and clock gate pins that lie more than 50 um
+(Manhattan) from their leaf buffer get a buffer of their own at their
+centroid. In the fifth pass four partition registers 66 to 68 um from a leaf
+buffer of the gated request clock read 63.05 ps of clock slew at TT once
+routed, against 60 ps. In the seventh pass the rule split two leaves of that
+clock in the partition and none at the top.
 
-The first full pass builds the top's tree with the stock builder, which
-clocks the partitions' pins ahead of the spine registers by the insertion
-delay in their views. The trunk described above is not built yet. From the
-third pass the builder's clusters are at most 20 sinks and 30 um wide, with
-a buffer every 60 um of tree wire, and two tree buffers stand in front of
-each of the top's 14 clock gates. The builder had left the gated registers
-about 40 ps ahead of the free register tree, which holds most port
-registers, and the port budgets count from the mean arrival of all of
-them.
+In the top, clk and hclk enter on the south edge at the west channel next to
+the centre and rise in that channel to the spine, each through two buffers
+that the tree builder's repair of long clock wires puts there. The builder
+then builds two trees for clk, with clusters of at most 20 sinks and 30 um
+and a buffer every 60 um of tree wire:
 
-From the fourth pass a balance step follows the tree. It measures each
-group's mean arrival at the slow corner with placement parasitics: the
-registers behind each clock gate, the registers of each ungated leaf
-buffer, and each partition's registers, taken as its clk pin's arrival plus
-the mean of the earliest and latest clock tree path in its timing view. It
-then sets each gate's delay chain to 0 to 4 buffers and puts buffers in front
-of early leaf buffers and partition clk pins, until every group lies within
-half a buffer of the mean of the top's registers. The builder had clocked the
-partitions' registers about 75 ps ahead of the top's, which the flat timing
-of the third pass showed as hold misses at the top's port registers.
+- The tree of the six partition clk pins and the top's ten clk clock gates.
+  The builder places its root at the spine centre and clocks each partition
+  pin ahead of the top's registers by the insertion delay in the partition's
+  slow view.
+- The tree of the top's 2,249 clk registers, also rooted at the spine
+  centre. The builder puts 16 delay buffers in front of it, 11 of them in the
+  channel, so that the top's registers are clocked about as late as the
+  partitions' registers.
+
+Two steps of our own follow the builder (``flow/cts_repair.tcl``):
+
+- Two buffers are put in front of each of the top's 14 clock gates. Without
+  them the builder left the gated registers about 40 ps ahead of the free
+  register tree, which holds most port registers, while the port budgets
+  count from the mean arrival of all of them.
+- A balance step measures each group's mean arrival at the slow corner with
+  placement parasitics: the registers behind each clock gate, the registers
+  of each ungated leaf buffer, and each partition's registers, taken as its
+  clk pin's arrival plus the mean of the earliest and latest clock tree path
+  in its slow view (275.6 ps). It sets each gate's delay chain to 0 to 4
+  buffers and puts up to 3 buffers in front of each early leaf buffer and up
+  to 6 in front of each partition clk pin, until every group lies within half
+  a buffer (12 ps) of the mean of the top's registers. In the seventh pass
+  the builder had left the partitions' registers 55 to 83 ps ahead of that
+  mean. The step put 3 to 6 buffers in front of each partition pin and left
+  the partitions -8.1 to +5.0 ps from the mean of 748.4 ps.
+
+hclk has no balance step. Its tree stands round the mouth of the channel,
+where placement put the AHB slave's registers in the seventh pass
+(x = 124 to 180 um), and clocks 179 registers.
 
 The top's views of a partition read hold at its inputs up to 10.7 ps better
-than flat timing does (fourth pass). From the fifth pass the top's flow SDC
-therefore gives each partition's clk pin a hold uncertainty of 25 ps, 15 ps
-above the clock's, so that the top's repair keeps that margin on every path
-into a partition. The sign-off SDCs keep the clock's own uncertainty.
+than flat timing does (fourth pass). The top's flow SDC therefore gives each
+partition's clk pin a hold uncertainty of 25 ps, 15 ps above the clock's, so
+that the top's repair keeps that margin on every path into a partition.
+Flat timing counts the port budgets from the mean over every register of the
+hierarchy, most of them the partitions', and in the fifth pass these came
+16.78 ps after the top's mean at SS once routed. The top's flow SDC
+therefore times the core clock's inputs 20 ps later than the sign-off SDC
+does. The sign-off SDCs keep the clock's own uncertainty and budgets.
 
-From the sixth pass the tree step at both levels gives the register and
-clock gate pins of a leaf buffer that lie more than 50 um (Manhattan) from it
-a buffer of their own at their centroid. In the fifth pass four partition
-registers 66 to 68 um from a leaf buffer of the gated request clock read
-63.05 ps of clock slew at TT once routed, against 60 ps. In the partition
-the rule splits that leaf and one other of the same clock.
+The tree as built measures as follows in the seventh full pass (the top's
+second build), with extracted parasitics. An insertion delay is the mean
+clock arrival over a level's registers, midway between early and late, as
+the sign-off command measures it. The pin arrivals and the partitions'
+means come from a timing session of the flat design on that build's sign-off
+netlists and parasitics, and the rest from the sign-off reports.
 
-The balance step measures with placement parasitics. Once routed, the
-partitions' registers came 16.78 ps after the top's mean at SS in the fifth
-pass. Flat timing counts the port budgets from the mean over every register
-of the hierarchy, most of them the partitions', so an input into one of the
-top's registers loses about that much there. From the sixth pass the top's
-flow SDC times the core clock's inputs 20 ps later than the sign-off SDC
-does. The sign-off SDCs are unchanged.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - clk insertion delay, top's registers
+     - 722.3 ps
+     - 443.2 ps
+     -
+   * - hclk insertion delay, top's registers
+     - 237.7 ps
+     - 145.1 ps
+     -
+   * - partition insertion delay from its clk pin (partition sign-off)
+     - 336.0 ps
+     - 188.9 ps
+     -
+   * - clk arrival at the six partition clk pins
+     - 421.2 to 486.5 ps
+     - 270.7 to 326.0 ps
+     -
+   * - each partition's mean register arrival less the top's mean
+     - -31.2 to +34.3 ps
+     - -7.1 to +48.3 ps
+     -
+   * - skew between partitions (spread of their means)
+     - 65.5 ps
+     - 55.4 ps
+     -
+   * - port register skew, top, clk
+     - 16.9 ps
+     - 21.9 ps
+     - 50 ps
+   * - port register skew, top, hclk
+     - 36.9 ps
+     - 20.6 ps
+     - 125 ps
+   * - port register skew, partition
+     - 32.7 ps
+     - 25.0 ps
+     - 50 ps
+
+Routing spread the partitions well beyond the balance step's estimate.
+Partition 0 is the latest at both corners, and partitions 4 and 5 are the
+earliest. The worst flat setup path
+(+2.08 ps at SS) runs from partition 0's grad_out into column 0's gradient
+sum, with 55.36 ps of launch less capture skew. The worst flat hold is
++11.74 ps at FF.
+
+We do not build a hand-balanced trunk with one tap per column. Every
+partition port meets a spine register, so no path runs from one partition
+to another, and what counts is each partition against the top's registers.
+The sign-off asks for port registers within 5% of the period from the mean
+arrival, clock slew within 60 ps at TT, and setup and hold across the
+hierarchy in both modes at both corners. The builder's trees with the two
+steps above meet every one of these in the seventh pass, and the builder
+already roots the partitions' tree at the spine centre. A trunk would only
+even out the partitions among themselves, which no check needs.
 
 Partition count
 ---------------

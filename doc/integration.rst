@@ -1,0 +1,607 @@
+Integration notes
+=================
+
+Horsham-FDEQ is the frequency-domain polarization tracker of one subcarrier.
+It is delivered as the top ``fdeq_top``, which holds P hardened partitions
+``fdeq_part`` and the spine logic between them. This build has P = 6, so a
+block is N = 1,536 bins and the subcarrier runs at 3 GBd. The core clock
+``clk`` runs at 1.0 GHz and the fabric clock ``hclk`` at 400 MHz. The block
+is built on ASAP7 and routes signals up to M7, with M8 and M9 for power.
+Ports, registers and stream timing are specified in document "Interface",
+and these notes cite it by section rather than repeat it.
+
+Every figure below that was measured on a layout is given once, in the
+table of section "Measured figures", with the run that made it. That table
+is the one to refresh after a new run.
+
+Levels and views
+----------------
+
+``make handoff`` copies the views of both levels into ``build/handoff``, one
+folder a level, and writes ``MANIFEST.txt`` beside them. The top's GDS
+already holds the partitions' layout, but its netlist only instantiates
+``fdeq_part`` six times, so a flat netlist or flat timing needs the
+partition's netlist and SPEF as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 26 34
+
+   * - View
+     - fdeq_part
+     - fdeq_top
+     - Notes
+   * - GDS
+     - ``fdeq_part.gds``
+     - ``fdeq_top.gds``, with the partition's GDS merged in
+     - The SRAMs (fakeram7_64x28, fakeram_256x64) are cells without
+       layout, because the kit has none.
+   * - LEF abstract
+     - ``fdeq_part.lef``, signal pins on M5 along the north edge, supply
+       pins on M6
+     - ``fdeq_top.lef``
+     -
+   * - Liberty
+     - ``fdeq_part_slow.lib`` (SS, 0.63 V, 100 C),
+       ``fdeq_part_typical.lib`` (TT, 0.70 V, 25 C),
+       ``fdeq_part_fast.lib`` (FF, 0.77 V, 0 C)
+     - ``fdeq_top_slow.lib``, ``fdeq_top_typical.lib``,
+       ``fdeq_top_fast.lib``
+     - Each corner is written in a session of its own, because with two
+       corners loaded the fast view took the slow clock-to-output. The
+       boundary arcs end at pin registers and pass through no SRAM, but
+       the timing inside both levels was done with the SRAMs'
+       typical-only views, derated 10%, so every SRAM path is an
+       estimate.
+   * - Netlist
+     - ``fdeq_part.v``
+     - ``fdeq_top.v``, partitions as instances of ``fdeq_part``
+     - Final netlists, after the routed threshold-voltage swaps.
+   * - SPEF
+     - ``fdeq_part_slow.spef``, ``fdeq_part_typical.spef``,
+       ``fdeq_part_fast.spef``
+     - ``fdeq_top_slow.spef``, ``fdeq_top_typical.spef``,
+       ``fdeq_top_fast.spef``
+     - ASAP7 has one set of extraction rules, so the three files of a
+       level hold the same extraction.
+   * - SDC
+     - ``fdeq_part_func.sdc``, ``fdeq_part_shift.sdc``
+     - ``fdeq_top_func.sdc``, ``fdeq_top_shift.sdc``
+     - The sign-off SDCs. They source ``sdc.tcl`` of the installed
+       ``signoff`` command for ``at_mean_arrival``, which sets every port
+       delay against the level's mean register clock arrival. A tool
+       without that file cannot read them as they are.
+   * - Manifest
+     - ``MANIFEST.txt``, for both levels
+     -
+     - One line a file with its size, SHA-256, the flow result or
+       constraint file that it copies and the database behind it, headed
+       by the commit of the checkout that wrote it. ``make handoff`` fails
+       when a view differs from its source.
+
+Pins and budgets
+----------------
+
+Every top pin sits on the edge that faces its neighbour. The pin placer
+orders the pins within each region, so their positions move from run to run.
+The positions of the last run are in "Measured figures".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 10 20 24
+
+   * - Edge
+     - Ports
+     - Clock
+     - Budget (max, min)
+     - Source of the budget
+   * - west, on M4 within the spine's height
+     - ``bin_in_valid``, ``bin_in_first``, ``bin_in_data[191:0]``
+     - clk
+     - input 400 ps, 0
+     - specification target for bins in, since the FFT abuts this edge
+   * - east, on M4 within the spine's height
+     - ``fold_out_valid``, ``fold_out_first``, ``fold_out_data[119:0]``
+     - clk
+     - output 400 ps, 0
+     - specification target for folded bins out
+   * - east
+     - ``err_in_valid``, ``err_in_first``, ``err_in_data[47:0]``
+     - clk
+     - input 500 ps, 0
+     - specification target for the error spectrum, whose FFT sits
+       beyond the IFFT
+   * - south, at the channel nearest the die centre (the west one of two
+       at P = 6)
+     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
+       ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - hclk
+     - input 1.125 ns, 0
+     - specification target for AHB-Lite
+   * - south
+     - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - hclk
+     - output 1.125 ns, 0
+     - specification target for AHB-Lite
+   * - south
+     - ``clk``, ``hclk``
+     -
+     - clock pins
+     - section "Clocks"
+   * - south
+     - ``rst_n``, ``hresetn``
+     - none
+     - 1.0 ns to the reset synchronizers, no removal check
+     - timing exception of the SDCs, with its reason there
+   * - south
+     - ``scan_en``
+     - none
+     - held constant in each mode
+     - section "Scan"
+   * - south
+     - ``scan_in[27:0]``, ``scan_out[27:0]``
+     - clk, hclk (chain 27)
+     - input and output 4 ns, 0, in shift mode, untimed in func
+     - the top's shift-mode limit
+   * - north
+     - none
+     -
+     -
+     -
+
+Each budget is the share of the cycle outside the block. The SDCs drive
+every input with BUFx2_ASAP7_75t_R and load every output with 10 fF, in both
+modes, with 30 ps of setup and 10 ps of hold uncertainty and 5% OCV. The
+functional budgets also hold in shift mode, so every port keeps its hold
+check there.
+
+Note that a budget counts from the mean clock arrival over the top's
+registers of that clock, not from the clock pin. A neighbour whose launch or
+capture registers are clocked at that mean sees the budget as written. Any
+offset between the neighbour's clock and that mean comes out of the budget,
+and the insertion delay in "Measured figures" gives the mean at each corner.
+A minimum of 0 means that the neighbour's data must hold until that mean
+arrival.
+
+The AHB-Lite budget of 1.125 ns is 45% of the hclk period. The reset pins
+reach only the asynchronous clears of their synchronizers, so they are bound
+to one core cycle and have no removal check.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period, func
+     - Period, shift
+     - Drives
+   * - clk
+     - ``clk``, south edge
+     - 1.0 ns
+     - 10 ns
+     - every partition, the spine lanes, the rotation estimator and the
+       command engine
+   * - hclk
+     - ``hclk``, south edge
+     - 2.5 ns
+     - 10 ns
+     - the AHB-Lite slave
+
+The two clocks are asynchronous. They meet only in the host command channel,
+whose request, acknowledge and core_ready each pass a two-flop synchronizer
+while the command and response words are held still. The SDCs bound every
+path between the clocks to 1.0 ns and drop hold on them. The integrator's
+clocks need no phase relation.
+
+The top's tree is the tree builder's, followed by a balance step that puts
+the partitions' registers, the gated registers and the ungated leaf groups
+at the mean arrival of the top's registers (design plan, section "Clock
+structure"). Both clocks rise from the south pins through the west middle
+channel to the spine. Insertion delay, the skew between partitions and the
+skew at the port registers are given at SS and FF in "Measured figures".
+The partition's own tree starts at its clk pin, and its insertion delay is
+in the partition's Liberty views as the minimum and maximum clock tree path.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are asynchronous and active low. Each enters a
+two-flop synchronizer of its own, asserted at once and released on its
+clock. Past the synchronizers every reset is synchronous, so clk must run
+while rst_n is low and hclk while hresetn is low. The two resets are
+independent and may be asserted alone, in either order, or together. The
+outcome of each is specified in document "Interface", section "Resets".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Alone it does
+     - First transfer accepted after it
+   * - rst_n
+     - Clears the datapath and CONFIG to their defaults and drops bins.
+       ``fold_out_valid`` is 0 from the cycle after rst_n falls. After the
+       release the taps are initialized, which ends within 160 clk cycles,
+       and STATUS.core_ready stays 0 until then. The host side keeps
+       running.
+     - The bin port starts a block with the first ``bin_in_first`` after
+       the initialization and drops earlier bins. An error block is used
+       only for a block received in full since the reset, so the first
+       one used belongs to the first complete block and arrives with the
+       third. The slave answers reads at once and CMD and DATA writes with
+       ERROR until core_ready is 1.
+   * - hresetn
+     - Returns the slave and its side of the handshake to idle. The core
+       keeps CONFIG, its taps and matrix, and keeps processing.
+     - A transfer may start in the first hclk cycle after hresetn
+       rises. The slave holds ``ahb_hreadyout`` low in its data
+       phase until it leaves reset, then decodes it. CMD and DATA writes
+       are answered ERROR until STATUS.busy falls, at least two hclk cycles
+       later. Bins and errors are not affected.
+
+The block gives the bin source no ready signal. A source must either wait
+160 clk cycles after rst_n rises before its first block, or wait for the host
+to read STATUS.core_ready as 1. Both resets must be held high during scan
+shift, since the synchronizer flops are not on a chain.
+
+Stream rules
+------------
+
+The streams are valid-only, with no backpressure. The sources must keep
+these rules:
+
+- Pair rule. In local cycle c of a block, lane q carries the earlier bin of
+  pair p = c/2 (bin P p + q) when c is even, and the later bin (bin
+  P p + q + N/2, with N/2 = 768) in the next valid cycle. A block is 256
+  valid cycles marked by ``bin_in_first`` in its first cycle. Gaps of any
+  length are allowed between blocks. A gap inside a pair stops the use of
+  that block's error block. Document "Interface", sections "Bin mapping" and
+  "Stream rules".
+- Error frame timing. The error spectrum of block n arrives with input
+  block n+2, aligned to it cycle for cycle, so ``err_in_valid`` and
+  ``err_in_first`` repeat ``bin_in_valid`` and ``bin_in_first`` of block
+  n+2. Lane m carries partition 2m's error in the cycle of the earlier bin
+  and partition 2m+1's in the cycle of the later bin. The error source must
+  take its timing from the same frame timing as the bin source, because the
+  block gives no timing output ahead of its input. A source that waits for
+  ``fold_out_first`` of block n+2 is 12 cycles too late. Document
+  "Interface", sections "Bin mapping" and "Stream rules".
+- Output framing. ``fold_out_first`` marks the output cycle of folded bin
+  2m of pair 0 of every block, also the first block after a core reset or
+  after a ``bin_in_first`` inside a block. The IFFT must frame its blocks
+  on it rather than count valid cycles. ``fold_out_data`` is 0 while
+  ``fold_out_valid`` is 0. Document "Interface", sections "Bin mapping" and
+  "Outputs when not valid".
+
+The latencies between the ports are fixed, and they are given in document
+"Interface", section "Timing at the top ports".
+
+Host map
+--------
+
+The slave takes word transfers only and answers without wait states, except
+for ERROR, which takes the two cycles that AHB-Lite prescribes. Commands are
+posted to CMD and their completion polled in STATUS. The register map, the
+opcodes, CONFIG, the mapping from a global bin to a partition and local bin,
+and the ERROR rules are in document "Interface", section "Host interface".
+Tap access timing and the outcome of requests that meet are in its sections
+"Tap access" and "Requests that meet".
+
+Scan
+----
+
+Scan is full. The flow swaps every flop except the synchronizers' for a scan
+flop and stitches each level's chains by location within one clock domain,
+so no chain mixes clocks.
+The chains of partition q pass through the top without a register, from
+``scan_in[4q+k]`` to ``scan_out[4q+k]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chain
+     - Clock
+     - Flops
+     - Output
+   * - ``scan_in[4q]``, ``scan_out[4q]``, q = 0 to 5
+     - chain 0 of partition q
+     - clk
+     - 1,256
+     - true
+   * - ``scan_in[4q+k]``, ``scan_out[4q+k]``, k = 1 to 3
+     - chain k of partition q
+     - clk
+     - 1,257
+     - inverted
+   * - ``scan_in[24]``, ``scan_out[24]``
+     - top chain 0
+     - clk
+     - 748
+     - true
+   * - ``scan_in[25]``, ``scan_out[25]``
+     - top chain 1
+     - clk
+     - 748
+     - true
+   * - ``scan_in[26]``, ``scan_out[26]``
+     - top chain 2
+     - clk
+     - 749
+     - inverted
+   * - ``scan_in[27]``, ``scan_out[27]``
+     - top chain 3
+     - hclk
+     - 173
+     - inverted
+
+The scan flops have only an inverting output, so a chain with an odd number
+of flops delivers its data inverted at ``scan_out``. The chains hold 32,580
+flops in all, and the longest takes 1,257 shift cycles to load, 12.57 us at
+the shift rate.
+
+- Shift runs with scan_en = 1 and both clocks at 100 MHz (10 ns). The
+  shift-mode budget of ``scan_in`` and ``scan_out`` is 4 ns, counted from the
+  mean arrival of the chain's clock at the top's registers.
+- ``scan_en`` is timed as a static signal. It must be set before the first
+  shift edge and held until after the last, and the flow bounds its path to
+  5 ns (half a shift period) with no hold check. It also drives the test
+  enable of every clock gate, so every gated register shifts.
+- A capture cycle with scan_en = 0 is timed as the functional mode.
+- ``rst_n`` and ``hresetn`` are held high while the chains shift.
+
+Power
+-----
+
+The top's supply pins are its VDD and VSS straps on M9, 2 um wide on a
+pitch of 40/7 um. M8 and M9 carry power only. The chip is assumed to feed
+each rail through bumps on a 40 um lattice, each landing on an M9 strap of
+its rail under a pad of about 16 um. The sign-off drop analysis takes three
+points along that strap under each pad (at -6, 0 and +6 um) as ideal
+sources. The sites are derived from the top's floorplan by
+``scripts/power_sources.py`` and written into the ``[power]`` table of the
+top's sign-off configuration, so the package must place its bumps there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - First site (x, y)
+     - Pitch in x and y
+     - Sites
+     - Source points
+   * - VDD
+     - 13.937, 13.937 um
+     - 40 um
+     - 11 x 8
+     - 264
+   * - VSS
+     - 33.937, 33.937 um
+     - 40 um
+     - 11 x 8
+     - 264
+
+The VSS lattice is the VDD lattice moved by half a pitch in x and in y. The
+partition's supply pins are its M6 straps (64 for each rail, 0.288 um wide
+on a 2.16 um pitch), on which the top's M7 straps land across the whole
+partition.
+
+The specification allows 3% of static drop on each rail. The drops of the
+two levels add, so the limit is split as 0.5% for the partition and 2.5% for
+the top (3.5 mV and 17.5 mV of 0.7 V). Nearly all of the current crosses the
+top's mesh from the bumps, while inside a partition it travels only from the
+nearest M6 strap, so the top gets the larger share. The derivation is in
+the design plan, section "Power grid".
+
+The specification counts each SRAM macro as 2 mW (``power.macro_mw``). The
+sign-off analysis counts each of them at its Liberty power for the workload
+run, about 2.8 mW, plus that 2 mW, so about 4.8 mW, and the grids are sized
+for that. A partition has 22 SRAMs, 132 at P = 6. At the top each partition
+is one load, drawn from its M6 pins. Every power and drop figure
+rests on the SRAMs' typical-only views and on the 2 mW estimate, so all of
+them are estimates.
+
+Measured figures
+----------------
+
+Every figure comes from the seventh full pass (run record "Seventh full
+pass"). The partition's column is that pass's run. The top's is its second
+build, the one whose results are in ``build/`` and in the hand-off views.
+Timing is with extracted parasitics, 5% OCV and propagated clocks. An
+insertion delay is the mean clock arrival over a level's registers, midway
+between early and late, as the sign-off command measures it. The rows
+marked "flat session" were read from the flat design (top and six
+partitions, sign-off netlists and extracted parasitics, functional sign-off
+SDC) in a timing session of its own, and are not part of a sign-off report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 10 16 20
+
+   * - Figure
+     - Value
+     - Limit
+     - Run
+     - Source
+   * - Sign-off verdict
+     - partition SIGNOFF PASS (28 checks passed), top SIGNOFF OPEN (27
+       passed, electrical and drc open)
+     -
+     - seventh, top 2nd build
+     - sign-off reports
+   * - Die, top
+     - 441.72 x 323.46 um
+     -
+     - seventh, top 2nd build
+     - top sign-off report
+   * - Die, partition
+     - 139.32 x 139.32 um
+     -
+     - seventh
+     - partition abstract
+   * - Partition utilization, final (placed)
+     - 59.32% (56%)
+     - 56%
+     - seventh
+     - level figures check
+   * - Pins, west
+     - 194 on M4, y = 141.5 to 181.9 um
+     -
+     - seventh, top 2nd build
+     - top database
+   * - Pins, east
+     - 172 on M4, y = 148.4 to 181.9 um
+     -
+     - seventh, top 2nd build
+     - top database
+   * - Pins, south
+     - 154 on M5, x = 126.3 to 166.3 um (40 um round the channel at
+       x = 146.34 um), clk at x = 128.94 um, hclk at x = 133.64 um
+     -
+     - seventh, top 2nd build
+     - top database
+   * - clk insertion delay, top's 2,249 registers
+     - SS 722.3 ps, TT 543.2 ps, FF 443.2 ps
+     -
+     - seventh, top 2nd build
+     - top sign-off report, clocks
+   * - hclk insertion delay, top's 179 registers
+     - SS 237.7 ps, TT 178.2 ps, FF 145.1 ps
+     -
+     - seventh, top 2nd build
+     - top sign-off report, clocks
+   * - Partition insertion delay from its clk pin (pin driven by
+       BUFx2_ASAP7_75t_R)
+     - SS 336.0 ps, FF 188.9 ps
+     -
+     - seventh
+     - partition sign-off report, clocks
+   * - Partition clock tree path in its views (minimum to maximum)
+     - SS 243.8 to 307.3 ps, FF 148.8 to 193.8 ps
+     -
+     - seventh
+     - partition Liberty views
+   * - clk arrival at the six partition clk pins
+     - SS 421.2 to 486.5 ps, FF 270.7 to 326.0 ps
+     -
+     - seventh, top 2nd build
+     - flat session
+   * - Each partition's mean register arrival less the top's mean
+     - SS -31.2 ps (partition 4) to +34.3 ps (partition 0), FF -7.1 ps
+       (partition 4) to +48.3 ps (partition 0)
+     -
+     - seventh, top 2nd build
+     - flat session
+   * - Skew between partitions (spread of their mean arrivals)
+     - SS 65.5 ps, FF 55.4 ps
+     -
+     - seventh, top 2nd build
+     - flat session
+   * - Top's mean less the partitions' mean, late arrival
+     - SS +5.96 ps, FF -9.66 ps
+     -
+     - seventh, top 2nd build
+     - flat timing check
+   * - Port register skew, top, clk
+     - SS 16.9 ps, FF 21.9 ps
+     - 50 ps
+     - seventh, top 2nd build
+     - top sign-off report, clocks
+   * - Port register skew, top, hclk
+     - SS 36.9 ps, FF 20.6 ps
+     - 125 ps
+     - seventh, top 2nd build
+     - top sign-off report, clocks
+   * - Port register skew, partition
+     - SS 32.7 ps, FF 25.0 ps
+     - 50 ps
+     - seventh
+     - partition sign-off report, clocks
+   * - Clock slew at TT
+     - top 45.12 ps, partition 38.16 ps
+     - 60 ps
+     - seventh, top 2nd build
+     - sign-off reports, clocks
+   * - Worst slack, top
+     - setup +6.9 ps (SS), hold +27.6 ps (FF)
+     - 0
+     - seventh, top 2nd build
+     - top sign-off report, slack
+   * - Worst slack, partition (SRAM paths are estimates)
+     - setup +17.1 ps (SS), hold +8.8 ps (FF)
+     - 0
+     - seventh
+     - partition sign-off report, slack
+   * - Flat timing across the hierarchy, both modes
+     - setup +2.08 ps (SS), hold +11.74 ps (FF)
+     - 0
+     - seventh, top 2nd build
+     - flat timing check
+   * - Slew, top
+     - 2 pins over at SS (378.1 ps, 328.6 ps)
+     - 320 ps
+     - seventh, top 2nd build
+     - top sign-off report, electrical
+   * - Static drop, top (estimate)
+     - VDD 1.784% (12.5 mV), VSS 1.702%
+     - 2.5%
+     - seventh, top 2nd build
+     - top sign-off report, ir
+   * - Static drop, partition (estimate)
+     - VDD 0.305% (2.13 mV), VSS 0.295%
+     - 0.5%
+     - seventh
+     - partition sign-off report, ir
+   * - Power of the workload run (estimate)
+     - partition 126.2 mW (106.3 mW of it SRAMs), top 763.8 mW (757.1 mW
+       of it partitions)
+     -
+     - seventh, top 2nd build
+     - sign-off reports, power
+   * - Scan flush
+     - 28 chains, 32,580 flops passed
+     - every chain
+     - seventh, top 2nd build
+     - scan flush of the final netlists
+   * - DRC at the top
+     - 12,589 M4.W.3 markers on 297 of 1,485 windows, all on SRAM supply
+       rails
+     - stock-block classes
+     - seventh, top 2nd build
+     - top sign-off report, drc, and the SRAM rail check
+
+Open at hand-off
+----------------
+
+The partition signs off and the top does not. The top's two open checks are
+listed as pending with their figures, which are also in "Measured figures".
+
+- Slew at the top. Two buffer inputs at the mouth of the east channel read
+  more than 320 ps at SS. Each is fed over about 145 um from the mouth of
+  the west channel, on the net of a south-edge scan input to partition 2 or
+  3, which the global router runs on M2 along partition 2's south edge where
+  no buffer can stand.
+- DRC at the top, a tool row. The top's drc draws an SRAM as its pin shapes
+  only, so each via enclosure of the partitions' SRAM grids reads as an M4
+  width of twice the minimum (M4.W.3). The project's rail check puts every
+  marker on an SRAM supply rail. No other rule fires. The check covered a
+  sample of windows, not the whole die.
+- The top's verdict comes from a sign-off run made with ``--record``, which
+  judges no record item.
+- The hand-off of the seventh pass was written before ``make handoff``
+  wrote the top's LEF abstract and Liberty views, the typical SPEF and the
+  manifest, so it holds none of them.
+- The GDS of both levels has no SRAM layout, and every timing, power and
+  drop figure that involves an SRAM rests on its typical-only views.
+- The sign-off drop counts each SRAM at about 4.8 mW where the
+  specification counts 2 mW (section "Power").
+- Two review findings bear on the neighbours and are open. The error source
+  must take its timing from the frame timing of the bins (DR-15), and it is
+  not known whether the FFT leaves a gap inside a pair, which would cost the
+  rest of that block's error block (DR-19). Design review, findings DR-15
+  and DR-19.
