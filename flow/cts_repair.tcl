@@ -405,8 +405,16 @@ foreach bterm [$block getBTerms] {
     set net [[$inst findITerm QN] getNet]
     if {[llength $order] > 100000} { utl::error FLW 942 "Chain $bit does not end." }
   }
-  if {[[[$port_buffer findITerm A] getNet] getName] ne [$net getName]} {
-    utl::error FLW 943 "Chain $bit does not end at its output port buffer."
+  # Placement repair may have buffered the wire to the output port buffer.
+  set end_net [[$port_buffer findITerm A] getNet]
+  set end_buffers {}
+  while {[$end_net getName] ne [$net getName]} {
+    set driver [$end_net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 943 "Chain $bit does not end at its output port buffer."
+    }
+    lappend end_buffers [[$driver getInst] getName]
+    set end_net [[[$driver getInst] findITerm A] getNet]
   }
 
   set groups {}
@@ -455,12 +463,14 @@ foreach bterm [$block getBTerms] {
   set end_pin [$port_buffer findITerm A]
   $end_pin disconnect
   $end_pin connect $previous
+  lappend ::scan_old_buffers {*}$end_buffers
   incr reordered
 }
 
 if {!$reordered} { utl::error FLW 944 "No scan chain with port buffers found to order." }
 
-# Buffers that drove only SI pins of the old order are left without a load.
+# Buffers that drove only SI pins or the output port buffer of the old order
+# are left without a load.
 set removed_total 0
 set removed 1
 while {$removed} {
