@@ -12,7 +12,8 @@
     "instance": "dut.partition[0].part",
     "plusargs": ["+test=workload", "+test=gaps", "+test=tap_idle", "+test=tap_traffic",
                  "+test=core_reset", "+test=fabric_reset", "+test=rotation", "+test=flags",
-                 "+test=pair_gaps", "+test=tap_steps", "+test=reset_command"]
+                 "+test=pair_gaps", "+test=tap_steps", "+test=reset_command",
+                 "+test=error_timing"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tracker.py",

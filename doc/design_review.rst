@@ -189,10 +189,27 @@ separate set of reviewers.
      - The error must arrive with input block n+2, cycle for cycle. After a
        gap between blocks, an error source that takes its timing from the
        folded output learns of block n+2 only 12 cycles after it started.
-     - Open. The specification now requires the error source to take its
-       timing from the frame timing that drives the input. A block that
+     - Closed. The specification requires the error source to take its
+       timing from the frame timing that drives the input, and gives the
+       outcome of each way in which a source can break it. The bench run
+       below first failed on an error block that starts an odd number of
+       cycles early in the slots of an error block in use: its
+       ``err_in_first`` fell in the cycle of a later bin, where it was
+       ignored, so its first error bin updated the taps of the other
+       partition of the lane and completed the gradient of the block in use.
+       The RTL now ends the error block in use at an ``err_in_first`` in the
+       cycle of a later bin, and drops that cycle's error for partition 2m+1
+       (error lanes and stream control), and the model does the same.
+       ``pair_gaps`` moved its later-bin flag from block 5 to pair 60 of
+       block 9, so that its matrix events stay as they were. A block that
        accepts errors on a fixed slot grid of its own is not built.
-     - Not covered. The bench drives both ports from one schedule.
+     - ``+test=error_timing`` (error bins in idle cycles with and without
+       ``err_in_first``, error blocks 1, 2 and 12 cycles late, 2 cycles early
+       into the block before, 7 cycles early across a gap of 7, an idle cycle
+       between two pairs, then 1 cycle early into an error block in use),
+       checked bit-exact against the model with every error bin outside its
+       own slot left out, which the model on the stimulus as given matches,
+       and a TAP_READ of partition 1, bin 255 after the last case
    * - DR-16
      - medium
      - A plain shift of the step product is biased. The plan already rounded
@@ -241,9 +258,10 @@ separate set of reviewers.
        The top-port timing now states the switch on that bin, t_p >= t_e + 9,
        which is t_b >= t_e + 8 without a gap inside pair 0, so the rotation
        latency of 13 and the boundary of DR-14 stand. No committed case
-       changed. Open: whether the FFT ever leaves a gap inside a pair is not
-       known. Every block in which it does loses the rest of its error block
-       and its gradient.
+       changed. The requirements give the two bins of a pair on consecutive
+       cycles, so a gap inside a pair is outside the input contract. The
+       specification states this as an input rule and keeps the outcome
+       above for a stream that breaks it.
      - ``+test=pair_gaps`` (gaps of 1 to 17 cycles inside pairs 0, 40, 64,
        90, 100 and 127 with error blocks in use, ``err_in_first`` on later
        bins, blocks at t_e + 7 and t_e + 6 with a gap inside pair 0), which

@@ -166,7 +166,8 @@ repeat ``bin_in_valid`` and ``bin_in_first`` of block n+2, cycle for cycle.
 The error source must take this timing from the same frame timing as the
 source of the bins, since the block gives no timing output ahead of its
 input. An error source that waits for ``fold_out_first`` of block n+2 is 12
-cycles too late.
+cycles too late. The stream rules give the outcome of an error block that
+breaks this timing.
 
 Arithmetic
 ----------
@@ -220,15 +221,19 @@ identity (S_xx = S_yy = 0x4000), and R is the identity (R_xx = R_yy = 0x40).
 Stream rules
 ------------
 
-The partitions count bins by valid. Before the first ``bin_in_first`` after
-the initialization, and after each complete block, bins without
-``bin_in_first`` are dropped. A ``bin_in_first`` inside a block starts a new
-block at that bin. The bins of the pairs already complete are folded and
-output as usual, and an unpaired earlier bin is dropped. The input should be
-contiguous within a block, and gaps of any length between blocks are allowed.
-Gaps inside a block are accepted as well, because the bins are counted by
-valid, but a gap inside a pair stops the use of the error block as stated
-below.
+The input must be contiguous within a block, so the two bins of every pair
+arrive in consecutive cycles, as the FFT delivers bins l and l + N/2. Gaps of
+any length are allowed between blocks. The partitions count bins by valid.
+Before the first ``bin_in_first`` after the initialization, and after each
+complete block, bins without ``bin_in_first`` are dropped. A ``bin_in_first``
+inside a block starts a new block at that bin. The bins of the pairs already
+complete are folded and output as usual, and an unpaired earlier bin is
+dropped.
+
+A stream with idle cycles inside a block breaks the input rule, but its bins
+are still counted by valid, and every pair is folded and output as usual. A
+gap between two pairs has no other effect. A gap inside a pair stops the use
+of the error block in the block's slots from that pair on, as stated below.
 
 Each block alternates a block parity. An error block is used only if the
 block two blocks earlier of the same parity was received in full since the
@@ -244,13 +249,47 @@ pair stops the use of the error block as a missing error bin does.
 At the top ports the error of partition 2m is present when ``err_in_valid``
 is 1 in the cycle of the earlier bin, and that of partition 2m+1 when it is 1
 in the cycle of the later bin. ``err_in_first`` counts for both partitions of
-a lane in the cycle of the earlier bin of pair 0, and is ignored in the cycle
-of a later bin.
+a lane in the cycle of the earlier bin of pair 0. In the cycle of a later bin
+it starts an error block out of step with the pairs: the error of partition
+2m+1 in that cycle is not used, and the use of the error block in progress
+stops after that pair for every partition, whether ``err_in_valid`` is 1 or
+not.
 
 For each used error bin, the pair's two taps are updated if tap adaptation is
 enabled. The partial gradient is produced only when all 128 error bins of the
 block were used. The matrix state is updated when every partition produces
 its gradient in the same cycle and rotation adaptation is enabled.
+
+An error bin may only update the taps of its own bin, in the slot that the
+bin mapping gives it. An error source that breaks this timing loses error
+blocks, but the error bins that are not in their own slots must change no tap,
+gradient or matrix state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error timing
+     - Outcome
+   * - error bin in a cycle without ``bin_in_valid``, with or without
+       ``err_in_first``
+     - dropped, and nothing of it is kept for a later cycle
+   * - error block that starts late, by any number of cycles (12 for a source
+       timed from ``fold_out_first``)
+     - not used, because the earlier-bin cycle of pair 0 carries no
+       ``err_in_first``. Its last error bins fall into the next block's slots
+       and are not used either
+   * - error block that starts early after a gap between input blocks at least
+       as long (a source that keeps a 256-cycle grid across the gap)
+     - not used, because its ``err_in_first`` falls in a cycle without a bin
+   * - error block that starts an even number of cycles early, in the slots of
+       the error block before it
+     - not used. Its ``err_in_first`` falls in the earlier-bin cycle of a pair
+       other than pair 0, which stops the error block before it at that pair
+   * - error block that starts an odd number of cycles early, in the slots of
+       an error block in use
+     - not used. Its ``err_in_first`` falls in the cycle of a later bin, so
+       partition 2m+1 drops that cycle's error and the error block in use
+       stops after that pair, without a gradient
 
 Timing at the top ports
 -----------------------

@@ -571,15 +571,16 @@ def case_pair_gaps():
         ({0: 1}, 0),                    # 6, error of 4 unused, new matrix
         ({}, 5),                        # 7, error of 5 used in full
         ({0: 1}, 0),                    # 8, error of 6 unused, older matrix
-        ({90: 17, 100: 2}, 0),          # 9, error of 7 used on pairs 0 to 89
+        ({90: 17, 100: 2}, 0),          # 9, error of 7 used on pairs 0 to 60, the odd partitions to 59
         ({}, 0),                        # 10, error of 8 unused
         ({}, 0),                        # 11
     ]
 
-    # Block 4 holds err_in_valid high through its gap. Block 5 repeats
-    # err_in_first on the later bin of pair 30, and block 10 carries it on
-    # the later bin of pair 0 alone, where it must be ignored.
-    late_flags = {5: 30, 10: 0}
+    # Block 4 holds err_in_valid high through its gap. Block 9 repeats
+    # err_in_first on the later bin of pair 60, which ends its error block
+    # there, and block 10 carries it on the later bin of pair 0 alone, where
+    # no error block starts.
+    late_flags = {9: 60, 10: 0}
     model = loaded_model(setup)
     stimulus = idle_cycles(3)
     starts = []
@@ -608,7 +609,7 @@ def case_pair_gaps():
     flagged = [line for line in lines if line.flags & 1]
     assert [line.src_cycle for line in flagged] == [starts[6] + 2, starts[9] + 1]
 
-    checked = [(q, 2 * pair + q % 2) for pair in (0, 39, 40, 89, 126, 127) for q in (0, 1)]
+    checked = [(q, 2 * pair + q % 2) for pair in (0, 39, 40, 60, 61, 89, 126, 127) for q in (0, 1)]
     final = final_checks(model, checked + spread_bins(rng, 6))
     return stimulus, lines, setup, final, []
 
@@ -747,6 +748,104 @@ def case_reset_command():
     return stimulus, lines, setup, final, ops
 
 
+def rule_stream(stimulus, own):
+    """stimulus without the error bins that own marks as outside their own slots"""
+    kept = []
+    for inputs, in_slot in zip(stimulus, own):
+        copy = Cycle(inputs.rst_n, inputs.bin_valid, inputs.bin_first, inputs.bins)
+        if in_slot:
+            copy.err_valid, copy.err_first, copy.errors = inputs.err_valid, inputs.err_first, inputs.errors
+        kept.append(copy)
+    return kept
+
+
+def case_error_timing():
+    rng = random.Random(0x5EED000C)
+    config = arith.make_config(tap_adapt_en=1, rot_adapt_en=1, tap_shift=7, rot_shift=0)
+    setup = [(KIND_CFG_WRITE, 0, 0, config)]
+
+    # (idle cycles after the block, start of the error block against the
+    # block's own slots in cycles, or None for no error block)
+    blocks = [
+        (3, None),                      # 0
+        (3, None),                      # 1
+        (0, 0),                         # 2, error of 0 on time
+        (0, 1),                         # 3, error of 1 one cycle late
+        (0, 0),                         # 4, error of 2 on time
+        (0, 2),                         # 5, error of 3 two cycles late
+        (0, 0),                         # 6, error of 4 on time, cut by the next
+        (7, -2),                        # 7, error of 5 two cycles early, in the slots of 6
+        (0, -7),                        # 8, error of 6 on a fixed grid across the gap
+        (0, 12),                        # 9, error of 7 timed from fold_out_first
+        (0, 0),                         # 10, error of 8 on time, idle cycle after pair 50
+        (0, 0),                         # 11, error of 9 on time, cut by the next
+        (0, -1),                        # 12, error of 10 one cycle early, in the slots of 11
+        (0, None),                      # 13
+    ]
+    between = {10: 50}
+    undetected = 12
+
+    # BINS
+    # Every idle cycle carries an error bin, with err_in_first in some.
+    stimulus = idle_cycles(4, rng)
+    slots = []
+    for n, (after, _) in enumerate(blocks):
+        cycles = block_cycles(random_block(rng))
+        if n in between:
+            split = 2 * between[n] + 2
+            cycles = cycles[:split] + idle_cycles(1, rng) + cycles[split:]
+        slots.append([len(stimulus) + c for c, inputs in enumerate(cycles) if inputs.bin_valid])
+        stimulus += cycles + idle_cycles(after, rng)
+    stray = len(stimulus)
+    stimulus += idle_cycles(24)
+    own = [False] * len(stimulus)
+    for t, inputs in enumerate(stimulus[:stray]):
+        if not inputs.bin_valid:
+            inputs.err_valid = 1
+            inputs.err_first = int(t % 3 == 0)
+
+    # ERROR BLOCKS
+    # Each one is written over what an earlier one left in its cycles. The
+    # even partitions' error of pair 127 of block 9 is zero, so that block 12
+    # tests the odd partitions alone.
+    for n, (_, start) in enumerate(blocks):
+        if start is None:
+            continue
+        errors = random_errors(rng)
+        if n == undetected - 1:
+            errors[PAIRS - 1][0::2] = [ZERO_ERROR] * LANES
+        for c, slot in enumerate(slots[n]):
+            inputs = stimulus[slot + start]
+            inputs.err_valid = 1
+            inputs.err_first = int(c == 0)
+            inputs.errors = [errors[c // 2][2 * m + c % 2] for m in range(LANES)]
+            own[slot + start] = start == 0
+
+    # The rule: an error bin outside its own slot changes nothing. A TAP_READ
+    # after block 11 reads a tap that only the early bin of block 12 reaches.
+    rule = rule_stream(stimulus, own)
+    probe = (1, 2 * PAIRS - 1)
+    ops = [(slots[undetected][0] + 16, KIND_TAP_READ_TRAFFIC, *probe, 0)]
+    model, lines, reads = simulate(rule, setup, ops)
+    ops[0] = (*ops[0][:4], quad_word(reads[0]))
+    assert [event.te_cycle for event in model.events] == [slots[n][-1] for n in (2, 4, 10)]
+    assert not stimulus[slots[8][0] - 7].bin_valid and stimulus[slots[8][0] - 7].err_first
+    assert stimulus[slots[6][-2]].err_first and stimulus[slots[11][-1]].err_first
+
+    # The model on the stimulus as given keeps the rule too: the early error
+    # block of block 12 starts with err_in_first in the later-bin cycle of
+    # block 11's pair 127, where the odd partitions drop it.
+    direct, direct_lines, direct_reads = simulate(stimulus, setup, ops)
+    assert list(map(expect_line, direct_lines)) == list(map(expect_line, lines))
+    assert direct_reads == reads
+    assert [event.te_cycle for event in direct.events] == [event.te_cycle for event in model.events]
+    assert all(direct.read_tap(q, b) == model.read_tap(q, b) for q in range(PARTITIONS) for b in range(BLOCK))
+
+    checked = [(q, b) for q in range(PARTITIONS) for b in (100, 101, 102, 103, BLOCK - 2, BLOCK - 1)]
+    final = final_checks(model, checked + spread_bins(rng, 6))
+    return stimulus, lines, setup, final, ops
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -759,6 +858,7 @@ CASES = {
     "pair_gaps": case_pair_gaps,
     "tap_steps": case_tap_steps,
     "reset_command": case_reset_command,
+    "error_timing": case_error_timing,
 }
 
 

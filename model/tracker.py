@@ -223,7 +223,9 @@ class Tracker:
     # ERROR SLOT
     # Both cycles of a pair must carry err_in_valid, and its two bins must
     # come in consecutive cycles. err_in_first counts only in the cycle of
-    # the earlier bin.
+    # the earlier bin. In the cycle of the later bin it starts an error block
+    # out of step with the pairs: the odd partitions drop that cycle's error,
+    # and the error block in use ends after the pair.
 
     def error_used(self, pair, early, late, contiguous):
         present = early[0] and late[0] and contiguous
@@ -239,6 +241,7 @@ class Tracker:
             self.switch_matrix(t)
         fields = arith.config_fields(self.config)
         used = self.error_used(pair, self.early_error, late_error, t == self.early_cycle + 1)
+        out_of_step = bool(late_error[1])
         history = self.history[self.parity]
         outputs = []
 
@@ -251,7 +254,7 @@ class Tracker:
 
             old = history[q][pair]
             history[q][pair] = (early_bin, late_bin, zpre)
-            if not used:
+            if not used or (out_of_step and q % 2):
                 continue
 
             lane_error = self.early_error if q % 2 == 0 else late_error
@@ -279,8 +282,10 @@ class Tracker:
         self.lines += [even, odd]
 
         # ROTATION ESTIMATOR
-        if used:
+        if used and not out_of_step:
             self.errors_used += 1
+        if out_of_step:
+            self.error_active = False
         if pair == PAIRS - 1 and self.errors_used == PAIRS:
             gradients = [arith.finish_gradient(s) for s in self.sums]
             if fields["rot_adapt_en"]:

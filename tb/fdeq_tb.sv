@@ -1464,6 +1464,115 @@ module fdeq_tb;
       fail($sformatf("%s: STATUS 0x%08h, expected cmd_error 1, core_ready 1 and busy 0", what, status));
   endtask
 
+  // PARTITION ON ITS OWN PORTS
+  // The top passes no TAP_WRITE response on, so a second partition outside
+  // dut, reset with it at power-up and fed no bins, is checked at its own
+  // ports: a read returns the tap word, a write completes with a zero word,
+  // and every bus is 0 while its valid is 0. The write follows a read of the
+  // same bin, so that the bank's read data holds that word while the write
+  // completes.
+  localparam int ALONE_CYCLES = 40;  // tap command bound with no bins flowing
+  localparam int ALONE_BIN = 5;
+
+  logic alone_rst_n = 1'b0;
+  logic alone_req_valid = 1'b0;
+  logic alone_req_write = 1'b0;
+  logic [7:0] alone_req_bin = '0;
+  logic [127:0] alone_req_data = '0;
+  wire alone_fold_valid;
+  wire alone_fold_first;
+  wire [39:0] alone_fold_data;
+  wire alone_grad_valid;
+  wire [127:0] alone_grad_data;
+  wire alone_rsp_valid;
+  wire [127:0] alone_rsp_data;
+  wire [3:0] alone_scan_out;
+
+  fdeq_part partition_alone (
+    .clk(clk),
+    .rst_n(alone_rst_n),
+    .bin_in_valid(1'b0),
+    .bin_in_first(1'b0),
+    .bin_in_data(32'h0),
+    .fold_out_valid(alone_fold_valid),
+    .fold_out_first(alone_fold_first),
+    .fold_out_data(alone_fold_data),
+    .err_in_valid(1'b0),
+    .err_in_first(1'b0),
+    .err_in_data(16'h0),
+    .rot_in_valid(1'b0),
+    .rot_in_matrix(64'h0),
+    .grad_out_valid(alone_grad_valid),
+    .grad_out_data(alone_grad_data),
+    .tap_req_valid(alone_req_valid),
+    .tap_req_write(alone_req_write),
+    .tap_req_bin(alone_req_bin),
+    .tap_req_data(alone_req_data),
+    .tap_rsp_valid(alone_rsp_valid),
+    .tap_rsp_data(alone_rsp_data),
+    .cfg_adapt_en(1'b0),
+    .cfg_tap_shift(4'h0),
+    .scan_en(1'b0),
+    .scan_in(4'h0),
+    .scan_out(alone_scan_out)
+  );
+
+  task automatic alone_idle_check(input string when);
+    if (alone_fold_valid !== 1'b0 || alone_fold_first !== 1'b0 || alone_fold_data !== '0)
+      fail($sformatf("partition on its own ports, %s: fold_out valid %b first %b data 0x%010h with no bins",
+                     when, alone_fold_valid, alone_fold_first, alone_fold_data));
+    if (alone_grad_valid !== 1'b0 || alone_grad_data !== '0)
+      fail($sformatf("partition on its own ports, %s: grad_out valid %b data 0x%032h with no errors", when,
+                     alone_grad_valid, alone_grad_data));
+    if (alone_rsp_valid !== 1'b1 && alone_rsp_data !== '0)
+      fail($sformatf("partition on its own ports, %s: tap_rsp_data 0x%032h while tap_rsp_valid is 0", when,
+                     alone_rsp_data));
+  endtask
+
+  // One request, then its response within the bound
+  task automatic alone_access(input logic write, input logic [127:0] data, input logic [127:0] expected,
+                              input string what);
+    int waited;
+    @(negedge clk);
+    alone_req_valid = 1'b1;
+    alone_req_write = write;
+    alone_req_bin = 8'(ALONE_BIN);
+    alone_req_data = data;
+    @(negedge clk);
+    alone_req_valid = 1'b0;
+    alone_req_write = 1'b0;
+    alone_req_data = '0;
+    waited = 0;
+    forever begin
+      @(clk_sample);
+      alone_idle_check(what);
+      if (alone_rsp_valid === 1'b1)
+        break;
+      waited++;
+      if (waited > ALONE_CYCLES)
+        fail($sformatf("partition on its own ports: %s of bin %0d has no response after %0d cycles", what,
+                       ALONE_BIN, ALONE_CYCLES));
+    end
+    if (alone_rsp_data !== expected)
+      fail($sformatf("partition on its own ports: %s of bin %0d answered 0x%032h, expected 0x%032h", what,
+                     ALONE_BIN, alone_rsp_data, expected));
+    @(clk_sample);
+    if (alone_rsp_valid !== 1'b0)
+      fail($sformatf("partition on its own ports: %s of bin %0d answered twice", what, ALONE_BIN));
+    alone_idle_check(what);
+  endtask
+
+  task automatic check_partition_alone();
+    logic [127:0] word;
+    word = 128'h1357_2468_9bdf_ace0_0f1e_2d3c_4b5a_6978;
+    @(clk_sample);
+    alone_idle_check("at rest");
+    alone_access(1'b0, 128'h0, TAP_INITIAL, "TAP_READ");
+    alone_access(1'b1, word, 128'h0, "TAP_WRITE");
+    alone_access(1'b0, 128'h0, word, "TAP_READ after the write");
+    $display("fdeq_tb: partition on its own ports answered a TAP_READ, a TAP_WRITE and a TAP_READ");
+  endtask
+
   // CASE LOADING
 
   task automatic require_file(input string path);
@@ -1661,7 +1770,8 @@ module fdeq_tb;
     if (test_name != "workload" && test_name != "gaps" && test_name != "tap_idle" &&
         test_name != "tap_traffic" && test_name != "core_reset" && test_name != "fabric_reset" &&
         test_name != "rotation" && test_name != "flags" && test_name != "pair_gaps" &&
-        test_name != "tap_steps" && test_name != "reset_command")
+        test_name != "tap_steps" && test_name != "reset_command" &&
+        test_name != "error_timing")
       fail($sformatf("unknown test %s", test_name));
     load_case(test_name);
     core_reset_count = count_core_resets();
@@ -1683,6 +1793,7 @@ module fdeq_tb;
     repeat (16)
       @(negedge clk);
     rst_n = 1'b1;
+    alone_rst_n = 1'b1;
     core_reset_release_check();
     ahb_release();
 
@@ -1694,8 +1805,10 @@ module fdeq_tb;
       fail($sformatf("STATUS 0x%08h after reset, expected ready, not busy, no cmd_error", value));
     cfg_read_check(CONFIG_DEFAULT, "CONFIG after reset");
 
-    if (test_name == "tap_idle")
+    if (test_name == "tap_idle") begin
       check_host_interface();
+      check_partition_alone();
+    end
     run_setup();
 
     traffic_start = 1'b1;

@@ -328,13 +328,18 @@ def test_gap_inside_pair_stops_error_block(pair, count, held):
     assert len(sim.events) == 1
 
 
-def test_err_first_ignored_in_later_bin_cycle():
+def test_err_first_in_later_bin_cycle_ends_error_block():
     rng = random.Random(15)
     third = block(rng)
     third[2 * 30 + 1].err_first = 1
     sim = model()
     tracker.run(sim, block(rng) + block(rng) + third)
-    assert len(sim.events) == 1
+    assert not sim.events
+    for q, words in enumerate(sim.taps):
+        last_used = 30 if q % 2 == 0 else 29
+        for pair in range(128):
+            moved = words[2 * pair] != arith.INITIAL_TAPS or words[2 * pair + 1] != arith.INITIAL_TAPS
+            assert moved == (pair <= last_used), (q, pair)
 
     # a flag of pair 0 in the cycle of its later bin alone starts nothing
     third = block(rng, err_first=())
@@ -722,7 +727,7 @@ def test_cma_converges_with_matrix_held(state):
 # CASE FILES
 
 def test_case_files_match_generator(tmp_path):
-    for name in ("tap_idle", "flags", "pair_gaps", "tap_steps", "reset_command"):
+    for name in ("tap_idle", "flags", "pair_gaps", "tap_steps", "reset_command", "error_timing"):
         gen_cases.write_case(str(tmp_path), name, *gen_cases.CASES[name]())
         for file_name in ("stim.hex", "expect.hex", "setup.hex", "final.hex", "ops.hex", "meta.hex"):
             with open(tmp_path / name / file_name) as fresh, \

@@ -26,6 +26,7 @@ module fdeq_stream_control (
   logic       error_allowed;
   logic       error_active;
   logic       previous_earlier;
+  logic       previous_later;
   logic       first_pair_open;
   logic       block_start;
   logic       block_continue;
@@ -59,6 +60,11 @@ module fdeq_stream_control (
   assign error_use = error_slot && error_present && error_chain;
   assign tap_update = error_use && adapt_enable;
 
+  // In the cycle after a later bin the flag is that of the later bin's error.
+  // Set there, it starts an error block out of step with the pairs, which
+  // ends the error block in use, because its bins would reach the wrong
+  // partition's taps.
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_block <= 1'b0;
@@ -68,9 +74,11 @@ module fdeq_stream_control (
       error_allowed <= 1'b0;
       error_active <= 1'b0;
       previous_earlier <= 1'b0;
+      previous_later <= 1'b0;
       first_pair_open <= 1'b0;
     end else begin
       previous_earlier <= bin_accept && !bin_later;
+      previous_later <= bin_accept && bin_later;
 
       if (bin_accept) begin
         count <= position + 8'd1;
@@ -90,6 +98,8 @@ module fdeq_stream_control (
 
       if (bin_accept && bin_later) begin
         error_active <= error_use;
+      end else if (previous_later && err_first) begin
+        error_active <= 1'b0;
       end
     end
   end

@@ -36,6 +36,8 @@ module fdeq_error_lanes #(
   // SPINE AND ALIGNMENT STAGES
   // The error of partition 2m arrives one cycle ahead of that of 2m+1, so it
   // takes one more register. Both get the flag of pair 0 in the later-bin slot.
+  // An error bin that carries err_in_first in the later-bin cycle starts an
+  // error block out of step with the pairs, so it is not valid for 2m+1.
   for (genvar m = 0; m < NUM_COLUMNS; m++) begin : column
     logic        spine_valid;
     logic        spine_first;
@@ -66,7 +68,7 @@ module fdeq_error_lanes #(
     assign part_err_valid[2*m] = align_valid;
     assign part_err_first[2*m] = align_first;
     assign part_err_data[16*(2*m) +: 16] = align_data;
-    assign part_err_valid[2*m+1] = spine_valid;
+    assign part_err_valid[2*m+1] = spine_valid && !spine_first;
     assign part_err_first[2*m+1] = align_first;
     assign part_err_data[16*(2*m+1) +: 16] = spine_data;
   end
