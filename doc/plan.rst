@@ -1016,6 +1016,15 @@ branches at the top and all of them in the partition, and CI runs coverage
 from here on. Every later RTL change names the report, review finding or
 failing test that calls for it.
 
+One change has followed. The bench run ``error_timing`` of review finding
+DR-15 showed that an error block starting an odd number of cycles early, in
+the slots of an error block in use, updated the other partition's taps in its
+lane. The error lanes now drop partition 2m+1's error in a cycle that carries
+``err_in_first``, and stream control ends the error block in use in the
+cycle after such a later bin (interface specification, section "Stream
+rules"). The change adds a register and a few gates to each partition's
+stream control and a gate to each odd partition's error valid at the top.
+
 From the frozen RTL the placed partition holds 10,444 um2 of cells and
 macros. At 56% that needs a core of 18,650 um2, a square of 136.6 um, and a
 die of 138.7 um. On our 1.08 um floorplan grid the nearest sizes are a die
