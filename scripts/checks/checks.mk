@@ -6,9 +6,9 @@ SIGNOFF_DIR ?= build/signoff
 CHECK_SCRIPTS = scripts/checks
 
 OWN_CHECKS = check-fourstate check-latency check-figures check-flat-timing check-sram-rails check-tap-init-proof \
-             check-rebank-latency
+             check-weighted-load-proof check-rebank-latency
 OWN_CASES = case-fourstate case-latency case-figures case-flat-timing case-sram-rails case-tap-init-proof \
-            case-rebank-latency
+            case-weighted-load-proof case-rebank-latency
 
 .PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES)
 
@@ -84,6 +84,14 @@ check-sram-rails: | $(CHECKS_DIR)
 check-tap-init-proof: | $(CHECKS_DIR)
 	python3 $(CHECK_SCRIPTS)/tap_init_proof.py --out $(CHECKS_DIR)/tap_init_proof
 
+# WEIGHTED ERROR LOAD
+# The sign-off mutant analysis leaves 'weighted_load' stuck at 1 in the partition alive, and at the top a test enable
+# inverted on the back rotation's error gate, which acts the same in functional mode. This proof shows that every read
+# of the weighted error comes one cycle after its load, or two cycles after it with nothing in between that could
+# change the register's inputs, so an extra load in those cycles takes the same value.
+check-weighted-load-proof: | $(CHECKS_DIR)
+	python3 $(CHECK_SCRIPTS)/weighted_load_proof.py --out $(CHECKS_DIR)/weighted_load_proof
+
 # LATENCIES
 # The bench runs in a folder of its own, so that the figures come from this
 # checkout's RTL and bench.
@@ -157,6 +165,14 @@ case-tap-init-proof: | $(CHECKS_DIR)
 	@grep -q "^FAIL proof/mutant111: counterexample" $(CHECKS_DIR)/case-tap-init-proof.log || \
 	  { echo "FAIL case-tap-init-proof: no counterexample"; exit 1; }
 	$(call expect_failures,case-tap-init-proof,proof/mutant111)
+
+# The claim that every read follows its load by one cycle has a counterexample.
+case-weighted-load-proof: | $(CHECKS_DIR)
+	! python3 $(CHECK_SCRIPTS)/weighted_load_proof.py --wrong-claim --out $(CHECKS_DIR)/case-weighted-load-proof \
+	  > $(CHECKS_DIR)/case-weighted-load-proof.log 2>&1
+	@grep -q "^FAIL proof/mutant107: counterexample" $(CHECKS_DIR)/case-weighted-load-proof.log || \
+	  { echo "FAIL case-weighted-load-proof: no counterexample"; exit 1; }
+	$(call expect_failures,case-weighted-load-proof,proof/mutant107)
 
 own-cases:
 	@failed=0; for case in $(OWN_CASES); do \
