@@ -7,9 +7,11 @@
 # 145 um with no site for a buffer between the mouths, so the placement's
 # long-wire split could not shorten it. On M2 (46 ohm/um against M6's 12)
 # the four such nets read 364 to 418 ps of slew at SS against 320 ps. The
-# strips therefore give no capacity on M2 to M5: a net that must cross one
-# goes up to M6 or M7, or round by the channels and the spine, where the
-# repair after global routing can buffer it.
+# strips are therefore obstructed on M2 to M5: a net that must cross one
+# goes up to M6, or round by the channels and the spine, where the repair
+# after global routing can buffer it. In the eighth full pass a global
+# routing adjustment of 1.0 in place of the obstructions still let seven such
+# nets run in the routing cells along the die edge (up to 416 ps).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,15 +49,17 @@ if {![llength $strips]} {
   utl::error FLW 931 "No partition lies within [strip_um $strip_limit $dbu] um of the die edge; the strip rule found nothing to close."
 }
 
+set tech [ord::get_db_tech]
+set closed 0
 foreach strip $strips {
   lassign $strip x0 y0 x1 y1
   # A strip of zero width (a partition flush with the die edge) needs nothing.
   if {$x1 <= $x0 || $y1 <= $y0} {
     continue
   }
-  set region [list [strip_um $x0 $dbu] [strip_um $y0 $dbu] [strip_um $x1 $dbu] [strip_um $y1 $dbu]]
   foreach layer $strip_layers {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
   }
+  incr closed
 }
-puts "Edge strips: [llength $strips] strips between partitions and the die edge closed on $strip_layers"
+puts "Edge strips: $closed strips between partitions and the die edge obstructed on $strip_layers"
