@@ -49,6 +49,11 @@ if {![llength $strips]} {
   utl::error FLW 931 "No partition lies within [strip_um $strip_limit $dbu] um of the die edge; the strip rule found nothing to close."
 }
 
+# Pins stand at the die edge just beside the strips' ends, so each
+# obstruction stops 0.3 um short of them. In the eighth full pass a west pin
+# at the top of the spine band broke M3 spacing to an obstruction that
+# reached the band.
+set clearance [expr {int(0.3 * $dbu)}]
 set tech [ord::get_db_tech]
 set closed 0
 foreach strip $strips {
@@ -56,6 +61,13 @@ foreach strip $strips {
   # A strip of zero width (a partition flush with the die edge) needs nothing.
   if {$x1 <= $x0 || $y1 <= $y0} {
     continue
+  }
+  if {$x1 - $x0 > $y1 - $y0} {
+    set x0 [expr {$x0 + $clearance}]
+    set x1 [expr {$x1 - $clearance}]
+  } else {
+    set y0 [expr {$y0 + $clearance}]
+    set y1 [expr {$y1 - $clearance}]
   }
   foreach layer $strip_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
