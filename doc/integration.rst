@@ -269,8 +269,11 @@ these rules:
   and partition 2m+1's in the cycle of the later bin. The error source must
   take its timing from the same frame timing as the bin source, because the
   block gives no timing output ahead of its input. A source that waits for
-  ``fold_out_first`` of block n+2 is 12 cycles too late. Document
-  "Interface", sections "Bin mapping" and "Stream rules".
+  ``fold_out_first`` of block n+2 is 12 cycles too late. An error block
+  out of that timing is not used, and one whose ``err_in_first`` falls in
+  a later bin's cycle also ends the error block in use, so that no error
+  reaches another bin's taps. Document "Interface", sections "Bin mapping"
+  and "Stream rules".
 - Output framing. ``fold_out_first`` marks the output cycle of folded bin
   2m of pair 0 of every block, also the first block after a core reset or
   after a ``bin_in_first`` inside a block. The IFFT must frame its blocks
@@ -297,7 +300,9 @@ Scan
 
 Scan is full. The flow swaps every flop except the synchronizers' for a scan
 flop and stitches each level's chains by location within one clock domain,
-so no chain mixes clocks.
+so no chain mixes clocks. Once the clock tree is built, each chain is
+ordered so that the flops of one clock gate, and within it of one leaf
+buffer, follow one another, which keeps the chain's ends and its length.
 The chains of partition q pass through the top without a register, from
 ``scan_in[4q+k]`` to ``scan_out[4q+k]``.
 
@@ -309,12 +314,7 @@ The chains of partition q pass through the top without a register, from
      - Clock
      - Flops
      - Output
-   * - ``scan_in[4q]``, ``scan_out[4q]``, q = 0 to 5
-     - chain 0 of partition q
-     - clk
-     - 1,256
-     - true
-   * - ``scan_in[4q+k]``, ``scan_out[4q+k]``, k = 1 to 3
+   * - ``scan_in[4q+k]``, ``scan_out[4q+k]``, q = 0 to 5, k = 0 to 3
      - chain k of partition q
      - clk
      - 1,257
@@ -341,7 +341,7 @@ The chains of partition q pass through the top without a register, from
      - inverted
 
 The scan flops have only an inverting output, so a chain with an odd number
-of flops delivers its data inverted at ``scan_out``. The chains hold 32,580
+of flops delivers its data inverted at ``scan_out``. The chains hold 32,586
 flops in all, and the longest takes 1,257 shift cycles to load, 12.57 us at
 the shift rate.
 
@@ -409,15 +409,16 @@ them are estimates.
 Measured figures
 ----------------
 
-Every figure comes from the seventh full pass (run record "Seventh full
-pass"). The partition's column is that pass's run. The top's is its second
-build, the one whose results are in ``build/`` and in the hand-off views.
-Timing is with extracted parasitics, 5% OCV and propagated clocks. An
-insertion delay is the mean clock arrival over a level's registers, midway
-between early and late, as the sign-off command measures it. The rows
-marked "flat session" were read from the flat design (top and six
-partitions, sign-off netlists and extracted parasitics, functional sign-off
-SDC) in a timing session of its own, and are not part of a sign-off report.
+Every figure comes from the eighth full pass (run record "Eighth full
+pass"), on the final build of the top, unless the run column names the
+seventh pass. Timing is with extracted parasitics, 5% OCV and propagated
+clocks. An insertion delay is the mean clock arrival over a level's
+registers, midway between early and late, as the sign-off command measures
+it. The rows marked "flat session" were read in the seventh pass from the
+flat design (top and six partitions, sign-off netlists and extracted
+parasitics, functional sign-off SDC) in a timing session of its own, and
+are not part of a sign-off report. They were not measured again on the
+eighth pass's build.
 
 .. list-table::
    :header-rows: 1
@@ -430,61 +431,50 @@ SDC) in a timing session of its own, and are not part of a sign-off report.
      - Source
    * - Sign-off verdict
      - partition SIGNOFF PASS (28 checks passed), top SIGNOFF OPEN (27
-       passed, electrical and drc open)
+       passed, drc open on the tool row)
      -
-     - seventh, top 2nd build
+     - eighth
      - sign-off reports
    * - Die, top
-     - 441.72 x 323.46 um
+     - 438.528 x 321.3 um
      -
-     - seventh, top 2nd build
+     - eighth
      - top sign-off report
    * - Die, partition
-     - 139.32 x 139.32 um
-     -
-     - seventh
-     - partition abstract
+     - 138.24 x 138.24 um (19,110 um2)
+     - 19,245 um2
+     - eighth
+     - partition sign-off report, goals
    * - Partition utilization, final (placed)
-     - 59.32% (56%)
+     - 60.04% (56.50%)
      - 56%
-     - seventh
+     - eighth
      - level figures check
-   * - Pins, west
-     - 194 on M4, y = 141.5 to 181.9 um
-     -
-     - seventh, top 2nd build
-     - top database
-   * - Pins, east
-     - 172 on M4, y = 148.4 to 181.9 um
-     -
-     - seventh, top 2nd build
-     - top database
    * - Pins, south
-     - 154 on M5, x = 126.3 to 166.3 um (40 um round the channel at
-       x = 146.34 um), clk at x = 128.94 um, hclk at x = 133.64 um
+     - 154 (94 on M5, 60 on M3) in the mouth of the west middle channel,
+       x = 140.5 to 149.5 um
      -
-     - seventh, top 2nd build
-     - top database
-   * - clk insertion delay, top's 2,249 registers
-     - SS 722.3 ps, TT 543.2 ps, FF 443.2 ps
+     - eighth
+     - pin script
+   * - clk insertion delay, top's registers
+     - SS 654.7 ps, TT 494.7 ps, FF 405.1 ps
      -
-     - seventh, top 2nd build
+     - eighth
      - top sign-off report, clocks
-   * - hclk insertion delay, top's 179 registers
-     - SS 237.7 ps, TT 178.2 ps, FF 145.1 ps
+   * - hclk insertion delay, top's registers
+     - SS 253.7 ps, TT 180.5 ps, FF 141.3 ps
      -
-     - seventh, top 2nd build
+     - eighth
      - top sign-off report, clocks
-   * - Partition insertion delay from its clk pin (pin driven by
-       BUFx2_ASAP7_75t_R)
-     - SS 336.0 ps, FF 188.9 ps
+   * - Partition insertion delay from its clk pin
+     - SS 309.4 ps, TT 222.2 ps, FF 173.8 ps
      -
-     - seventh
+     - eighth
      - partition sign-off report, clocks
-   * - Partition clock tree path in its views (minimum to maximum)
-     - SS 243.8 to 307.3 ps, FF 148.8 to 193.8 ps
+   * - Partition clock tree path in its views (minimum to maximum, rise)
+     - SS 223.5 to 292.1 ps, FF 137.8 to 182.7 ps
      -
-     - seventh
+     - eighth
      - partition Liberty views
    * - clk arrival at the six partition clk pins
      - SS 421.2 to 486.5 ps, FF 270.7 to 326.0 ps
@@ -497,111 +487,90 @@ SDC) in a timing session of its own, and are not part of a sign-off report.
      -
      - seventh, top 2nd build
      - flat session
-   * - Skew between partitions (spread of their mean arrivals)
-     - SS 65.5 ps, FF 55.4 ps
-     -
-     - seventh, top 2nd build
-     - flat session
-   * - Top's mean less the partitions' mean, late arrival
-     - SS +5.96 ps, FF -9.66 ps
-     -
-     - seventh, top 2nd build
-     - flat timing check
    * - Port register skew, top, clk
-     - SS 16.9 ps, FF 21.9 ps
+     - SS 23.6 ps, TT 17.8 ps, FF 16.8 ps
      - 50 ps
-     - seventh, top 2nd build
+     - eighth
      - top sign-off report, clocks
    * - Port register skew, top, hclk
-     - SS 36.9 ps, FF 20.6 ps
+     - SS 51.3 ps, TT 37.4 ps, FF 30.1 ps
      - 125 ps
-     - seventh, top 2nd build
+     - eighth
      - top sign-off report, clocks
    * - Port register skew, partition
-     - SS 32.7 ps, FF 25.0 ps
+     - SS 38.3 ps, TT 31.2 ps, FF 26.9 ps
      - 50 ps
-     - seventh
+     - eighth
      - partition sign-off report, clocks
    * - Clock slew at TT
-     - top 45.12 ps, partition 38.16 ps
+     - top 44.76 ps, partition 51.84 ps
      - 60 ps
-     - seventh, top 2nd build
+     - eighth
      - sign-off reports, clocks
    * - Worst slack, top
-     - setup +6.9 ps (SS), hold +27.6 ps (FF)
+     - setup +14.7 ps (SS), hold +26.7 ps (FF)
      - 0
-     - seventh, top 2nd build
+     - eighth
      - top sign-off report, slack
    * - Worst slack, partition (SRAM paths are estimates)
-     - setup +17.1 ps (SS), hold +8.8 ps (FF)
+     - setup +7.5 ps (SS), hold +9.1 ps (FF)
      - 0
-     - seventh
+     - eighth
      - partition sign-off report, slack
    * - Flat timing across the hierarchy, both modes
-     - setup +2.08 ps (SS), hold +11.74 ps (FF)
+     - setup +7.48 ps (SS), hold +13.02 ps (FF)
      - 0
-     - seventh, top 2nd build
+     - eighth
      - flat timing check
    * - Slew, top
-     - 2 pins over at SS (378.1 ps, 328.6 ps)
+     - 0 pins over; worst 310.6 ps at SS
      - 320 ps
-     - seventh, top 2nd build
+     - eighth
      - top sign-off report, electrical
    * - Static drop, top (estimate)
-     - VDD 1.784% (12.5 mV), VSS 1.702%
+     - VDD 1.79% (12.5 mV), VSS 1.78%
      - 2.5%
-     - seventh, top 2nd build
+     - eighth
      - top sign-off report, ir
    * - Static drop, partition (estimate)
-     - VDD 0.305% (2.13 mV), VSS 0.295%
+     - VDD 0.305% (2.13 mV), VSS 0.286%
      - 0.5%
-     - seventh
+     - eighth
      - partition sign-off report, ir
    * - Power of the workload run (estimate)
-     - partition 126.2 mW (106.3 mW of it SRAMs), top 763.8 mW (757.1 mW
-       of it partitions)
+     - partition 126.2 mW, top 763.8 mW
      -
-     - seventh, top 2nd build
+     - eighth
      - sign-off reports, power
    * - Scan flush
-     - 28 chains, 32,580 flops passed
+     - 28 chains, 32,586 flops passed
      - every chain
-     - seventh, top 2nd build
+     - eighth
      - scan flush of the final netlists
    * - DRC at the top
-     - 12,589 M4.W.3 markers on 297 of 1,485 windows, all on SRAM supply
+     - 11,248 M4.W.3 markers on 291 of 1,452 windows, all on SRAM supply
        rails
      - stock-block classes
-     - seventh, top 2nd build
+     - eighth
      - top sign-off report, drc, and the SRAM rail check
 
 Open at hand-off
 ----------------
 
-The partition signs off and the top does not. The top's two open checks are
-listed as pending with their figures, which are also in "Measured figures".
+The partition signs off and the top does not. The top's one open check is
+listed as pending with its figure.
 
-- Slew at the top. Two buffer inputs at the mouth of the east channel read
-  more than 320 ps at SS. Each is fed over about 145 um from the mouth of
-  the west channel, on the net of a south-edge scan input to partition 2 or
-  3, which the global router runs on M2 along partition 2's south edge where
-  no buffer can stand.
 - DRC at the top, a tool row. The top's drc draws an SRAM as its pin shapes
   only, so each via enclosure of the partitions' SRAM grids reads as an M4
   width of twice the minimum (M4.W.3). The project's rail check puts every
   marker on an SRAM supply rail. No other rule fires. The check covered a
   sample of windows, not the whole die.
-- The top's verdict comes from a sign-off run made with ``--record``, which
-  judges no record item.
-- The hand-off of the seventh pass was written before ``make handoff``
-  wrote the top's LEF abstract and Liberty views, the typical SPEF and the
-  manifest, so it holds none of them.
+- The top's verdict comes from a sign-off run made with ``--record``, after
+  a stale pending row was removed, on the build that the make run left.
 - The GDS of both levels has no SRAM layout, and every timing, power and
   drop figure that involves an SRAM rests on its typical-only views.
 - The sign-off drop counts each SRAM at about 4.8 mW where the
   specification counts 2 mW (section "Power").
-- Two review findings bear on the neighbours and are open. The error source
-  must take its timing from the frame timing of the bins (DR-15), and it is
-  not known whether the FFT leaves a gap inside a pair, which would cost the
-  rest of that block's error block (DR-19). Design review, findings DR-15
-  and DR-19.
+- The top's Liberty views were written from the top's flow SDC, which
+  drives every input, the clock pins too, with BUFx2_ASAP7_75t_R, so their
+  arcs include that driver.

@@ -759,12 +759,13 @@ hierarchy, most of them the partitions', and in the fifth pass these came
 therefore times the core clock's inputs 20 ps later than the sign-off SDC
 does. The sign-off SDCs keep the clock's own uncertainty and budgets.
 
-The tree as built measures as follows in the seventh full pass (the top's
-second build), with extracted parasitics. An insertion delay is the mean
-clock arrival over a level's registers, midway between early and late, as
-the sign-off command measures it. The pin arrivals and the partitions'
-means come from a timing session of the flat design on that build's sign-off
-netlists and parasitics, and the rest from the sign-off reports.
+The tree as built measures as follows, with extracted parasitics. An
+insertion delay is the mean clock arrival over a level's registers, midway
+between early and late, as the sign-off command measures it. The sign-off
+figures are those of the eighth full pass. The pin arrivals, the
+partitions' means and their spread come from a timing session of the flat
+design on the seventh pass's sign-off netlists and parasitics (the top's
+second build), and were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -773,49 +774,59 @@ netlists and parasitics, and the rest from the sign-off reports.
      - SS
      - FF
      - Limit
+     - Run
    * - clk insertion delay, top's registers
-     - 722.3 ps
-     - 443.2 ps
+     - 654.7 ps
+     - 405.1 ps
      -
+     - eighth
    * - hclk insertion delay, top's registers
-     - 237.7 ps
-     - 145.1 ps
+     - 253.7 ps
+     - 141.3 ps
      -
+     - eighth
    * - partition insertion delay from its clk pin (partition sign-off)
-     - 336.0 ps
-     - 188.9 ps
+     - 309.4 ps
+     - 173.8 ps
      -
+     - eighth
+   * - port register skew, top, clk
+     - 23.6 ps
+     - 16.8 ps
+     - 50 ps
+     - eighth
+   * - port register skew, top, hclk
+     - 51.3 ps
+     - 30.1 ps
+     - 125 ps
+     - eighth
+   * - port register skew, partition
+     - 38.3 ps
+     - 26.9 ps
+     - 50 ps
+     - eighth
    * - clk arrival at the six partition clk pins
      - 421.2 to 486.5 ps
      - 270.7 to 326.0 ps
      -
+     - seventh
    * - each partition's mean register arrival less the top's mean
      - -31.2 to +34.3 ps
      - -7.1 to +48.3 ps
      -
+     - seventh
    * - skew between partitions (spread of their means)
      - 65.5 ps
      - 55.4 ps
      -
-   * - port register skew, top, clk
-     - 16.9 ps
-     - 21.9 ps
-     - 50 ps
-   * - port register skew, top, hclk
-     - 36.9 ps
-     - 20.6 ps
-     - 125 ps
-   * - port register skew, partition
-     - 32.7 ps
-     - 25.0 ps
-     - 50 ps
+     - seventh
 
-Routing spread the partitions well beyond the balance step's estimate.
-Partition 0 is the latest at both corners, and partitions 4 and 5 are the
-earliest. The worst flat setup path
-(+2.08 ps at SS) runs from partition 0's grad_out into column 0's gradient
-sum, with 55.36 ps of launch less capture skew. The worst flat hold is
-+11.74 ps at FF.
+In the seventh pass routing spread the partitions well beyond the balance
+step's estimate. Partition 0 was the latest at both corners, and partitions
+4 and 5 the earliest. The worst flat setup path (+2.08 ps at SS) ran from
+partition 0's grad_out into column 0's gradient sum, with 55.36 ps of launch
+less capture skew. In the eighth pass flat timing reads setup +7.48 ps at
+SS and hold +13.02 ps at FF.
 
 We do not build a hand-balanced trunk with one tap per column. Every
 partition port meets a spine register, so no path runs from one partition
@@ -823,9 +834,9 @@ to another, and what counts is each partition against the top's registers.
 The sign-off asks for port registers within 5% of the period from the mean
 arrival, clock slew within 60 ps at TT, and setup and hold across the
 hierarchy in both modes at both corners. The builder's trees with the two
-steps above meet every one of these in the seventh pass, and the builder
-already roots the partitions' tree at the spine centre. A trunk would only
-even out the partitions among themselves, which no check needs.
+steps above meet every one of these in the seventh and eighth passes, and
+the builder already roots the partitions' tree at the spine centre. A trunk
+would only even out the partitions among themselves, which no check needs.
 
 Partition count
 ---------------

@@ -220,3 +220,33 @@ ones in the final report. The DRC column gives the detailed router's count.
      - 0
      - 0 (router)
      - 141,231 um2 core
+   * - ``eighth_full_pass``
+     - partition, 138.24 um
+     - DR-15 RTL, 57,122 cells at the end
+     - ``make signoff`` from an empty build folder, whole sign-off and ``--release``
+     - +7.5 (sign-off, SS)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 18,518 um2, 60.04%
+   * - ``eighth_full_pass``
+     - top, P = 6, first build
+     - DR-15 RTL
+     - from the netlist, sign-off stopped after its first checks
+     - +5.7 (routed ECO)
+     - 0
+     - +25.0 (routed ECO)
+     - 0
+     - 0 (router), 7 pins over the slew limit
+     - 139,247 um2 core
+   * - ``eighth_full_pass``
+     - top, P = 6, final build (strips obstructed)
+     - DR-15 RTL, 18,961 cells at the end
+     - from global route, whole sign-off with ``--record`` and ``--release``
+     - +14.7 (sign-off, SS)
+     - 0
+     - +26.7 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 139,247 um2 core

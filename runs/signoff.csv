@@ -17,16 +17,16 @@ fdeq_part,wire_length_um,291714
 fdeq_top,bench_bin_latency_cycles,13
 fdeq_top,bench_block_interval_cycles,256
 fdeq_top,bench_rotation_latency_cycles,13
-fdeq_top,cell_area_um2,2901.71
-fdeq_top,core_area_um2,141231
-fdeq_top,die_area_um2,142879
+fdeq_top,cell_area_um2,2782.07
+fdeq_top,core_area_um2,139247
+fdeq_top,die_area_um2,140899
 fdeq_top,excepted_endpoints,1744
 fdeq_top,exceptions,16
-fdeq_top,hold_slack_ns,0.027557
+fdeq_top,hold_slack_ns,0.026743
 fdeq_top,max_delays_ns,1
 fdeq_top,period_ns,1
-fdeq_top,power_mw,763.839
-fdeq_top,setup_slack_ns,0.006923
-fdeq_top,synth_cells,11841
+fdeq_top,power_mw,763.835
+fdeq_top,setup_slack_ns,0.014674
+fdeq_top,synth_cells,11808
 fdeq_top,timed_endpoints,13216
-fdeq_top,wire_length_um,426270
+fdeq_top,wire_length_um,422241
