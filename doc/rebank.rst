@@ -255,7 +255,7 @@ or sign-off file list names a file in ``tb/rebank``, so the withdrawn shape
 cannot reach a netlist. The two builds share every other source, the write
 buffers and the history macros included.
 
-``make check-rebank-latency`` builds both with Verilator and runs all eleven
+``make check-rebank-latency`` builds both with Verilator and runs all twelve
 bench cases on each. It fails unless every run passes and both maps print the
 same figures. The bench prints the worst partition, which is an odd one. The
 even partitions are one cycle faster.

@@ -549,8 +549,50 @@ def case_flags():
     for _ in range(6):
         stimulus += block(length=1)                     # 37 to 42
     stimulus += block()                                 # 43
+
+    # Pairs whose error is present in one cycle only: {pair: cycle without
+    # err_in_valid}, 0 for the earlier bin's (the even partitions' error) and
+    # 1 for the later bin's (the odd partitions'). Each partition ends its use
+    # of the error block at its own missing error bin, and the others go on.
+    half_blocks = [
+        {},                             # 44, error of 42 has no history
+        {},                             # 45, error of 43 used
+        {40: 1},                        # 46, error of 44: even partitions in full, odd on pairs 0 to 39
+        {70: 0},                        # 47, error of 45: even on pairs 0 to 69, odd in full
+        {},                             # 48, error of 46 used
+        {0: 0},                         # 49, error of 47: even unused, odd in full
+        {127: 1},                       # 50, error of 48: even in full, odd on pairs 0 to 126
+        {20: 0, 90: 1},                 # 51, error of 49: even on pairs 0 to 19, odd on 0 to 89
+        {},                             # 52, error of 50 used
+        {},                             # 53, error of 51 used
+    ]
+    half_start = len(stimulus)
+    half_ends = []
+    for half in half_blocks:
+        cycles = block()
+        for pair, cycle in half.items():
+            cycles[2 * pair + cycle].err_valid = 0
+        stimulus += cycles
+        half_ends.append(len(stimulus) - 1)
     model, lines, _ = simulate(stimulus, setup)
-    final = final_checks(model, spread_bins(rng, 16))
+    late_events = [event.te_cycle for event in model.events if event.te_cycle >= half_start]
+    assert late_events == [half_ends[n] for n in (1, 4, 8, 9)]
+
+    # With both errors of each such pair missing, the expected lines differ,
+    # so the case tells the two rules apart.
+    both = [Cycle(inputs.rst_n, inputs.bin_valid, inputs.bin_first, inputs.bins) for inputs in stimulus]
+    for inputs, copy in zip(stimulus, both):
+        copy.err_valid, copy.err_first, copy.errors = inputs.err_valid, inputs.err_first, inputs.errors
+    for n, half in enumerate(half_blocks):
+        for pair in half:
+            slot = half_start + n * BLOCK + 2 * pair
+            both[slot].err_valid = both[slot + 1].err_valid = 0
+    _, both_lines, _ = simulate(both, setup)
+    assert list(map(expect_line, both_lines)) != list(map(expect_line, lines))
+
+    checked = [(q, 2 * pair + offset) for pair in (0, 19, 20, 39, 40, 69, 70, 89, 90, 127)
+               for q in (0, 1) for offset in (0, 1)]
+    final = final_checks(model, checked + spread_bins(rng, 16))
     return stimulus, lines, setup, final, []
 
 

@@ -92,8 +92,8 @@ class Tracker:
         self.local = 0
         self.parity = 0
         self.use_history = False
-        self.error_active = False
-        self.errors_used = 0
+        self.error_active = [False, False]
+        self.errors_used = [0, 0]
         self.early = [None] * count
         self.early_error = None
         self.early_cycle = None
@@ -206,8 +206,8 @@ class Tracker:
         self.history_valid[self.parity] = False
         self.in_block = True
         self.local = 0
-        self.error_active = False
-        self.errors_used = 0
+        self.error_active = [False, False]
+        self.errors_used = [0, 0]
         self.sums = [[(0, 0)] * 4 for _ in range(self.partitions)]
 
     # MATRIX SWITCH
@@ -221,20 +221,26 @@ class Tracker:
             self.matrix = self.switch_event.matrix
 
     # ERROR SLOT
-    # Both cycles of a pair must carry err_in_valid, and its two bins must
-    # come in consecutive cycles. err_in_first counts only in the cycle of
-    # the earlier bin. In the cycle of the later bin it starts an error block
-    # out of step with the pairs: the odd partitions drop that cycle's error,
-    # and the error block in use ends after the pair.
+    # The even partitions take their error from the cycle of the earlier bin
+    # and the odd ones from the cycle of the later bin, and each keeps its own
+    # error block in use: a pair whose error is present in only one of its
+    # cycles ends the use for the partitions whose error is missing and not
+    # for the others. The two bins must come in consecutive cycles.
+    # err_in_first counts only in the cycle of the earlier bin. In the cycle
+    # of the later bin it starts an error block out of step with the pairs:
+    # the odd partitions drop that cycle's error, and the error block in use
+    # ends after the pair for every partition.
 
     def error_used(self, pair, early, late, contiguous):
-        present = early[0] and late[0] and contiguous
+        """[even, odd]: whether the partitions of each kind use this pair's error"""
+        present = (early[0] and contiguous, late[0] and contiguous and not late[1])
         flagged = early[1]
-        if pair == 0:
-            self.error_active = bool(present and flagged and self.use_history)
-        else:
-            self.error_active = bool(self.error_active and present and not flagged)
-        return self.error_active
+        for kind in range(2):
+            if pair == 0:
+                self.error_active[kind] = bool(present[kind] and flagged and self.use_history)
+            else:
+                self.error_active[kind] = bool(self.error_active[kind] and present[kind] and not flagged)
+        return list(self.error_active)
 
     def finish_pair(self, t, pair, bins, late_error):
         if pair == 0:
@@ -254,7 +260,7 @@ class Tracker:
 
             old = history[q][pair]
             history[q][pair] = (early_bin, late_bin, zpre)
-            if not used or (out_of_step and q % 2):
+            if not used[q % 2]:
                 continue
 
             lane_error = self.early_error if q % 2 == 0 else late_error
@@ -282,11 +288,12 @@ class Tracker:
         self.lines += [even, odd]
 
         # ROTATION ESTIMATOR
-        if used and not out_of_step:
-            self.errors_used += 1
+        for kind in range(2):
+            if used[kind] and not out_of_step:
+                self.errors_used[kind] += 1
         if out_of_step:
-            self.error_active = False
-        if pair == PAIRS - 1 and self.errors_used == PAIRS:
+            self.error_active = [False, False]
+        if pair == PAIRS - 1 and self.errors_used == [PAIRS, PAIRS]:
             gradients = [arith.finish_gradient(s) for s in self.sums]
             if fields["rot_adapt_en"]:
                 total = [(sum(g[i][0] for g in gradients), sum(g[i][1] for g in gradients))

@@ -298,6 +298,24 @@ def test_error_slot_rules():
         assert len(sim.events) == (1 if used == 128 else 0)
 
 
+@pytest.mark.parametrize("cycle", [0, 1], ids=["earlier_missing", "later_missing"])
+def test_half_present_pair_ends_only_its_partitions(cycle):
+    """err_in_valid in one cycle of a pair: the partitions whose error is
+    missing stop using the error block, the others go on to pair 127."""
+    rng = random.Random(16)
+    third = block(rng)
+    third[2 * 40 + cycle].err_valid = 0
+    sim = model()
+    tracker.run(sim, block(rng) + block(rng) + third)
+    for q in range(P):
+        changed = [p for p in range(128) if sim.taps[q][2 * p] != arith.INITIAL_TAPS]
+        if q % 2 == cycle:
+            assert all(p < 40 for p in changed) and len(changed) >= 38
+        else:
+            assert len(changed) >= 126 and max(changed) >= 126
+    assert not sim.events
+
+
 def with_gap(cycles, position, count, held=False):
     """cycles with count idle cycles before local cycle position"""
     gap = idle(count)

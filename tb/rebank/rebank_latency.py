@@ -11,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts" / "checks
 from latency_figures import Report, read_log  # noqa: E402
 
 RUNS = ["workload", "gaps", "tap_idle", "tap_traffic", "core_reset", "fabric_reset", "rotation", "flags",
-        "pair_gaps", "tap_steps", "reset_command"]
+        "pair_gaps", "tap_steps", "reset_command", "error_timing"]
 REQUIRED = ["bin_latency_cycles", "rotation_latency_cycles"]
 WRAPPER = re.compile(r"^\s*module\s+fdeq_tap_ram\b", re.MULTILINE)
 

@@ -85,6 +85,13 @@ Closed:
   ends the error block in use at an `err_in_first` in a later bin's cycle
   (design plan, section "RTL freeze"). DR-19 is an input rule of the
   specification, with the defined outcome kept for a stream that breaks it.
+- A pair whose error is present in one of its two cycles only: each
+  partition ends its use of the error block at its own missing error bin,
+  as the specification says, in the RTL and now in the model too. The bench
+  run `flags` drives such pairs (blocks 44 to 53), in either cycle and at
+  pairs 0 and 127;
+  its expected lines differ from those of the model's earlier rule (both
+  errors dropped), on which the RTL fails the run.
 - The partition on the 56% outline: 138.24 um square, SIGNOFF PASS, with
   setup +7.5 ps, hold +9.1 ps, clock slew 51.84 ps at TT, port register
   skew 38.3 ps and IR drop 0.30%. Its abstract obstructs the whole outline
@@ -143,9 +150,6 @@ Open:
 - Most scan links within a leaf net still take a hold buffer (2,369 of
   4,278 in the partition), because the flow repairs hold with 20 ps of
   margin on every path.
-- The model drops both errors of a pair when err_in_valid is present in
-  only one of its cycles, where the RTL and the specification use each
-  partition's error on its own. No committed case drives such a pair.
 - A dropped host write at a core reset cannot be told from one that
   completed before it, because the reset restores the same word, so the
   reset_command run catches only dropped reads. Where the specification is
