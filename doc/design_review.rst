@@ -14,8 +14,8 @@ confirmed it with the testbench at two and three entries.
 
 DR-13 to DR-18 came from a second reading of the plan against the
 requirements, in which nothing was run. Each case was turned into a test or
-an assertion and run on the design as it then stood. Four of them held and
-changed the design, one was already handled, and one is open.
+an assertion and run on the design as it then stood. Five of them held and
+changed the design, and one was already handled. None is open.
 
 DR-19 came from bench runs with idle cycles inside a pair while an error block
 was in use, which no committed case had. The frozen RTL followed the
@@ -258,7 +258,8 @@ separate set of reviewers.
        The top-port timing now states the switch on that bin, t_p >= t_e + 9,
        which is t_b >= t_e + 8 without a gap inside pair 0, so the rotation
        latency of 13 and the boundary of DR-14 stand. No committed case
-       changed. The requirements give the two bins of a pair on consecutive
+       changed. DR-15 later made an ``err_in_first`` in a later bin's cycle
+       end the error block in use after that pair, in the RTL and the model. The requirements give the two bins of a pair on consecutive
        cycles, so a gap inside a pair is outside the input contract. The
        specification states this as an input rule and keeps the outcome
        above for a stream that breaks it.

@@ -382,9 +382,9 @@ STATUS.busy is 1 or STATUS.core_ready is 0 is answered ERROR and has no
 effect. ERROR is decided from the state in the address phase, and an
 accepted CMD write counts as busy from its own data phase, so a DATA write
 right behind it is answered ERROR. The core copies the command and the DATA
-registers when it starts a command, and CMD and DATA are not cleared by a
-fabric reset, so a command that the core starts just after a fabric reset
-still sees the words that the host wrote.
+registers when it starts a command. CMD and DATA are cleared by neither
+reset, so a command that the core starts just after a fabric reset, or
+executes again after a core reset, still sees the words that the host wrote.
 
 .. list-table::
    :header-rows: 1

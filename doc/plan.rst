@@ -504,10 +504,13 @@ placement (``flow/scan_stitch.tcl``). Each chain owns a stripe of equal flop
 count across the pin edge, runs away from the pins row band by row band in
 the stripe's first half and comes back in the second, so both of its ends
 lie near its ports. SDFH has only QN, so every stage inverts the shifted
-data. The partition's chains hold 1,236 and 1,237 flops, and the top's 747
-and 748 on clk and 153 on hclk. A short SI path between neighbours is a hold
-path in the functional repair too, because the flow leaves scan_en free, so
-the tree stage adds about one hold buffer for each scan flop.
+data. The partition's four chains hold 1,257 flops each, and the top's own
+748, 748 and 749 on clk and 173 on hclk. A short SI path between neighbours
+is a hold path in the functional repair too, because the flow leaves scan_en
+free. At the tree stage each chain is therefore reordered so that the flops
+of one clock gate, and then of one leaf net, follow one another with the
+chain's ends kept, which cut the partition's scan-link hold buffers from
+3,782 to 3,001 in the eighth pass.
 
 - No chain ends on the first flop of a synchronizer.
 - The reset synchronizer flops are not scan flops. rst_n and hresetn are held
@@ -634,9 +637,10 @@ they do hold routing tracks. In the seventh pass the global router carried
 south-edge scan inputs for partitions 2, 4 and 5 from the mouth of the west
 channel to the mouth of the east channel through the strip under
 partition 2, 145 um on M2 and M3, where no buffer can stand; four such nets
-read 364 to 418 ps of slew at SS. From then on the top's global routing
-gives the strips no capacity on M2 to M5 (flow/fdeq_top/grt_strips.tcl), so
-a net that crosses one uses M6 or M7.
+read 364 to 418 ps of slew at SS. The strips now carry routing obstructions
+on M2 to M5 (flow/fdeq_top/grt_strips.tcl), each ending 0.3 um short of the
+pins beside its ends, so a net that must cross one goes up to M6 or round
+by the channels and the spine.
 
 Power grid
 ----------
@@ -727,7 +731,8 @@ and a buffer every 60 um of tree wire:
   channel, so that the top's registers are clocked about as late as the
   partitions' registers.
 
-Two steps of our own follow the builder (``flow/cts_repair.tcl``):
+Three steps of our own follow the builder (``flow/cts_repair.tcl``), the
+third of which is the scan order along the tree described under "Scan":
 
 - Two buffers are put in front of each of the top's 14 clock gates. Without
   them the builder left the gated registers about 40 ps ahead of the free
@@ -886,7 +891,8 @@ estimate of 14,000.
 The ``cells`` setting of each level is twice its estimate, because synthesis
 settings alone move the count by half, and the size check allows 1.5 times
 that setting. The estimates, not the setting, steered the choice. The
-partition's count is just under its setting of 52,000.
+partition's count (52,664 in the eighth pass) is just over its setting of
+52,000, well inside the check's 1.5 times.
 
 Partition port budgets
 ----------------------
@@ -965,16 +971,16 @@ Sizes and margins
 -----------------
 
 Partition pins
-  The north edge carries 570 signal pins: 138 for tap requests, 129 each for
-  tap responses and the gradient, 65 for the matrix, 41 for folded bins, 34
+  The north edge carries 571 signal pins: 138 for tap requests, 129 each for
+  tap responses and the gradient, 65 for the matrix, 42 for folded bins, 34
   for bins, 18 for errors, 9 for scan, 5 for configuration, clk and rst_n.
   The stacks end 27.7 um below the north edge, so the whole 138.24 um edge is
   free for pins. On M5 (48 nm pitch) that is 2,880 tracks, and with a pin on
-  every second track the 570 pins take 40% of the 1,440 places.
+  every second track the 571 pins take 40% of the 1,440 places.
 
 Top pins
   At P = 6 the west edge carries 194 pins (192 bits, valid and first) and
-  the east edge 171 (121 out, 50 in). They sit on M4 within the 40.5 um of
+  the east edge 172 (122 out, 50 in). They sit on M4 within the 40.5 um of
   spine, which has 843 tracks and 421 places at every second track, so 46%
   and 41% are used. On the south edge 154 pins (93 AHB-Lite, 4 clock and
   reset, 57 scan) stand in the 8.744 um mouth of the west middle channel, on

@@ -198,7 +198,7 @@ fakeram_64x22. Each bank is then 2 rows deep and 6 columns wide (128 words of
 which holds bits 127:110 in its bits 17:0 with bits 21:18 unused. The 64x22
 has 11.2 um of pin edge for 53 pins, against 6.0 um for 65, which is about
 2.3 times the edge length a pin. A stack of twelve would be 134 um high, and
-with the 42 um history macro below it more than the 137.16 um core allows, so
+with the 42 um history macro below it more than the 136.08 um core allows, so
 the fallback needs its own floorplan and outline. Its counted SRAM power
 (312 mW at P = 6) must then be checked against the IR budget again.
 

@@ -13,17 +13,8 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 period_ns=${PERIOD_NS:-1.0}
 
-# RTL sources follow design.json when it exists, else every file under rtl/
-if [ -f signoff/design.json ]; then
-  mapfile -t sources < <(python3 -c '
-import json
-design = json.load(open("signoff/design.json"))
-for path in design["files"] + design["bench"]["files"]:
-    print(path)
-')
-else
-  mapfile -t sources < <(ls rtl/common/*.sv rtl/part/*.sv rtl/top/*.sv tb/sram/*.sv tb/fdeq_tb.sv)
-fi
+# RTL sources and the SRAM models
+mapfile -t sources < <(ls rtl/common/*.sv rtl/part/*.sv rtl/top/*.sv tb/sram/*.sv tb/fdeq_tb.sv)
 
 # Kit cells that the RTL instantiates. The kit's own models are built on
 # UDPs and timing checks, which Verilator does not take.

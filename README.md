@@ -152,9 +152,9 @@ Open:
   margin on every path.
 - A dropped host write at a core reset cannot be told from one that
   completed before it, because the reset restores the same word, so the
-  reset_command run catches only dropped reads. Where the specification is
-  silent, that run assumes that CMD and DATA keep their contents across a
-  core reset (document "Test cases", section "Cases").
+  reset_command run catches only dropped reads. The run relies on CMD and
+  DATA keeping their contents across a core reset, which the specification
+  now states (section "Host interface").
 
 ## Release 1.0
 
