@@ -410,8 +410,11 @@ Measured figures
 ----------------
 
 Every figure comes from the eighth full pass (run record "Eighth full
-pass"), on the final build of the top, unless the run column names the
-seventh pass. Timing is with extracted parasitics, 5% OCV and propagated
+pass"), on the final build of the top, unless the run column names another
+pass. The ninth pass built the same design from an empty folder in one
+``make signoff`` and gave the same netlists, timing views and parasitics
+(equal files but for the date line of the SPEF) and the same sign-off
+figures, so the eighth pass's figures stand for it. Timing is with extracted parasitics, 5% OCV and propagated
 clocks. An insertion delay is the mean clock arrival over a level's
 registers, midway between early and late, as the sign-off command measures
 it. The rows marked "flat session" were read in the seventh pass from the
@@ -430,10 +433,10 @@ eighth pass's build.
      - Run
      - Source
    * - Sign-off verdict
-     - partition SIGNOFF PASS (28 checks passed), top SIGNOFF OPEN (27
+     - partition SIGNOFF PASS (28 checks passed), top SIGNOFF OPEN (28
        passed, drc open on the tool row)
      -
-     - eighth
+     - ninth
      - sign-off reports
    * - Die, top
      - 438.528 x 321.3 um

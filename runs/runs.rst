@@ -250,3 +250,23 @@ ones in the final report. The DRC column gives the detailed router's count.
      - 0
      - 0 (router)
      - 139,247 um2 core
+   * - ``ninth_full_pass``
+     - partition, 138.24 um
+     - DR-15 RTL, 57,122 cells at the end
+     - ``make signoff`` from an empty build folder at one commit, whole sign-off and ``--release``
+     - +7.5 (sign-off, SS)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 18,518 um2, 60.04%
+   * - ``ninth_full_pass``
+     - top, P = 6
+     - DR-15 RTL, 18,961 cells at the end
+     - same ``make signoff``, whole sign-off and ``--release``
+     - +14.7 (sign-off, SS)
+     - 0
+     - +26.7 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 139,247 um2 core

@@ -11,40 +11,35 @@ partitions (`fdeq_part`) under a top (`fdeq_top`), N = 1,536 bins at 3 GBd.
 
 <img src="runs/fdeq_top_routed.png" width="420" alt="Routed top">
 
-The routed top of the eighth full pass (`make images`): six partitions in two
+The routed top of the ninth full pass (`make images`): six partitions in two
 rows round the spine, with the channels between them.
 
-The partition is signed off on the specification's outline: the eighth
-full pass ends its sign-off run in SIGNOFF PASS with 28 checks passed, on a
-die of 138.24 x 138.24 um (19,110 um2, goal at most 19,245 um2), and its
-release run (`signoff run --release`) passes too. The top is not signed off:
-its run ends in SIGNOFF OPEN with one open check, drc, which is the tool row
-listed in signoff/pending (11,248 M4.W.3 markers, every one on an SRAM
+The partition is signed off on the specification's outline: one
+`make signoff` from an empty build folder ends the partition's sign-off run
+in SIGNOFF PASS with 28 checks passed, on a die of 138.24 x 138.24 um
+(19,110 um2, goal at most 19,245 um2), and its release run
+(`signoff run --release`) passes too. The top is not signed off: the same
+run ends the top in SIGNOFF OPEN with one open check, drc, which is the tool
+row listed in signoff/pending (11,248 M4.W.3 markers, every one on an SRAM
 supply rail inside a partition by the project's own check). Every other
 check of the top passes, and so do flat timing across the hierarchy, the
 project's own checks and the scan flush of both levels
-(runs/eighth_full_pass.rst).
+(runs/ninth_full_pass.rst).
 
 ## Targets and results
 
-Figures come from the eighth full pass (runs/eighth_full_pass.rst), run
-as `make -j2 signoff NUM_CORES=11 SIGNOFF_PART_JOBS=4 SIGNOFF_TOP_JOBS=14`
-in a fresh clone with an empty build folder, started on commit ff01d18. The
-later commits of that pass touch only the checks, the documents and the
-top's routing, so the partition's build stands for all of them. The top was
-built three times in that folder: from its netlist, then twice from global
-routing after the edge strips became routing obstructions (commits 386e77b
-and 2a33328). Its final build, the own checks and the scan flush are of
-commit 2a33328. The top's verdict comes from a sign-off run with `--record`
-on that build, after its stale slew row was taken off the pending list
-(commit ff5043e), because its cell area had moved 4% from runs/signoff.csv.
-Timing is at SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and 10 ps
+Figures come from the ninth full pass (runs/ninth_full_pass.rst): one
+`make -j2 signoff NUM_CORES=11 SIGNOFF_PART_JOBS=4 SIGNOFF_TOP_JOBS=14` in a
+fresh clone of commit cc2a25e with an empty build folder, run to its end in
+1 h 58 min with nothing rebuilt or rerun by hand. Both levels came out
+identical to the eighth pass's final builds, figure for figure. Later
+commits change only documents and run records. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and 10 ps
 hold uncertainty, propagated clocks and extracted parasitics. Paths through the SRAMs rest on
 their typical-only views and are estimates, as are power and IR drop.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS: 28 checks passed | OPEN: drc (tool row); 27 checks passed | `signoff run` of each level |
+| Whole sign-off run | SIGNOFF PASS | PASS: 28 checks passed | OPEN: drc (tool row); 28 checks passed | `signoff run` of each level |
 | Partition outline | die area at most 19,245 um2 | 19,110 um2 (138.24 um square) | | sign-off goals |
 | Setup, SS and FF, extracted | slack >= 0 | +7.5 ps (SS) | +14.7 ps (SS) | sign-off slack |
 | Hold, SS and FF, extracted | slack >= 0 | +9.1 ps (FF) | +26.7 ps (FF) | sign-off slack |
@@ -103,6 +98,10 @@ Closed:
   edge carry routing obstructions on M2 to M5, so the long scan and spine
   nets run in the channels, the spine or on M6.
 - Flat timing across the hierarchy passes in both modes at both corners.
+- One `make signoff` from an empty build folder at one commit (cc2a25e)
+  builds both levels, runs the sign-off command on each, writes the
+  hand-off views and runs every project check and the scan flush, in 1 h
+  58 min on this machine, with the verdicts above.
 - Scan chains are ordered along the clock tree at the tree stage, which cut
   the buffers on the partition's scan links from 3,782 (385.5 um2) to 3,001
   (306.6 um2), and both levels' chains are flushed by the project's own
@@ -134,14 +133,8 @@ Open:
   width twice the minimum); on the SRAM's 14.4 um M4 rail it is part of the
   rail, as the partition's own drc draws it. The project's check
   `make check-sram-rails` stands in for this one rule at the top: all 11,248
-  markers of the eighth pass lie on SRAM supply rails, and its case with a
+  markers of the ninth pass lie on SRAM supply rails, and its case with a
   marker off a rail fails. No other drc rule fires at either level.
-- The eighth pass did not run as one `make signoff` at one commit from an
-  empty folder to the end: the top was rebuilt twice from global routing in
-  the same folder after fixes to the edge strips, and its verdict comes from
-  a sign-off run with `--record` (record N/A) after the stale slew row was
-  removed. The make run's own top verdict was FAIL, on that stale row and
-  on record (cell area 2,782.1 um2 against 2,901.7 recorded).
 - The sign-off drop analysis counts each SRAM at its Liberty power (about
   2.8 mW) plus the 2 mW estimate of power.macro_mw, so 4.8 mW, where the
   specification counts 2 mW. The grids are sized for the larger figure.
@@ -156,21 +149,24 @@ Open:
   DATA keeping their contents across a core reset, which the specification
   now states (section "Host interface").
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit ff5043e, the state of the eighth full pass
-(runs/eighth_full_pass.rst). On its build, `signoff run --release` gave:
+Release 1.1 is commit cc2a25e, the state of the ninth full pass
+(runs/ninth_full_pass.rst). On the build of its `make signoff`,
+`signoff run --release` gave:
 
 - fdeq_part: SIGNOFF PASS, 28 checks passed, release bars met.
 - fdeq_top: SIGNOFF FAIL, 28 checks passed, failed: drc. A release run
-  takes no pending row, so the drc tool row fails there; record passes
-  against the figures that the `--record` run wrote.
+  takes no pending row, so the drc tool row fails there, and nothing else
+  does.
 
 The top is not signed off. Open at release: the top's drc tool row (11,248
 M4.W.3 markers on the partitions' SRAM rails, all on a rail by
 `make check-sram-rails`), the SRAMs counted at 4.8 mW in the drop analysis,
 and the other items listed under "Open" above. The hand-off views and their
-manifest are those of that build (`make handoff`).
+manifest are those of that build (`make handoff`). Release 1.0 (commit
+ff5043e, eighth full pass) had the same design and figures, from a build
+that was partly rerun by hand.
 
 ## Building and testing
 
