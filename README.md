@@ -33,9 +33,12 @@ Figures come from the ninth full pass (runs/ninth_full_pass.rst): one
 fresh clone of commit cc2a25e with an empty build folder, run to its end in
 1 h 58 min with nothing rebuilt or rerun by hand. Both levels came out
 identical to the eighth pass's final builds, figure for figure. Later
-commits change only documents and run records. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and 10 ps
-hold uncertainty, propagated clocks and extracted parasitics. Paths through the SRAMs rest on
-their typical-only views and are estimates, as are power and IR drop.
+commits change only documents, run records, Makefile comments and the
+stand-alone bench script (`tb/run_bench.sh`), which `make signoff` does not
+use. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and
+10 ps hold uncertainty, propagated clocks and extracted parasitics. Paths
+through the SRAMs rest on their typical-only views and are estimates, as
+are power and IR drop.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
