@@ -17,9 +17,13 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(WORK_DIR) -f $(FLOW_HOME)/Makefile 
        DONT_USE_CELLS='$(DONT_USE)'
 PART_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fdeq_part/config.mk
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fdeq_top/config.mk
+# The two tops can build side by side, each with its own thread count.
+P8_CORES ?= $(NUM_CORES)
+P8_ORFS = $(TOP_ORFS) FLOW_VARIANT=p8 NUM_CORES=$(P8_CORES)
 
 PART_RESULTS = $(WORK_DIR)/results/asap7/fdeq_part/base
 TOP_RESULTS = $(WORK_DIR)/results/asap7/fdeq_top/base
+P8_RESULTS = $(WORK_DIR)/results/asap7/fdeq_top/p8
 
 RTL_COMMON = $(wildcard rtl/common/*.sv)
 RTL_PART = $(wildcard rtl/part/*.sv)
@@ -30,7 +34,8 @@ TOP_SDC = constraints/fdeq_top_flow.sdc
 
 .PHONY: part-synth part-floorplan part-place part-abstract part-cts part-route part-finish part-gds \
         top-synth top-floorplan top-place top-cts top-route top-finish top-gds handoff signoff \
-        part-ci check-withdrawn check-part check-top check-case images part-scan top-scan scan-case
+        p8-synth p8-floorplan p8-place p8-cts p8-route p8-finish p8-gds \
+        part-ci check-withdrawn check-part check-top check-case images part-scan top-scan p8-scan scan-case
 
 $(WORK_DIR):
 	mkdir -p $@
@@ -142,11 +147,53 @@ top-route: $(TOP_RESULTS)/5_route.odb
 top-finish: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
 
+# P = 8 TOP
+# The derivative's top, fdeq_top_p8, is the flow variant p8 of the top's
+# configuration, which sets P = 8. It reads the same partition views, and
+# builds its clock trunk before the tree (flow/fdeq_top/clock_trunk.tcl).
+$(P8_RESULTS)/1_2_yosys.v: $(RTL_COMMON) $(RTL_PART) $(RTL_TOP) rtl/top_p8/fdeq_top_p8.sv $(SYNTH_INPUTS) | $(WORK_DIR)
+	$(P8_ORFS) clean_synth
+	$(P8_ORFS) do-yosys 2>&1 | tee $(WORK_DIR)/p8-synth.log
+
+$(P8_RESULTS)/1_synth.odb: $(P8_RESULTS)/1_2_yosys.v $(TOP_SDC) $(PART_VIEWS) flow/fdeq_top/config.mk
+	cp $(TOP_SDC) $(P8_RESULTS)/1_2_yosys.sdc
+	$(P8_ORFS) do-1_synth 2>&1 | tee -a $(WORK_DIR)/p8-synth.log
+
+$(P8_RESULTS)/2_floorplan.odb: $(P8_RESULTS)/1_synth.odb flow/scan_swap.tcl flow/fdeq_top/config.mk \
+    flow/fdeq_top/macros.tcl flow/fdeq_top/pins.tcl flow/fdeq_top/pdn.tcl
+	$(P8_ORFS) do-floorplan 2>&1 | tee $(WORK_DIR)/p8-floorplan.log
+
+$(P8_RESULTS)/3_place.odb: $(P8_RESULTS)/2_floorplan.odb $(PLACE_HOOKS) flow/fdeq_top/place_repair.tcl
+	$(P8_ORFS) do-place 2>&1 | tee $(WORK_DIR)/p8-place.log
+
+$(P8_RESULTS)/4_cts.odb: $(P8_RESULTS)/3_place.odb $(CTS_HOOKS) flow/fdeq_top/clock_trunk.tcl
+	$(P8_ORFS) do-cts 2>&1 | tee $(WORK_DIR)/p8-cts.log
+
+$(P8_RESULTS)/5_route.odb: $(P8_RESULTS)/4_cts.odb flow/fdeq_top/grt_strips.tcl
+	$(P8_ORFS) do-route 2>&1 | tee $(WORK_DIR)/p8-route.log
+
+$(P8_RESULTS)/6_final.odb: $(P8_RESULTS)/5_route.odb flow/route_repair.tcl flow/eco_vt.tcl constraints/fdeq_top_func.sdc
+	$(P8_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl 2>&1 | tee $(WORK_DIR)/p8-route-repair.log
+	$(P8_ORFS) do-finish 2>&1 | tee $(WORK_DIR)/p8-finish.log
+	cp constraints/fdeq_top_func.sdc $(P8_RESULTS)/eco_func.sdc
+	$(P8_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl 2>&1 | tee $(WORK_DIR)/p8-eco.log
+
+$(P8_RESULTS)/6_final.gds: $(P8_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds
+	$(P8_ORFS) do-gds 2>&1 | tee $(WORK_DIR)/p8-gds.log
+
+p8-synth: $(P8_RESULTS)/1_2_yosys.v
+p8-floorplan: $(P8_RESULTS)/2_floorplan.odb
+p8-place: $(P8_RESULTS)/3_place.odb
+p8-cts: $(P8_RESULTS)/4_cts.odb
+p8-route: $(P8_RESULTS)/5_route.odb
+p8-finish: $(P8_RESULTS)/6_final.odb
+p8-gds: $(P8_RESULTS)/6_final.gds
+
 # CHECKS
 # The withdrawn SRAM must appear in no netlist, and finding no netlist at all
 # is a failure too.
 check-withdrawn:
-	@netlists="$(wildcard $(PART_RESULTS)/*.v $(TOP_RESULTS)/*.v)"; \
+	@netlists="$(wildcard $(PART_RESULTS)/*.v $(TOP_RESULTS)/*.v $(P8_RESULTS)/*.v)"; \
 	test -n "$$netlists" || { echo "FAIL withdrawn: no netlist built"; exit 1; }; \
 	if grep -l -w fakeram7_128x64 $$netlists; then echo "FAIL withdrawn: fakeram7_128x64 named above"; exit 1; fi; \
 	echo "PASS withdrawn: fakeram7_128x64 in none of $$netlists"
@@ -218,7 +265,14 @@ runs/%_placed.png: $(WORK_DIR)/results/asap7/%/base/3_place.odb flow/layout_imag
 runs/%_routed.png: $(WORK_DIR)/results/asap7/%/base/6_final.odb flow/layout_image.py
 	$(call layout_image,$<,$*_routed,$@)
 
-images: runs/fdeq_part_placed.png runs/fdeq_top_placed.png runs/fdeq_part_routed.png runs/fdeq_top_routed.png
+runs/fdeq_top_p8_placed.png: $(P8_RESULTS)/3_place.odb flow/layout_image.py
+	$(call layout_image,$<,fdeq_top_p8_placed,$@)
+
+runs/fdeq_top_p8_routed.png: $(P8_RESULTS)/6_final.odb flow/layout_image.py
+	$(call layout_image,$<,fdeq_top_p8_routed,$@)
+
+images: runs/fdeq_part_placed.png runs/fdeq_top_placed.png runs/fdeq_part_routed.png runs/fdeq_top_routed.png \
+        runs/fdeq_top_p8_placed.png runs/fdeq_top_p8_routed.png
 
 # TIMING
 # From the tree on, a stage's own SDC holds the propagated clock and the port
@@ -269,6 +323,10 @@ ci-signoff-top:
 	$(SIGNOFF) signoff/fdeq_top.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-top \
 	  > $(CI_DIR)/signoff-top.log 2>&1 && echo pass > $(CI_DIR)/signoff-top.status
 
+ci-signoff-p8:
+	$(SIGNOFF) signoff/fdeq_top_p8.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-p8 \
+	  > $(CI_DIR)/signoff-p8.log 2>&1 && echo pass > $(CI_DIR)/signoff-p8.status
+
 ci-flow-part:
 	$(MAKE) -j1 --no-print-directory part-ci > $(CI_DIR)/flow-part.log 2>&1 && echo pass > $(CI_DIR)/flow-part.status
 
@@ -281,35 +339,10 @@ ci-early-top:
 	$(SIGNOFF) signoff/fdeq_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_DIR)/early-top \
 	  >> $(CI_DIR)/early-top.log 2>&1 && echo pass > $(CI_DIR)/early-top.status
 
-# HAND-OFF VIEWS
-# GDS, abstract, Liberty for each corner, netlist, SPEF for each corner and SDC
-# for each mode, one folder a level, and a manifest of them. ASAP7 has one set
-# of extraction rules, so each corner's SPEF is the same extraction. The top's
-# views are written like the partition's, one corner a session.
-HANDOFF = $(CURDIR)/build/handoff
-TOP_VIEWS = $(TOP_RESULTS)/fdeq_top.lef $(TOP_RESULTS)/fdeq_top_slow.lib $(TOP_RESULTS)/fdeq_top_fast.lib \
-            $(TOP_RESULTS)/fdeq_top_typical.lib
-
-$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb
-	$(TOP_ORFS) CORNERS=slow do-generate_abstract 2>&1 | tee $(WORK_DIR)/top-abstract.log
-	$(TOP_ORFS) CORNERS=fast do-generate_abstract 2>&1 | tee -a $(WORK_DIR)/top-abstract.log
-	$(TOP_ORFS) CORNERS=typical do-generate_abstract 2>&1 | tee -a $(WORK_DIR)/top-abstract.log
-
-define handoff_level
-	rm -rf $(HANDOFF)/$(1); mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(2)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
-	for corner in slow typical fast; do cp $(2)/$(1)_$$corner.lib $(HANDOFF)/$(1)/$(1)_$$corner.lib; done
-	for corner in slow typical fast; do cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done
-	for mode in func shift; do cp constraints/$(1)_$$mode.sdc $(HANDOFF)/$(1)/$(1)_$$mode.sdc; done
-endef
-
-handoff: $(PART_RESULTS)/6_final.gds $(PART_VIEWS) $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS) scripts/handoff_manifest.py
-	$(call handoff_level,fdeq_part,$(PART_RESULTS))
-	$(call handoff_level,fdeq_top,$(TOP_RESULTS))
-	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --results fdeq_part=$(PART_RESULTS) \
-	  --results fdeq_top=$(TOP_RESULTS) --out $(HANDOFF)/MANIFEST.txt
+ci-early-p8:
+	$(MAKE) -j1 --no-print-directory p8-synth > $(CI_DIR)/early-p8.log 2>&1 && \
+	$(SIGNOFF) signoff/fdeq_top_p8.toml --early $(P8_RESULTS)/1_2_yosys.v --out $(CI_DIR)/early-p8 \
+	  >> $(CI_DIR)/early-p8.log 2>&1 && echo pass > $(CI_DIR)/early-p8.status
 
 # SCAN SHIFT
 # The top's netlist holds the partitions as instances, so its flush reads the
@@ -324,6 +357,9 @@ part-scan: $(PART_RESULTS)/6_final.v
 
 top-scan: $(TOP_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v
 	$(SCAN_FLUSH) $^ --work $(WORK_DIR)/scan_flush/fdeq_top | tee $(WORK_DIR)/top-scan.log
+
+p8-scan: $(P8_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v
+	$(SCAN_FLUSH) $^ --work $(WORK_DIR)/scan_flush/fdeq_top_p8 | tee $(WORK_DIR)/p8-scan.log
 
 scan-case: | $(WORK_DIR)
 	! $(SCAN_FLUSH) tests/cases/scan_flush/bad_chains.v --work $(WORK_DIR)/scan_flush/bad_chains \
@@ -341,7 +377,7 @@ scan-case: | $(WORK_DIR)
 SIGNOFF_PART_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 8
 
-.PHONY: signoff signoff-part signoff-top
+.PHONY: signoff signoff-part signoff-top signoff-p8
 
 signoff-part: $(PART_RESULTS)/6_final.gds $(PART_VIEWS)
 	-signoff run -j $(SIGNOFF_PART_JOBS) signoff/fdeq_part.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_part.log 2>&1
@@ -349,12 +385,16 @@ signoff-part: $(PART_RESULTS)/6_final.gds $(PART_VIEWS)
 signoff-top: signoff-part $(TOP_RESULTS)/6_final.gds
 	-signoff run -j $(SIGNOFF_TOP_JOBS) signoff/fdeq_top.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_top.log 2>&1
 
-signoff: signoff-top handoff
+signoff-p8: signoff-part $(P8_RESULTS)/6_final.gds
+	-signoff run -j $(SIGNOFF_TOP_JOBS) signoff/fdeq_top_p8.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_top_p8.log 2>&1
+
+signoff: signoff-top signoff-p8 handoff
 	-$(MAKE) --no-print-directory own-checks own-cases > build/own-checks.log 2>&1
-	-$(MAKE) --no-print-directory part-scan top-scan scan-case > build/scan.log 2>&1
-	@for level in fdeq_part fdeq_top; do echo "$$level: $$(tail -1 build/signoff-$$level.log)"; done
+	-$(MAKE) --no-print-directory part-scan top-scan p8-scan scan-case > build/scan.log 2>&1
+	@for level in fdeq_part fdeq_top fdeq_top_p8; do echo "$$level: $$(tail -1 build/signoff-$$level.log)"; done
 	@grep "^own check" build/own-checks.log
 	@grep -E "^[0-9]+ passed|^PASS scan-case|^FAIL" build/scan.log
 
+include scripts/handoff.mk
 include scripts/checks/checks.mk
 include tb/rebank/rebank.mk

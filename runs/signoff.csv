@@ -2,18 +2,18 @@ name,figure,value
 fdeq_part,bench_bin_latency_cycles,13
 fdeq_part,bench_block_interval_cycles,256
 fdeq_part,bench_rotation_latency_cycles,13
-fdeq_part,cell_area_um2,7940.31
-fdeq_part,core_area_um2,18812.9
-fdeq_part,die_area_um2,19410.1
+fdeq_part,cell_area_um2,7900.71
+fdeq_part,core_area_um2,18517.8
+fdeq_part,die_area_um2,19110.3
 fdeq_part,excepted_endpoints,0
 fdeq_part,exceptions,2
-fdeq_part,hold_slack_ns,0.008812
+fdeq_part,hold_slack_ns,0.009148
 fdeq_part,period_ns,1
-fdeq_part,power_mw,126.185
-fdeq_part,setup_slack_ns,0.017082
-fdeq_part,synth_cells,52456
-fdeq_part,timed_endpoints,22406
-fdeq_part,wire_length_um,291714
+fdeq_part,power_mw,126.217
+fdeq_part,setup_slack_ns,0.007483
+fdeq_part,synth_cells,52664
+fdeq_part,timed_endpoints,22410
+fdeq_part,wire_length_um,295969
 fdeq_top,bench_bin_latency_cycles,13
 fdeq_top,bench_block_interval_cycles,256
 fdeq_top,bench_rotation_latency_cycles,13

@@ -1,12 +1,19 @@
-export DESIGN_NAME = fdeq_top
+# The derivative at P = 8 is the variant p8, whose design top is the wrapper
+# fdeq_top_p8. The results of both share the nickname's folder.
 export DESIGN_NICKNAME = fdeq_top
+ifeq ($(FLOW_VARIANT),p8)
+export DESIGN_NAME = fdeq_top_p8
+else
+export DESIGN_NAME = fdeq_top
+endif
 
 include $(dir $(DESIGN_CONFIG))../common.mk
 
 # SOURCES
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(PROJECT_DIR)/rtl/part/*.sv)) \
-                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)) \
+                       $(if $(filter p8,$(FLOW_VARIANT)),$(PROJECT_DIR)/rtl/top_p8/fdeq_top_p8.sv)
 export SDC_FILE = $(PROJECT_DIR)/constraints/fdeq_top_flow.sdc
 export SYNTH_BLACKBOXES = fdeq_part
 
@@ -30,7 +37,15 @@ export TOP_MARGIN = 2.16
 # (48 nm), so that every column's pins lie on the top's tracks.
 export TOP_CHANNEL = 9.744
 export TOP_SPINE = 40.5
+# The base build takes P from the top's RTL, and the variant p8 sets it.
+ifeq ($(FLOW_VARIANT),p8)
+PARTITIONS := 8
+# The P = 8 die is a third wider, and its columns are fed by a balanced
+# trunk, built before the tree (flow/fdeq_top/clock_trunk.tcl).
+export PRE_CTS_TCL = $(FLOW_DIR)/fdeq_top/clock_trunk.tcl
+else
 PARTITIONS := $(shell sed -n 's/^ *parameter int NUM_PARTITIONS = \([0-9]*\).*/\1/p' $(PROJECT_DIR)/rtl/top/fdeq_top.sv)
+endif
 PARTITION_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(BLOCK_LEFS) 2>/dev/null)
 DIE_SIZE = $(shell echo $(PARTITIONS) $(PARTITION_SIZE) | awk '{ \
   printf "%.3f %.3f", 2 * $(TOP_MARGIN) + $$1 / 2 * $$2 + ($$1 / 2 - 1) * $(TOP_CHANNEL), \
