@@ -7,7 +7,7 @@
   "bench": {
     "top": "fdeq_tb",
     "files": ["rtl/common/fdeq_reset_sync.sv", "rtl/common/fdeq_sync.sv", "rtl/top/*.sv", "tb/fdeq_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases/*/*.hex"],
     "instance": "dut.partition[0].part",
     "plusargs": ["+test=workload", "+test=gaps", "+test=tap_idle", "+test=tap_traffic",

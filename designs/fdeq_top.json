@@ -11,7 +11,7 @@
   "bench": {
     "top": "fdeq_tb",
     "files": ["tb/fdeq_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases/*/*.hex"],
     "plusargs": ["+test=workload", "+test=gaps", "+test=tap_idle", "+test=tap_traffic",
                  "+test=core_reset", "+test=fabric_reset", "+test=rotation", "+test=flags",

@@ -34,10 +34,11 @@
   "bench": {
     "top": "fdeq_tb_p8",
     "files": [
-      "tb/fdeq_tb.sv",
       "tb/fdeq_tb_p8.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases/p8/*/*.hex"
     ],

@@ -9,8 +9,11 @@ import arith
 import tracker
 from tracker import Cycle, Tracker
 
+# The released top has P = 6, and its cases stand in tests/cases/NAME. The
+# cases of P = 8 stand in tests/cases/p8/NAME.
 PARTITIONS = 6
 LANES = PARTITIONS // 2
+SIZES = (6, 8)
 BLOCK = tracker.BLOCK_CYCLES
 PAIRS = tracker.PAIRS
 
@@ -25,6 +28,18 @@ KIND_TAP_READ_CROSSING = 6
 KIND_TAP_WRITE_CROSSING = 7
 KIND_ROT_READ_CROSSING = 8
 KIND_CFG_WRITE_CROSSING = 9
+
+
+def use_partitions(count):
+    global PARTITIONS, LANES
+    if count not in SIZES:
+        raise ValueError(f"P = {count} has no case set")
+    PARTITIONS = count
+    LANES = count // 2
+
+
+def case_folder(root, count):
+    return root if count == 6 else os.path.join(root, f"p{count}")
 
 
 # STIMULUS
@@ -263,6 +278,17 @@ def step_products(bins, errors):
     return parts
 
 
+def partitions_telling(lines, index, matrix):
+    """Partitions whose folded bin of the pair at lines[index] (even line, odd
+    line next) differs from the one that matrix gives"""
+    told = set()
+    for line in lines[index:index + 2]:
+        for lane, (zpre, folded) in enumerate(zip(line.zpre, line.lanes)):
+            if arith.rotate(matrix, zpre) != folded:
+                told.add(2 * lane + int(line.odd))
+    return told
+
+
 def spread_bins(rng, count):
     """count (partition, local bin) pairs over every partition and both banks"""
     chosen = []
@@ -306,6 +332,8 @@ def case_gaps():
 def case_tap_idle():
     rng = random.Random(0x5EED0003)
     chosen = [(0, 0), (0, 255), (1, 1), (3, 128), (3, 129), (4, 254), (5, 77), (4, 100), (5, 255)]
+    if PARTITIONS == 8:
+        chosen += [(6, 2), (6, 131), (7, 64), (7, 255)]
     setup = [(KIND_TAP_WRITE, q, b, quad_word(random_taps(rng, 0x7FFF))) for q, b in chosen]
     setup.append((KIND_TAP_WRITE, 2, 10, quad_word(((-0x8000, 0x7FFF), (0x7FFF, -0x8000),
                                                       (-1, 1), (0x1234, -0x5678)))))
@@ -324,6 +352,8 @@ def case_tap_traffic():
     rng = random.Random(0x5EED0004)
     config = arith.make_config(tap_adapt_en=1, rot_adapt_en=1, tap_shift=7, rot_shift=0)
     read_bins = [(1, 40), (3, 255), (0, 96), (0, 161), (4, 201)]
+    if PARTITIONS == 8:
+        read_bins += [(6, 57), (7, 130)]
     write_bins = [(4, 201), (0, 2)]
     setup = [(KIND_CFG_WRITE, 0, 0, config)]
     setup += [(KIND_TAP_WRITE, q, b, quad_word(random_taps(rng))) for q, b in read_bins]
@@ -339,6 +369,24 @@ def case_tap_traffic():
            (1520, KIND_TAP_WRITE, *write_bins[1], written[1]),
            (1640, KIND_TAP_READ_TRAFFIC, *read_bins[3], 0),
            (1860, KIND_TAP_READ_TRAFFIC, *read_bins[4], 0)]
+
+    # The bench runs the operations one after another, so the reads of the
+    # partitions that only P = 8 has come last, where they delay no write.
+    if PARTITIONS == 8:
+        ops += [(2000, KIND_TAP_READ_TRAFFIC, *read_bins[5], 0),
+                (2100, KIND_TAP_READ_TRAFFIC, *read_bins[6], 0)]
+
+    # A write to bin 4 of partition 0 late in the last block waits for a free
+    # bank cycle, which comes only after the stream. The update writes of
+    # pairs 125 to 127 then go straight to the banks on alternate cycles, and
+    # a host write that took one of those cycles would drop the update of
+    # bin 250 or 252, which the final reads show.
+    drain_bins = []
+    if PARTITIONS == 8:
+        drain_write = (0, 4)
+        ops.append((2240, KIND_TAP_WRITE, *drain_write, quad_word(random_taps(rng))))
+        drain_bins = [drain_write, (0, 250), (0, 251), (0, 252), (0, 253), (0, 254), (0, 255)]
+
     targets = [(0.8, -0.4, 0.4, 0.8)] * 7
     quiet = quiet_pairs(read_bins + write_bins)
     stimulus = steered_traffic(rng, setup, targets, gain=0.2, noise=2.0, quiet=quiet)
@@ -350,7 +398,7 @@ def case_tap_traffic():
         cycle, kind, q, b, _ = ops[index]
         assert word == model.read_tap(q, b)
         ops[index] = (cycle, kind, q, b, quad_word(word))
-    final = final_checks(model, read_bins + write_bins + spread_bins(rng, 8))
+    final = final_checks(model, read_bins + write_bins + spread_bins(rng, 8) + drain_bins)
     return stimulus, lines, setup, final, ops
 
 
@@ -472,11 +520,19 @@ def case_rotation():
     assert starts[boundary] + 32 == shift_cycle
     model, lines, _ = simulate(stimulus, setup, ops)
 
-    # t_b = t_e + 7 keeps the old matrix, t_e + 8 takes the new one
+    # t_b = t_e + 7 keeps the old matrix, t_e + 8 takes the new one. In
+    # both blocks pair 0 tells the two matrices apart in every partition, so
+    # a partition that switches a block early or late fails the run.
     for block, gap, uses_new in ((boundary + 2, 6, False), (boundary + 5, 7, True)):
         te_cycle = starts[block] - gap - 1
-        assert any(event.te_cycle == te_cycle for event in model.events)
-        first = next(line for line in lines if line.src_cycle == starts[block] + 1 and not line.odd)
+        event = next(event for event in model.events if event.te_cycle == te_cycle)
+        index = next(index for index, line in enumerate(lines)
+                     if line.src_cycle == starts[block] + 1 and not line.odd)
+        first = lines[index]
+        assert first.pair == 0 and lines[index + 1].pair == 0 and lines[index + 1].odd
+        other = lines[index - 1].matrix if uses_new else event.matrix
+        assert other != first.matrix
+        assert partitions_telling(lines, index, other) == set(range(PARTITIONS))
         assert bool(first.flags & 1) == uses_new
         if uses_new:
             assert first.te_cycle == te_cycle
@@ -908,13 +964,17 @@ def main():
     parser = argparse.ArgumentParser()
     default_root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     parser.add_argument("--out", default=os.path.normpath(default_root))
+    parser.add_argument("--partitions", type=int, choices=SIZES, action="append",
+                        help="P of the cases to write, given once for each; default every P")
     parser.add_argument("names", nargs="*", default=list(CASES))
     args = parser.parse_args()
-    for name in args.names:
-        stimulus, lines, setup, final, ops = CASES[name]()
-        write_case(args.out, name, stimulus, lines, setup, final, ops)
-        print(f"{name}: {len(stimulus)} cycles, {len(lines)} lines, "
-              f"{len(setup)} setup, {len(final)} final, {len(ops)} ops")
+    for count in args.partitions or SIZES:
+        use_partitions(count)
+        for name in args.names:
+            stimulus, lines, setup, final, ops = CASES[name]()
+            write_case(case_folder(args.out, count), name, stimulus, lines, setup, final, ops)
+            print(f"P = {count}, {name}: {len(stimulus)} cycles, {len(lines)} lines, "
+                  f"{len(setup)} setup, {len(final)} final, {len(ops)} ops")
 
 
 if __name__ == "__main__":

@@ -44,6 +44,8 @@ class Line:
     lanes: list
     flags: int = 0
     te_cycle: int = 0
+    matrix: tuple = None        # rotation matrix of the line
+    zpre: list = None           # Zpre of each lane, before the rotation
 
 
 @dataclass
@@ -250,12 +252,14 @@ class Tracker:
         out_of_step = bool(late_error[1])
         history = self.history[self.parity]
         outputs = []
+        folded = []
 
         for q in range(self.partitions):
             early_bin, early_z = self.early[q]
             late_bin = bins[q]
             late_z = arith.equalize(self.taps[q][2 * pair + 1], late_bin)
             zpre = arith.fold(early_z, late_z)
+            folded.append(zpre)
             outputs.append(arith.rotate(self.matrix, zpre))
 
             old = history[q][pair]
@@ -275,8 +279,8 @@ class Tracker:
             self.sums[q] = [arith.cadd(s, term) for s, term in zip(self.sums[q], terms)]
 
         # OUTPUT LINES
-        even = Line(t + BIN_LATENCY_EVEN, t, pair, False, outputs[0::2])
-        odd = Line(t + BIN_LATENCY_ODD, t, pair, True, outputs[1::2])
+        even = Line(t + BIN_LATENCY_EVEN, t, pair, False, outputs[0::2], matrix=self.matrix, zpre=folded[0::2])
+        odd = Line(t + BIN_LATENCY_ODD, t, pair, True, outputs[1::2], matrix=self.matrix, zpre=folded[1::2])
         if pair == 0:
             even.flags |= 2
             odd.flags |= 2

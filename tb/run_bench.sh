@@ -3,7 +3,14 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=${BENCH_OUT:-build/bench}
+
+# P = 8 builds the wrapper fdeq_top_p8 under the bench top of that size
+partitions=${PARTITIONS:-6}
+case $partitions in
+  6) top=fdeq_tb; extra=(tb/fdeq_tb.sv); out=${BENCH_OUT:-build/bench} ;;
+  8) top=fdeq_tb_p8; extra=(rtl/top_p8/fdeq_top_p8.sv tb/fdeq_tb_p8.sv); out=${BENCH_OUT:-build/bench-p8} ;;
+  *) echo "run_bench.sh: no bench at P = $partitions, only 6 and 8" >&2; exit 1 ;;
+esac
 mkdir -p "$out"
 
 runs=("$@")
@@ -14,7 +21,8 @@ fi
 period_ns=${PERIOD_NS:-1.0}
 
 # RTL sources and the SRAM models
-mapfile -t sources < <(ls rtl/common/*.sv rtl/part/*.sv rtl/top/*.sv tb/sram/*.sv tb/fdeq_tb.sv)
+mapfile -t sources < <(ls rtl/common/*.sv rtl/part/*.sv rtl/top/*.sv tb/sram/*.sv)
+sources+=("${extra[@]}")
 
 # Kit cells that the RTL instantiates. The kit's own models are built on
 # UDPs and timing checks, which Verilator does not take.
@@ -28,9 +36,10 @@ module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
 endmodule
 EOF_CELLS
 
+jobs=${VERILATOR_JOBS:-4}
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-  --top-module fdeq_tb --timescale 1ns/1ps -j 4 \
-  -Mdir "$out/obj" -o Vfdeq_tb "$out/kit_cells.v" "${sources[@]}" > "$out/build.log" 2>&1 || {
+  --top-module "$top" +incdir+tb --timescale 1ns/1ps -j "$jobs" \
+  -Mdir "$out/obj" -o "V$top" "$out/kit_cells.v" "${sources[@]}" > "$out/build.log" 2>&1 || {
   tail -30 "$out/build.log"
   exit 1
 }
@@ -40,7 +49,7 @@ printf '%-14s %-6s %8s  %s\n' run result seconds "first failure"
 for run in "${runs[@]}"; do
   log=$out/$run.log
   start=$(date +%s.%N)
-  "$out/obj/Vfdeq_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1 || true
+  "$out/obj/V$top" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then

@@ -191,22 +191,22 @@ def test_zero_mean_error_leaves_word(monkeypatch, walk, shift, start):
 P = 2
 
 
-def bins_of(rng):
-    return [tuple((rng.randint(-128, 127), rng.randint(-128, 127)) for _ in range(2)) for _ in range(P)]
+def bins_of(rng, partitions=P):
+    return [tuple((rng.randint(-128, 127), rng.randint(-128, 127)) for _ in range(2)) for _ in range(partitions)]
 
 
-def error_of(rng):
-    return [tuple((rng.randint(-8, 7), rng.randint(-8, 7)) for _ in range(2)) for _ in range(P // 2)]
+def error_of(rng, partitions=P):
+    return [tuple((rng.randint(-8, 7), rng.randint(-8, 7)) for _ in range(2)) for _ in range(partitions // 2)]
 
 
-def block(rng, length=256, first=True, errors=True, err_first=(0,), missing=()):
+def block(rng, length=256, first=True, errors=True, err_first=(0,), missing=(), partitions=P):
     cycles = []
     for c in range(length):
-        inputs = Cycle(bin_valid=1, bin_first=int(first and c == 0), bins=bins_of(rng))
+        inputs = Cycle(bin_valid=1, bin_first=int(first and c == 0), bins=bins_of(rng, partitions))
         if errors and c // 2 not in missing:
             inputs.err_valid = 1
             inputs.err_first = int(c % 2 == 0 and c // 2 in err_first)
-            inputs.errors = error_of(rng)
+            inputs.errors = error_of(rng, partitions)
         cycles.append(inputs)
     return cycles
 
@@ -388,15 +388,15 @@ def pulling_block(sim, rng):
     Every gradient then lowers S_xx and S_yy by about a thousand, so each
     new matrix differs from the one before.
     """
-    cycles = block(rng)
+    cycles = block(rng, partitions=sim.partitions)
     history = sim.history[sim.blocks_since_reset % 2]
     if history[0][0] is None:
         return cycles
     for pair in range(128):
-        for q in range(P):
+        for q in range(sim.partitions):
             zpre = history[q][pair][2]
             error = tuple(tuple(7 if part >= 0 else -8 for part in value) for value in zpre)
-            cycles[2 * pair + q].errors = [error]
+            cycles[2 * pair + q % 2].errors[q // 2] = error
     return cycles
 
 
@@ -666,6 +666,106 @@ def test_block_pipeline_matches_cycle_model():
             assert word == sim.read_tap(q, local_bin)
 
 
+# THE TRACKER AT P = 8 (N = 2,048)
+# Lane m of the input carries partition m, and output lane m carries
+# partition 2m on the even line and 2m+1 on the odd line of each pair.
+
+WIDE = 8
+
+
+def test_lines_at_p8():
+    rng = random.Random(21)
+    stimulus = idle(3) + block(rng, errors=False, partitions=WIDE) + idle(2) + block(rng, errors=False,
+                                                                                      partitions=WIDE)
+    lines, _ = tracker.run(Tracker(WIDE), stimulus)
+    assert len(lines) == 2 * 256
+    starts = [3, 3 + 256 + 2]
+    for index, line in enumerate(lines):
+        pair, odd = index % 256 // 2, index % 2
+        early = stimulus[starts[index // 256] + 2 * pair]
+        assert line.pair == pair and line.odd == bool(odd)
+        assert line.src_cycle == starts[index // 256] + 2 * pair + 1
+        assert line.out_cycle - line.src_cycle == (tracker.BIN_LATENCY_ODD if odd else tracker.BIN_LATENCY_EVEN)
+        assert len(line.lanes) == WIDE // 2
+        for lane, folded in enumerate(line.lanes):
+            q = 2 * lane + odd
+            zpre = arith.fold(arith.equalize(arith.INITIAL_TAPS, early.bins[q]),
+                              arith.equalize(arith.INITIAL_TAPS, stimulus[line.src_cycle].bins[q]))
+            assert folded == arith.rotate(IDENTITY, zpre)
+    assert [line.out_cycle - line.src_cycle for line in lines[:2]] == [12, 13]
+    assert lines[0].flags == 2 and lines[1].flags == 6 and lines[256].flags == 2
+
+
+@pytest.mark.parametrize("gap, uses_new", [(6, False), (7, True)], ids=["te_plus_7", "te_plus_8"])
+def test_every_partition_switches_in_one_block_at_p8(gap, uses_new):
+    rng = random.Random(22)
+    sim = Tracker(WIDE)
+    sim.write_config(arith.make_config(1, 1, 8, 0))
+    for _ in range(3):
+        tracker.run(sim, pulling_block(sim, rng))
+    event = sim.events[0]
+    tracker.run(sim, idle(gap))
+    assert sim.cycle == event.te_cycle + gap + 1
+
+    # block 3 keeps the identity or takes the new matrix, block 4 has it
+    count = len(sim.lines)
+    tracker.run(sim, pulling_block(sim, rng) + pulling_block(sim, rng))
+    lines = sim.lines[count:]
+    assert len(lines) == 2 * 256
+    for index, expected in ((0, event.matrix if uses_new else IDENTITY), (256, event.matrix)):
+        for line in lines[index:index + 256]:
+            assert all(folded == arith.rotate(expected, zpre) for zpre, folded in zip(line.zpre, line.lanes))
+        other = IDENTITY if expected == event.matrix else event.matrix
+        assert gen_cases.partitions_telling(lines, index, other) == set(range(WIDE))
+    assert bool(lines[0].flags & 1) == uses_new and bool(lines[256].flags & 1) != uses_new
+
+
+def test_gradients_of_eight_partitions():
+    """The estimator sums the partial gradients of every partition. The
+    state starts half a matrix step from the points where the matrix changes
+    and moves by less than that, so the matrix holds and the block pipeline,
+    which switches matrices earlier, can follow the cycle model."""
+    rng = random.Random(23)
+    state = ((0x4080, 0x0080), (0x0080, -0x0080), (-0x0080, 0x0080), (0x4080, -0x0080))
+    config = arith.make_config(1, 1, 6, 2)
+    stimulus = [c for n in range(5) for c in block(rng, errors=n >= 2, partitions=WIDE)]
+    sim = Tracker(WIDE)
+    sim.write_config(config)
+    sim.set_state(state)
+    lines, _ = tracker.run(sim, stimulus)
+    assert len(sim.events) == 3
+    assert all(event.matrix == arith.matrix_of(state) for event in sim.events)
+
+    pipe = BlockPipeline(WIDE)
+    pipe.config = config
+    pipe.set_state(state)
+    for n in range(5):
+        cycles = stimulus[256 * n:256 * (n + 1)]
+        early = tuple(tuple(np.array([c.bins[q][i][part] for c in cycles[0::2] for q in range(WIDE)])
+                            for part in range(2)) for i in range(2))
+        late = tuple(tuple(np.array([c.bins[q][i][part] for c in cycles[1::2] for q in range(WIDE)])
+                           for part in range(2)) for i in range(2))
+        _, folded = pipe.process(early, late)
+        got = [lane for line in lines[256 * n:256 * (n + 1)] for lane in line.lanes]
+        expected = [tuple(tuple(int(folded[i][part][WIDE * p + 2 * lane + odd]) for part in range(2))
+                          for i in range(2))
+                    for p in range(128) for odd in range(2) for lane in range(WIDE // 2)]
+        assert got == expected
+        if n >= 2:
+            errors = tuple(tuple(np.array([cycles[2 * p + q % 2].errors[q // 2][i][part]
+                                           for p in range(128) for q in range(WIDE)])
+                                 for part in range(2)) for i in range(2))
+            gradients = pipe.adapt(n - 2, errors)
+            for q in range(WIDE):
+                assert sim.events[n - 2].gradients[q] == tuple((int(g[0][q]), int(g[1][q])) for g in gradients)
+    assert sim.read_state() == pipe.state != state
+    for q in range(WIDE):
+        for local_bin in range(256):
+            k = WIDE * (local_bin // 2) + q
+            word = tuple((int(w[0][k]), int(w[1][k])) for w in pipe.taps[local_bin % 2])
+            assert word == sim.read_tap(q, local_bin)
+
+
 # CONVERGENCE WITH THE MATRIX HELD (DR-1)
 # A DP-QPSK signal at two samples per symbol with raised-cosine spectrum
 # (roll-off 0.2) passes a Jones rotation and a short T/2 echo per
@@ -732,10 +832,11 @@ def cma_costs(state, partitions=8, tap_shift=4, seed=1):
     return costs
 
 
+@pytest.mark.parametrize("partitions", [6, 8], ids=["n1536", "n2048"])
 @pytest.mark.parametrize("state", [arith.IDENTITY_STATE, SWAP_STATE, MINUS_STATE],
                          ids=["identity", "swap", "minus_identity"])
-def test_cma_converges_with_matrix_held(state):
-    costs = cma_costs(state)
+def test_cma_converges_with_matrix_held(state, partitions):
+    costs = cma_costs(state, partitions)
     start = costs[0]
     end = float(np.mean(costs[-5:]))
     print(f"CMA cost {start:.3f} to {end:.3f}")
@@ -743,27 +844,42 @@ def test_cma_converges_with_matrix_held(state):
 
 
 # CASE FILES
+# The cases of P = 6 stand in tests/cases/NAME and those of P = 8 in
+# tests/cases/p8/NAME.
 
-def test_case_files_match_generator(tmp_path):
-    for name in ("tap_idle", "flags", "pair_gaps", "tap_steps", "reset_command", "error_timing"):
+CHECKED_CASES = {6: ("tap_idle", "flags", "pair_gaps", "tap_steps", "reset_command", "error_timing"),
+                 8: ("tap_idle", "tap_traffic", "flags", "pair_gaps", "tap_steps", "reset_command",
+                     "error_timing")}
+
+
+def case_file(partitions, name, file_name):
+    return os.path.join(gen_cases.case_folder(os.path.join(ROOT, "tests", "cases"), partitions), name, file_name)
+
+
+@pytest.fixture(params=gen_cases.SIZES, ids=lambda count: f"p{count}")
+def partitions(request):
+    gen_cases.use_partitions(request.param)
+    yield request.param
+    gen_cases.use_partitions(6)
+
+
+def test_case_files_match_generator(tmp_path, partitions):
+    for name in CHECKED_CASES[partitions]:
         gen_cases.write_case(str(tmp_path), name, *gen_cases.CASES[name]())
         for file_name in ("stim.hex", "expect.hex", "setup.hex", "final.hex", "ops.hex", "meta.hex"):
-            with open(tmp_path / name / file_name) as fresh, \
-                    open(os.path.join(ROOT, "tests", "cases", name, file_name)) as committed:
-                assert fresh.read() == committed.read(), f"{name}/{file_name} is stale"
+            with open(tmp_path / name / file_name) as fresh, open(case_file(partitions, name, file_name)) as committed:
+                assert fresh.read() == committed.read(), f"P = {partitions}, {name}/{file_name} is stale"
 
 
-def test_case_file_counts():
-    partitions = gen_cases.PARTITIONS
+def test_case_file_counts(partitions):
     widths = {"stim.hex": 10 * partitions + 2, "expect.hex": 28 + 5 * partitions,
               "setup.hex": 38, "final.hex": 38, "ops.hex": 46}
     for name in gen_cases.CASES:
-        folder = os.path.join(ROOT, "tests", "cases", name)
-        with open(os.path.join(folder, "meta.hex")) as handle:
+        with open(case_file(partitions, name, "meta.hex")) as handle:
             counts = [int(line, 16) for line in handle]
         rows = {}
         for file_name, width in widths.items():
-            with open(os.path.join(folder, file_name)) as handle:
+            with open(case_file(partitions, name, file_name)) as handle:
                 rows[file_name] = handle.read().split()
             assert all(len(row) == width for row in rows[file_name])
         assert len(rows["stim.hex"]) == counts[0]
@@ -775,15 +891,41 @@ def test_case_file_counts():
         assert outs == sorted(set(outs))
 
 
-def read_expect(name):
-    with open(os.path.join(ROOT, "tests", "cases", name, "expect.hex")) as handle:
+def read_records(partitions, name, file_name):
+    """(kind, partition) of each host record, the end marker left out"""
+    with open(case_file(partitions, name, file_name)) as handle:
+        rows = handle.read().split()[:-1]
+    offset = 8 if file_name == "ops.hex" else 0
+    return [(int(row[offset:offset + 2], 16), int(row[offset + 2:offset + 4], 16)) for row in rows]
+
+
+def test_p8_cases_read_every_partition():
+    reads = {partition for kind, partition in read_records(8, "tap_idle", "final.hex") if kind == 1}
+    assert reads == set(range(8))
+    traffic = {partition for kind, partition in read_records(8, "tap_traffic", "ops.hex") if kind == 4}
+    assert {6, 7} <= traffic
+
+
+def test_p8_host_write_meets_update_drain():
+    with open(case_file(8, "tap_traffic", "ops.hex")) as handle:
+        ops = [(int(row[0:8], 16), int(row[8:10], 16), int(row[10:12], 16), int(row[12:14], 16))
+               for row in handle.read().split()[:-1]]
+    assert ops[-1] == (2240, gen_cases.KIND_TAP_WRITE, 0, 4)
+    with open(case_file(8, "tap_traffic", "final.hex")) as handle:
+        reads = {(int(row[2:4], 16), int(row[4:6], 16)) for row in handle.read().split()[:-1]
+                 if int(row[0:2], 16) == gen_cases.KIND_TAP_READ}
+    assert {(0, local_bin) for local_bin in [4] + list(range(250, 256))} <= reads
+
+
+def read_expect(name, partitions=6):
+    with open(case_file(partitions, name, "expect.hex")) as handle:
         rows = handle.read().split()
     return [{"src": int(row[0:8], 16), "te": int(row[8:16], 16), "flags": int(row[16:18], 16),
              "pair": int(row[18:20], 16), "out": int(row[20:28], 16)} for row in rows]
 
 
-def test_rotation_case_boundary():
-    lines = {(line["src"], line["flags"] & 4): line for line in read_expect("rotation")}
+def test_rotation_case_boundary(partitions):
+    lines = {(line["src"], line["flags"] & 4): line for line in read_expect("rotation", partitions)}
     assert lines[(10503, 0)]["flags"] == 2
     assert lines[(10759, 0)]["flags"] == 3 and lines[(10759, 0)]["te"] == 10495
     block_44 = lines[(11278, 0)]
@@ -791,11 +933,11 @@ def test_rotation_case_boundary():
     assert block_44["src"] + 4 - block_44["te"] == 13
 
 
-def test_core_reset_case_frames_after_reset():
-    with open(os.path.join(ROOT, "tests", "cases", "core_reset", "stim.hex")) as handle:
+def test_core_reset_case_frames_after_reset(partitions):
+    with open(case_file(partitions, "core_reset", "stim.hex")) as handle:
         ctrl = [int(row[-2:], 16) for row in handle.read().split()]
     fall = next(cycle for cycle, value in enumerate(ctrl) if not value & 0x10)
-    lines = read_expect("core_reset")
+    lines = read_expect("core_reset", partitions)
     before = [line for line in lines if line["out"] <= fall]
     block_start = max(line["src"] for line in before if line["flags"] & 6 == 2) - 1
     assert sum(line["src"] > block_start for line in before) == 100
@@ -803,11 +945,11 @@ def test_core_reset_case_frames_after_reset():
     assert after[0]["flags"] == 2 and after[0]["pair"] == 0
 
 
-def test_reset_command_case_meets_every_command_with_a_reset():
-    with open(os.path.join(ROOT, "tests", "cases", "reset_command", "stim.hex")) as handle:
+def test_reset_command_case_meets_every_command_with_a_reset(partitions):
+    with open(case_file(partitions, "reset_command", "stim.hex")) as handle:
         ctrl = [int(row[-2:], 16) for row in handle.read().split()]
     falls = [cycle for cycle in range(1, len(ctrl)) if ctrl[cycle - 1] & 0x10 and not ctrl[cycle] & 0x10]
-    with open(os.path.join(ROOT, "tests", "cases", "reset_command", "ops.hex")) as handle:
+    with open(case_file(partitions, "reset_command", "ops.hex")) as handle:
         ops = [(int(row[0:8], 16), int(row[8:10], 16)) for row in handle.read().split()][:-1]
     commands = [cycle for cycle, kind in ops if kind in tracker.CROSSING_KINDS]
     assert len(commands) == len(falls) == 10

@@ -36,3 +36,14 @@ def test_withdrawn_macro_fails():
     status, lines = run_check("--old")
     assert status != 0
     assert lines[-1] == "check_rebank: FAIL, 1 withdrawn macro"
+
+
+def test_macro_counts_at_p8():
+    status, lines = run_check("--partitions", "8")
+    assert status == 0, "\n".join(lines)
+    assert "macros: 20 tap and 2 history a partition, 22 in all, 3160.08 um2, 176 at P = 8" in lines
+
+    # the map before the rebank, 48 macros at P = 8 as in the plan of record
+    status, lines = run_check("--old", "--partitions", "8")
+    assert status != 0
+    assert "macros: 4 tap and 2 history a partition, 6 in all, 2849.09 um2, 48 at P = 8" in lines

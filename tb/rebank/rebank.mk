@@ -11,14 +11,24 @@ REBANK_MODELS = tb/rebank/kit_cells.sv tb/sram/fakeram7_64x28.sv tb/sram/fakeram
 REBANK_LATENCY = python3 tb/rebank/rebank_latency.py --source $(REBANK_RTL) --model $(REBANK_MODELS) \
                  --jobs $(REBANK_JOBS) --build $(REBANK_DIR)/obj --map new=rtl/part/fdeq_tap_ram.sv
 
+# The derivative at P = 8 runs its own cases through the wrapper and the bench
+# top of that size, with Verilator objects of its own.
+REBANK_LATENCY_P8 = python3 tb/rebank/rebank_latency.py --source $(REBANK_RTL) rtl/top_p8/fdeq_top_p8.sv \
+                    --model $(REBANK_MODELS) --bench tb/fdeq_tb_p8.sv --top fdeq_tb_p8 \
+                    --jobs $(REBANK_JOBS) --build $(REBANK_DIR)/p8/obj --map new=rtl/part/fdeq_tap_ram.sv
+
 .PHONY: check-rebank-latency case-rebank-latency
 
 check-rebank-latency:
-	@mkdir -p $(REBANK_DIR); status=0; \
+	@mkdir -p $(REBANK_DIR)/p8; status=0; \
 	$(REBANK_LATENCY) --map old=tb/rebank/rebank_old_tap_ram.sv --out $(REBANK_DIR) \
 	  > $(REBANK_DIR)/rebank-latency.log 2>&1 || status=1; \
-	cat $(REBANK_DIR)/rebank-latency.log; \
-	grep -q "^rebank latency: [0-9]* passed, 0 failed$$" $(REBANK_DIR)/rebank-latency.log || status=1; \
+	$(REBANK_LATENCY_P8) --map old=tb/rebank/rebank_old_tap_ram.sv --out $(REBANK_DIR)/p8 \
+	  > $(REBANK_DIR)/rebank-latency-p8.log 2>&1 || status=1; \
+	for log in $(REBANK_DIR)/rebank-latency.log $(REBANK_DIR)/rebank-latency-p8.log; do \
+	  echo "$$log:"; cat $$log; \
+	  grep -q "^rebank latency: [0-9]* passed, 0 failed$$" $$log || status=1; \
+	done; \
 	exit $$status
 
 # The old map's bank with one more read stage hands the equalizer each tap word

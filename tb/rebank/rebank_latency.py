@@ -21,7 +21,7 @@ def wrapper_files(paths):
 
 
 def build(name, wrapper, arguments, report):
-    sources = arguments.source + arguments.model + [wrapper, arguments.bench]
+    sources = arguments.source + arguments.model + [wrapper] + arguments.bench
     missing = [path for path in sources if not Path(path).is_file()]
     if missing:
         report.check(f"rebank:build/{name}", False, f"missing {', '.join(missing)}")
@@ -42,8 +42,10 @@ def build(name, wrapper, arguments, report):
     object_dir = arguments.build / re.sub(r"[^A-Za-z0-9]+", "_", str(Path(wrapper).with_suffix("")))
     log = arguments.out / name / "build.log"
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-ZERODLY", "--top-module", "fdeq_tb", "--timescale", "1ns/1ps", "-j", str(arguments.jobs),
-               "-Mdir", str(object_dir), "-o", "Vfdeq_tb"]
+               "-Wno-ZERODLY", "--top-module", arguments.top, "--timescale", "1ns/1ps", "-j", str(arguments.jobs),
+               "-Mdir", str(object_dir), "-o", f"V{arguments.top}"]
+    # The bench tops include their shared declarations and body from beside them.
+    command += sorted({f"+incdir+{Path(bench).parent}" for bench in arguments.bench})
     command += sources
     start = time.monotonic()
     try:
@@ -53,7 +55,7 @@ def build(name, wrapper, arguments, report):
     except subprocess.TimeoutExpired:
         report.check(f"rebank:build/{name}", False, f"verilator timed out after {arguments.build_timeout} s, {log}")
         return None
-    binary = object_dir / "Vfdeq_tb"
+    binary = object_dir / f"V{arguments.top}"
     if status != 0 or not binary.is_file():
         report.check(f"rebank:build/{name}", False, f"verilator exited {status}, {log}")
         return None
@@ -91,7 +93,8 @@ def main():
                         help="a map's name and its fdeq_tap_ram source, given twice")
     parser.add_argument("--source", nargs="+", required=True, help="RTL without the tap memory wrapper")
     parser.add_argument("--model", nargs="+", required=True, help="macro and cell models")
-    parser.add_argument("--bench", default="tb/fdeq_tb.sv")
+    parser.add_argument("--bench", nargs="+", default=["tb/fdeq_tb.sv"], help="bench files, its top among them")
+    parser.add_argument("--top", default="fdeq_tb", help="bench top, fdeq_tb_p8 for P = 8")
     parser.add_argument("--runs", nargs="+", default=RUNS)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--build-timeout", type=int, default=1800)
