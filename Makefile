@@ -370,7 +370,8 @@ scan-case: | $(WORK_DIR)
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command on each
-# level and the project's own checks. The command writes each level's report
+# level and the project's own checks. The tops' scan flush runs among the own
+# checks (check-scan-plan), held to the chain plan. The command writes each level's report
 # under build/signoff/LEVEL, where the top's run looks for the partition's
 # verdict. The partition's run needs only the partition's results, so under
 # 'make -j2 signoff' it runs beside the top's flow, with fewer threads.
@@ -390,7 +391,7 @@ signoff-p8: signoff-part $(P8_RESULTS)/6_final.gds
 
 signoff: signoff-top signoff-p8 handoff
 	-$(MAKE) --no-print-directory own-checks own-cases > build/own-checks.log 2>&1
-	-$(MAKE) --no-print-directory part-scan top-scan p8-scan scan-case > build/scan.log 2>&1
+	-$(MAKE) --no-print-directory part-scan scan-case > build/scan.log 2>&1
 	@for level in fdeq_part fdeq_top fdeq_top_p8; do echo "$$level: $$(tail -1 build/signoff-$$level.log)"; done
 	@grep "^own check" build/own-checks.log
 	@grep -E "^[0-9]+ passed|^PASS scan-case|^FAIL" build/scan.log

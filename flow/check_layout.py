@@ -17,22 +17,37 @@ TARGETS = {
         "macro_halo_um": 2.0,
         "pin_sides": [("*", "north")],
     },
-    "fdeq_top": {
-        "max_routing_layer": "M7",
-        "supply_pin_layers": ["M9"],
-        "utilization_pct": None,
-        "slvt_max_pct": 25.0,
-        "channel_max_um": 10.0,
-        "spine_um": (30.0, 50.0),
-        "south_window_um": 60.0,
-        "pin_sides": [
-            ("bin_in_*", "west"),
-            ("fold_out_*", "east"),
-            ("err_in_*", "east"),
-            ("*", "south"),
-        ],
-    },
 }
+
+# Both tops stand on the same grid: column m is centred at 71.28 + 147.984 m um
+# and the rows lie 2.16 um inside the die, so only the count and the die differ.
+TOP_TARGETS = {
+    "max_routing_layer": "M7",
+    "supply_pin_layers": ["M9"],
+    "utilization_pct": None,
+    "slvt_max_pct": 25.0,
+    "channel_um": 9.744,
+    "channel_max_um": 10.0,
+    "first_column_um": 71.28,
+    "column_pitch_um": 147.984,
+    "margin_um": 2.16,
+    "spine_um": (30.0, 50.0),
+    "clock_ports": ["clk", "hclk"],
+    "pin_sides": [
+        ("bin_in_*", "west"),
+        ("fold_out_*", "east"),
+        ("err_in_*", "east"),
+        ("*", "south"),
+    ],
+}
+TARGETS["fdeq_top"] = {**TOP_TARGETS, "partitions": 6, "die_um": (438.528, 321.3)}
+TARGETS["fdeq_top_p8"] = {**TOP_TARGETS, "partitions": 8, "die_um": (586.512, 321.3)}
+
+PARTITION_MASTER = "fdeq_part"
+PARTITION_INDEX = re.compile(r"partition\\?\[(\d+)\\?\]")
+PARTITION_LAYERS = {f"M{index}" for index in range(1, 7)}
+TOLERANCE_UM = 0.001
+PIN_TOLERANCE_UM = 0.05
 
 FLOP_PATTERN = re.compile(r"^(DFF|SDF)")
 SCAN_PATTERN = re.compile(r"^SDF")
@@ -231,13 +246,21 @@ def check_part_macros(report, block):
                  f"{intruding_cells} cells within {microns(block, halo)} um of a macro")
 
 
-def check_top_partitions(report, block):
-    """Checks the partition rows and returns the south row and the spine's y range."""
-    target = TARGETS["fdeq_top"]
+def check_top_partitions(report, level, block):
+    """Checks the partitions' count, rows and places, and returns them, the south row and the spine's y range."""
+    target = TARGETS[level]
+    units = block.getDbUnitsPerMicron()
+    tolerance = TOLERANCE_UM * units
     die = block.getDieArea()
+    width, height = target["die_um"]
+    report.check("floorplan:die", abs(die.dx() - width * units) <= tolerance and
+                 abs(die.dy() - height * units) <= tolerance,
+                 f"{microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um, planned {width} x {height} um")
+
     centre_y = (die.yMin() + die.yMax()) / 2
-    parts = [inst for inst in block.getInsts() if inst.getMaster().getName() == "fdeq_part"]
-    report.check("partitions:count", len(parts) > 0 and len(parts) % 2 == 0, f"{len(parts)} partitions")
+    parts = [inst for inst in block.getInsts() if inst.getMaster().getName() == PARTITION_MASTER]
+    report.check("partitions:count", len(parts) == target["partitions"],
+                 f"{len(parts)} partitions, planned {target['partitions']}")
     south = sorted((inst for inst in parts if inst.getBBox().yMax() <= centre_y), key=lambda inst: inst.getBBox().xMin())
     north = sorted((inst for inst in parts if inst.getBBox().yMin() >= centre_y), key=lambda inst: inst.getBBox().xMin())
     report.check("partitions:rows", len(south) == len(north) == len(parts) // 2,
@@ -248,18 +271,121 @@ def check_top_partitions(report, block):
             report.check(f"partitions:orientation/{inst.getName()}",
                          facing == wanted and inst.getOrient() == select,
                          f"{inst.getOrient()}, pins face {facing}, spine lies {wanted}")
+
+    # Partition 2m stands in column m of the south row, and 2m+1 above it.
+    margin = target["margin_um"] * units
+    for inst in parts:
+        box = inst.getBBox()
+        centre_x = microns(block, (box.xMin() + box.xMax()) / 2 - die.xMin())
+        match = PARTITION_INDEX.search(inst.getName())
+        if not match:
+            report.check(f"partitions:position/{inst.getName()}", False, "no partition index in the name")
+            continue
+        index = int(match.group(1))
+        planned_x = target["first_column_um"] + index // 2 * target["column_pitch_um"]
+        if index % 2 == 0:
+            row, edge, planned_edge = "south", box.yMin(), die.yMin() + margin
+        else:
+            row, edge, planned_edge = "north", box.yMax(), die.yMax() - margin
+        report.check(f"partitions:position/{inst.getName()}",
+                     abs(centre_x - planned_x) <= TOLERANCE_UM and abs(edge - planned_edge) <= tolerance,
+                     f"centre x {centre_x:.3f} um, outer edge y {microns(block, edge - die.yMin()):.3f} um; "
+                     f"planned column {index // 2} of the {row} row, x {planned_x:.3f} um, "
+                     f"y {microns(block, planned_edge - die.yMin()):.3f} um")
+
     for row in (south, north):
         for left, right in zip(row, row[1:]):
             channel = microns(block, right.getBBox().xMin() - left.getBBox().xMax())
-            report.check(f"partitions:channel/{left.getName()}", 0 <= channel <= target["channel_max_um"],
-                         f"{channel:.2f} um to {right.getName()}, at most {target['channel_max_um']}")
+            report.check(f"partitions:channel/{left.getName()}",
+                         abs(channel - target["channel_um"]) <= TOLERANCE_UM and channel <= target["channel_max_um"],
+                         f"{channel:.3f} um to {right.getName()}, planned {target['channel_um']}, "
+                         f"at most {target['channel_max_um']}")
     band = None
     if south and north:
         band = (max(inst.getBBox().yMax() for inst in south), min(inst.getBBox().yMin() for inst in north))
         spine = microns(block, band[1] - band[0])
         low, high = target["spine_um"]
         report.check("partitions:spine", low <= spine <= high, f"{spine:.1f} um high, window {low} to {high}")
-    return south, band
+    return parts, south, band
+
+
+def overlaps(box, outline):
+    return box.xMin() < outline.xMax() and outline.xMin() < box.xMax() and \
+        box.yMin() < outline.yMax() and outline.yMin() < box.yMax()
+
+
+def partition_pins(inst):
+    """The partition's pin shapes in the top's coordinates, by layer."""
+    transform = inst.getTransform()
+    pins = {}
+    for mterm in inst.getMaster().getMTerms():
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                layer = box.getTechLayer()
+                if layer is None:
+                    continue
+                corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+                for corner in corners:
+                    transform.apply(corner)
+                xs = sorted(corner.x() for corner in corners)
+                ys = sorted(corner.y() for corner in corners)
+                pins.setdefault(layer.getName(), []).append((xs[0], ys[0], xs[1], ys[1]))
+    return pins
+
+
+def wire_shapes(net):
+    """Routed and special wire shapes of the net on the partitions' layers, vias left out."""
+    shapes = []
+    if net.getWire() is not None:
+        walker = odb.dbWirePathItr()
+        walker.begin(net.getWire())
+        path = odb.dbWirePath()
+        step = odb.dbWirePathShape()
+        while walker.getNextPath(path):
+            while walker.getNextShape(step):
+                shape = step.shape
+                if not shape.isVia() and shape.getTechLayer() is not None:
+                    shapes.append((shape.getTechLayer().getName(), shape))
+    for swire in net.getSWires():
+        for shape in swire.getWires():
+            if not shape.isVia() and shape.getTechLayer() is not None:
+                shapes.append((shape.getTechLayer().getName(), shape))
+    return [(layer, shape) for layer, shape in shapes if layer in PARTITION_LAYERS]
+
+
+def check_outlines(report, block, parts):
+    """No top cell, and no top wire on M1 to M6, inside a partition's outline.
+
+    A top wire may reach into the outline only within one of the partition's
+    pins on its own layer, to connect to it.
+    """
+    tolerance = PIN_TOLERANCE_UM * block.getDbUnitsPerMicron()
+    outlines = [(inst, inst.getBBox(), partition_pins(inst)) for inst in parts]
+    cells = {inst.getName(): [] for inst in parts}
+    wires = {inst.getName(): set() for inst in parts}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() == PARTITION_MASTER or not inst.isPlaced():
+            continue
+        for part, outline, _ in outlines:
+            if overlaps(inst.getBBox(), outline):
+                cells[part.getName()].append(inst.getName())
+    for net in block.getNets():
+        for layer, shape in wire_shapes(net):
+            for part, outline, pins in outlines:
+                if not overlaps(shape, outline):
+                    continue
+                inside = (max(shape.xMin(), outline.xMin()), max(shape.yMin(), outline.yMin()),
+                          min(shape.xMax(), outline.xMax()), min(shape.yMax(), outline.yMax()))
+                if any(pin[0] - tolerance <= inside[0] and inside[2] <= pin[2] + tolerance and
+                       pin[1] - tolerance <= inside[1] and inside[3] <= pin[3] + tolerance
+                       for pin in pins.get(layer, [])):
+                    continue
+                wires[part.getName()].add(f"{net.getName()} on {layer}")
+    for part, _, _ in outlines:
+        name = part.getName()
+        report.check(f"partitions:outline/{name}", not cells[name] and not wires[name],
+                     f"{len(cells[name])} top cells {cells[name][:3]} and {len(wires[name])} top wires below M7 "
+                     f"{sorted(wires[name])[:3]} inside the outline")
 
 
 def die_side(block, box):
@@ -278,13 +404,18 @@ def check_pins(report, level, block, south_row, band):
     target = TARGETS[level]
     tech = block.getTech()
     max_level = tech.findLayer(target["max_routing_layer"]).getRoutingLevel()
+    # With an odd column count two channels are equally near the die centre,
+    # and the west one carries the south pins.
     window = None
-    if level == "fdeq_top" and len(south_row) >= 2:
+    if "partitions" in target and len(south_row) >= 2:
         middle = len(south_row) // 2
-        left = south_row[middle - 1].getBBox().xMax()
-        right = south_row[middle].getBBox().xMin()
-        half = int(target["south_window_um"] * block.getDbUnitsPerMicron())
-        window = ((left + right) // 2 - half, (left + right) // 2 + half)
+        window = (south_row[middle - 1].getBBox().xMax(), south_row[middle].getBBox().xMin())
+        if len(south_row) % 2 == 0:
+            die = block.getDieArea()
+            centre = (die.xMin() + die.xMax()) / 2
+            report.check("partitions:centre_channel", window[0] < centre < window[1],
+                         f"channel x {microns(block, window[0]):.3f} to {microns(block, window[1]):.3f} um, "
+                         f"die centre x {microns(block, centre):.3f} um")
     misplaced = []
     high_layer = []
     supply_misplaced = []
@@ -306,11 +437,22 @@ def check_pins(report, level, block, south_row, band):
             found = die_side(block, box)
             if found != side:
                 misplaced.append(f"{name} on {found}, wanted {side}")
-            elif side == "south" and window and not window[0] <= box.xMin() <= window[1]:
-                misplaced.append(f"{name} at x {microns(block, box.xMin()):.1f}, outside the centre window")
+            elif side == "south" and window and not (window[0] <= box.xMin() and box.xMax() <= window[1]):
+                misplaced.append(f"{name} at x {microns(block, box.xMin()):.3f}, outside the centre channel")
             elif side in ("west", "east") and band and not band[0] <= box.yMin() <= band[1]:
                 misplaced.append(f"{name} at y {microns(block, box.yMin()):.1f}, outside the spine")
     report.check("pins:sides", not misplaced, f"{len(misplaced)} misplaced {misplaced[:5]}")
+    if window:
+        for name in target["clock_ports"]:
+            bterm = block.findBTerm(name)
+            boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()] if bterm else []
+            inside = bool(boxes) and all(window[0] <= box.xMin() and box.xMax() <= window[1] and
+                                         die_side(block, box) == "south" for box in boxes)
+            where = ", ".join(f"x {microns(block, box.xMin()):.3f} um on the {die_side(block, box)} edge"
+                              for box in boxes) or "no pin"
+            report.check(f"pins:clock_entry/{name}", inside,
+                         f"{where}; centre channel x {microns(block, window[0]):.3f} to "
+                         f"{microns(block, window[1]):.3f} um on the south edge")
     report.check("pins:layers", not high_layer, f"{len(high_layer)} above {target['max_routing_layer']} {high_layer[:5]}")
     report.check("pins:supply", not supply_misplaced,
                  f"{len(supply_misplaced)} supply pins off {target['supply_pin_layers']} {supply_misplaced[:5]}")
@@ -424,7 +566,8 @@ def main():
     if args.level == "fdeq_part":
         check_part_macros(report, block)
     else:
-        south_row, band = check_top_partitions(report, block)
+        parts, south_row, band = check_top_partitions(report, args.level, block)
+        check_outlines(report, block, parts)
     check_pins(report, args.level, block, south_row, band)
     check_wires(report, args.level, block)
     check_scan(report, block, synchronizers, settings.get("SCAN_ENABLE_PORT", "scan_en"))

@@ -5,8 +5,9 @@ import sys
 from pathlib import Path
 
 # SOURCES
-# Each hand-off file is a copy of a flow result or of a committed constraint
-# file. The file name tells which.
+# Each hand-off file is a copy of a flow result, the SDC of each mode too,
+# which scripts/handoff_sdc.tcl writes from the final database. The file name
+# tells which.
 SOURCES = {
     ".gds": "6_final.gds",
     ".v": "6_final.v",
@@ -17,14 +18,14 @@ SOURCES = {
     "_slow.spef": "6_final.spef",
     "_typical.spef": "6_final.spef",
     "_fast.spef": "6_final.spef",
+    "_func.sdc": "handoff_func.sdc",
+    "_shift.sdc": "handoff_shift.sdc",
 }
 DATABASE = "6_final.odb"
 
 
 def source_of(level, name, results):
     suffix = name[len(level):]
-    if suffix.endswith(".sdc"):
-        return Path("constraints") / name, None
     if suffix not in SOURCES:
         return None, None
     return results / SOURCES[suffix].format(level=level), results / DATABASE

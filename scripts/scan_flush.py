@@ -502,6 +502,29 @@ def best_delay(observed, pattern):
     return None
 
 
+# PLAN
+# The partitions' chains come first in port order, each partition's in turn,
+# then the level's own chains.
+def plan_fault(arguments, chain, route, clock):
+    own_start = arguments.partitions * arguments.partition_chains
+    if chain < own_start:
+        index, local = divmod(chain, arguments.partition_chains)
+        instance = arguments.partition_instance.format(index=index)
+        wanted = f"{instance} scan_in[{local}]..scan_out[{local}]"
+        if len(route) != 1 or not (route[0] == wanted or route[0].endswith("." + wanted)):
+            return f"runs through {', '.join(route) or 'no partition'}, planned {wanted}"
+        wanted_clock = arguments.partition_clock
+    elif chain - own_start < len(arguments.own_clocks):
+        if route:
+            return f"runs through {', '.join(route)}, planned as one of the level's own chains"
+        wanted_clock = arguments.own_clocks[chain - own_start]
+    else:
+        return "beyond the planned chains"
+    if clock != wanted_clock:
+        return f"shifts on {clock}, planned {wanted_clock}"
+    return None
+
+
 # SIMULATION
 def write_harness(module, chains, clocks, held_high, path):
     connections = []
@@ -599,6 +622,14 @@ def main():
     parser.add_argument("--clocks", nargs="*", default=["clk", "hclk"])
     parser.add_argument("--high", nargs="*", default=["rst_n", "hresetn"],
                         help="inputs held at 1 besides scan_en")
+    parser.add_argument("--partitions", type=int,
+                        help="planned partition instances, whose chains come first; without it no plan is checked")
+    parser.add_argument("--partition-chains", type=int, default=4)
+    parser.add_argument("--partition-instance", default="partition[{index}].part",
+                        help="instance name of partition {index}, also matched after a hierarchy prefix")
+    parser.add_argument("--partition-clock", default="clk")
+    parser.add_argument("--own-clocks", nargs="*", default=[],
+                        help="planned clock of each of the level's own chains, in port order")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=3600, help="seconds for build and simulation")
     arguments = parser.parse_args()
@@ -698,6 +729,12 @@ def main():
                 verdicts[chain] = (f"simulation: scan_out[{chain}] differs from pattern bit {bad_bit} "
                                    f"(clock {bad_bit + flops}), {detail}")
 
+    if arguments.partitions is not None:
+        for chain, (_, _, route, clock) in traced.items():
+            fault = None if chain in verdicts else plan_fault(arguments, chain, route, clock)
+            if fault:
+                verdicts[chain] = f"plan: {fault}"
+
     # REPORT
     passed = failed = 0
     width = len(str(chains - 1))
@@ -713,6 +750,16 @@ def main():
         else:
             print(f"{label}  PASS")
             passed += 1
+    if arguments.partitions is not None:
+        planned = arguments.partitions * arguments.partition_chains + len(arguments.own_clocks)
+        plan = (f"chain plan  {chains} chains, planned {planned}: {arguments.partitions} partitions of "
+                f"{arguments.partition_chains}, then {' '.join(arguments.own_clocks) or 'none'}")
+        if chains == planned:
+            print(f"{plan}  PASS")
+            passed += 1
+        else:
+            print(f"{plan}  FAIL")
+            failed += 1
     coverage = f"scan flops  {on_chains} of {all_flops} on a chain"
     if on_chains == all_flops:
         print(f"{coverage}  PASS")

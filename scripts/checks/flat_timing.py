@@ -157,7 +157,9 @@ def judge(report, args, session):
     try:
         names = results["partitions"][0]
         count = int(names[0])
-        report.check(f"flat:partitions/{where}", count > 0, f"{count} instances of {args.part}: {' '.join(names[1:])}")
+        report.check(f"flat:partitions/{where}", count > 0 and args.partitions in (None, count),
+                     f"{count} instances of {args.part}: {' '.join(names[1:])}"
+                     + ("" if args.partitions is None else f"; planned {args.partitions}"))
 
         if args.no_spef:
             print(f"NOTE flat:parasitics/{where}: no SPEF read (--no-spef), wires have no delay, development only")
@@ -213,6 +215,7 @@ def main():
     parser = argparse.ArgumentParser(description="Flat setup and hold over the top and its partitions in OpenSTA.")
     parser.add_argument("--top", default="fdeq_top")
     parser.add_argument("--part", default="fdeq_part")
+    parser.add_argument("--partitions", type=int, help="the planned count of partition instances")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--part-netlist", required=True)
     parser.add_argument("--top-spef", help="path with {corner} (slow, fast) or {kit_corner} (SS, FF)")

@@ -91,7 +91,7 @@ def check_utilization(report, level, block, stage=""):
                  "a lower figure means a die larger than the target")
 
 
-def check_channels(report, block, part_master):
+def check_channels(report, block, part_master, planned):
     parts = [inst for inst in block.getInsts() if inst.getMaster().getName() == part_master]
     rows = []
     for inst in sorted(parts, key=lambda inst: inst.getBBox().yMin()):
@@ -111,8 +111,9 @@ def check_channels(report, block, part_master):
             channel = microns(block, right.getBBox().xMin() - left.getBBox().xMax())
             report.check(f"figures:channel/{left.getName()}", 0 <= channel <= CHANNEL_MAX_UM,
                          f"{channel:.2f} um to {right.getName()}, at most {CHANNEL_MAX_UM:g} um")
-    report.check("figures:partitions", pairs > 0,
-                 f"{len(parts)} instances of {part_master} in {len(rows)} rows, {pairs} neighbouring pairs")
+    report.check("figures:partitions", pairs > 0 and planned in (None, len(parts)),
+                 f"{len(parts)} instances of {part_master} in {len(rows)} rows, {pairs} neighbouring pairs"
+                 + ("" if planned is None else f", planned {planned} instances"))
     return len(parts)
 
 
@@ -232,6 +233,7 @@ def main():
     parser.add_argument("--top", required=True, help="the top's final database, or a DEF with --lef")
     parser.add_argument("--part-placed", help="the partition's placed database, for its utilization at placement")
     parser.add_argument("--part-master", default="fdeq_part")
+    parser.add_argument("--partitions", type=int, help="the planned count of partition instances in the top")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--netlist", nargs="*", default=[])
     args = parser.parse_args()
@@ -263,7 +265,7 @@ def main():
         top = blocks["top"]
         top_counts = threshold_counts(top)
         check_slvt(report, top.getName(), top_counts)
-        instances = check_channels(report, top, args.part_master)
+        instances = check_channels(report, top, args.part_master, args.partitions)
         check_outlines(report, top, args.part_master)
         if "part" in blocks:
             flat = {flavour: top_counts.get(flavour, 0) + instances * part_counts.get(flavour, 0)
