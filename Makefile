@@ -288,20 +288,22 @@ top-timing-%: $(TOP_RESULTS)/%.odb
 
 # CONTINUOUS INTEGRATION
 # The checks of a landing: the model's tests, the sign-off tool on the sources
-# of both levels (lock, design, bench, mutants, coverage), the partition through
+# of every level (lock, design, bench, mutants, coverage), the partition through
 # global placement with the flow's own checks, the tool's early checks of each
 # level's constraints, and the bad inputs of the project's checks and of the
 # scan flush. Each writes its verdict to build/ci/NAME.status, and
-# the summary line counts them.
+# the summary line counts them. The longest checks come first, so that four at
+# a time finish close together.
 CI_DIR = $(CURDIR)/build/ci
-CI_CHECKS = model signoff-part signoff-top flow-part early-part early-top own-cases
+CI_CHECKS = signoff-p8 signoff-top signoff-part flow-part early-part early-top early-p8 own-cases model
+CI_JOBS ?= 4
 SIGNOFF = signoff run -j $(NUM_CORES)
 
 .PHONY: ci ci-run $(addprefix ci-,$(CI_CHECKS))
 
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
-	-@$(MAKE) --no-print-directory -k -j 3 ci-run
+	-@$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-run
 	@pass=0; fail=0; for check in $(CI_CHECKS); do \
 	  if [ "$$(cat $(CI_DIR)/$$check.status 2>/dev/null)" = pass ]; then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); echo "FAIL $$check: see $(CI_DIR)/$$check.log"; tail -15 $(CI_DIR)/$$check.log; fi; \
