@@ -166,7 +166,7 @@ $(P8_RESULTS)/2_floorplan.odb: $(P8_RESULTS)/1_synth.odb flow/scan_swap.tcl flow
 $(P8_RESULTS)/3_place.odb: $(P8_RESULTS)/2_floorplan.odb $(PLACE_HOOKS) flow/fdeq_top/place_repair.tcl
 	$(P8_ORFS) do-place 2>&1 | tee $(WORK_DIR)/p8-place.log
 
-$(P8_RESULTS)/4_cts.odb: $(P8_RESULTS)/3_place.odb $(CTS_HOOKS) flow/fdeq_top/clock_trunk.tcl
+$(P8_RESULTS)/4_cts.odb: $(P8_RESULTS)/3_place.odb $(CTS_HOOKS) flow/fdeq_top/clock_trunk.tcl flow/fdeq_top/trunk_repair.tcl
 	$(P8_ORFS) do-cts 2>&1 | tee $(WORK_DIR)/p8-cts.log
 
 $(P8_RESULTS)/5_route.odb: $(P8_RESULTS)/4_cts.odb flow/fdeq_top/grt_strips.tcl

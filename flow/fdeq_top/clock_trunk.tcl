@@ -104,13 +104,15 @@ while {[llength $nodes] < $columns} {
 
 # TAPS
 # The last buffer of each branch stands at its column's centre and drives the
-# column's tap. The tap is the root of the tree builder's tree for the
-# column's two partitions, registers and clock gates, so the builder's
-# balance step sets the registers against the partitions' insertion delay
-# from their timing views, as it does on the single tree of the P = 6 top.
-# A partition tap of its own, driving the clock pins straight, left the
-# partitions' registers 128 to 131 ps behind the top's registers after the
-# tree (setup -17.8 ps after the tree's repair).
+# column's two taps. The register tap is the root of the tree builder's tree
+# for the column's registers and clock gates. The partition tap drives the
+# two partitions' clock pins straight, so that every partition's pin is
+# reached through the same buffers and wire. With the partitions on the
+# register tap instead, the tree builder put them 127 to 185 ps behind the
+# top's registers, a different amount in each column. The partitions'
+# registers lie their internal latency behind their pins, and the balance
+# step (flow/cts_repair.tcl) meets that with buffers in front of each
+# register tap, the same number in every column.
 proc trunk_tap {block master feed x y name} {
   set buffer [odb::dbInst_create $block $master clock_trunk_$name]
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
@@ -125,19 +127,21 @@ proc trunk_tap {block master feed x y name} {
 foreach node $nodes {
   lassign $node feed x m
   lappend ::trunk_nets $feed
-  set tap_net [trunk_tap $block $buffer_master $feed $x $spine_y column_$m]
+  set register_net [trunk_tap $block $buffer_master $feed $x $spine_y column_$m]
+  set partition_net [trunk_tap $block $buffer_master $feed $x $spine_y partitions_$m]
   set registers 0
   set partitions 0
   foreach iterm [lindex $column_sinks $m] {
     $iterm disconnect
-    $iterm connect $tap_net
     if {[[[$iterm getInst] getMaster] getName] eq "fdeq_part"} {
+      $iterm connect $partition_net
       incr partitions
     } else {
+      $iterm connect $register_net
       incr registers
     }
   }
-  puts "Clock trunk: column $m tap at [format %.3f [expr {$x / double($dbu)}]] um drives $partitions partitions and $registers register and gate clock pins"
+  puts "Clock trunk: column $m taps at [format %.3f [expr {$x / double($dbu)}]] um drive $partitions partitions and $registers register and gate clock pins"
 }
 
 puts "Clock trunk: [llength [lsort -unique $::trunk_nets]] trunk nets"

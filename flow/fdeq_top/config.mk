@@ -43,6 +43,9 @@ PARTITIONS := 8
 # The P = 8 die is a third wider, and its columns are fed by a balanced
 # trunk, built before the tree (flow/fdeq_top/clock_trunk.tcl).
 export PRE_CTS_TCL = $(FLOW_DIR)/fdeq_top/clock_trunk.tcl
+# Its register taps take the partitions' internal latency before the flow's
+# own repair (flow/fdeq_top/trunk_repair.tcl).
+export POST_CTS_TCL = $(FLOW_DIR)/fdeq_top/trunk_repair.tcl
 else
 PARTITIONS := $(shell sed -n 's/^ *parameter int NUM_PARTITIONS = \([0-9]*\).*/\1/p' $(PROJECT_DIR)/rtl/top/fdeq_top.sv)
 endif
