@@ -9,8 +9,11 @@ blocks later and adapts the taps (block LMS) and the rotation matrix.
 
 This note states what is seen at the ports and in the registers. It is the
 reference for the bench and for the model in ``model/``. P is the number of
-partitions, the top's parameter ``NUM_PARTITIONS`` (6 in this build). All
-numbers are two's complement unless stated.
+partitions, the top's parameter ``NUM_PARTITIONS``. Two builds are specified:
+``fdeq_top`` at its default of P = 6, and ``fdeq_top_p8``, which is
+``fdeq_top`` with ``NUM_PARTITIONS`` = 8 under a wrapper with the same ports.
+Everything here holds at both P, and section "What depends on P" lists the
+figures that differ. All numbers are two's complement unless stated.
 
 Top ports
 ---------
@@ -110,6 +113,66 @@ Lane q of a bus is bits ``[W q + W - 1 : W q]`` for a lane width W.
      - 4 P + 4
      -
      - scan chains, 4 for each partition and 4 for the top
+
+What depends on P
+-----------------
+
+P sets the block size, the number of lanes and the bus widths, the range of
+partitions that a host command can address, and the number of scan chains.
+The partition, the bin order within a partition, the formats, the host map
+and every latency are the same at both P.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - P = 6, ``fdeq_top``
+     - P = 8, ``fdeq_top_p8``
+   * - block size N, subcarrier rate
+     - 256 P bins, P/2 GBd
+     - 1,536, 3 GBd
+     - 2,048, 4 GBd
+   * - fold distance N/2
+     - 128 P
+     - 768
+     - 1,024
+   * - input lanes q, ``bin_in_data``
+     - P lanes of 32 bits, lane q to partition q
+     - q = 0 to 5, [191:0]
+     - q = 0 to 7, [255:0]
+   * - output lanes m, ``fold_out_data``
+     - P/2 lanes of 40 bits, lane m from partitions 2m and 2m+1
+     - m = 0 to 2, [119:0]
+     - m = 0 to 3, [159:0]
+   * - error lanes m, ``err_in_data``
+     - P/2 lanes of 16 bits, lane m to partitions 2m and 2m+1
+     - m = 0 to 2, [47:0]
+     - m = 0 to 3, [63:0]
+   * - tap access targets, CMD partition field
+     - 0 to P-1, P to 15 sets STATUS.cmd_error
+     - 0 to 5
+     - 0 to 7
+   * - ID [7:0]
+     - P
+     - 6
+     - 8
+   * - scan chains, ``scan_in`` and ``scan_out``
+     - 4 P + 4
+     - 28, [27:0]
+     - 36, [35:0]
+   * - chains of partition q
+     - 4q to 4q+3, on clk
+     - 0 to 23
+     - 0 to 31
+   * - chains of the top
+     - 4P to 4P+2 on clk, 4P+3 on hclk
+     - 24 to 26, 27
+     - 32 to 34, 35
+
+The latencies of section "Timing at the top ports" (12, 13 and 13 cycles) and
+the matrix switch rule (t_p >= t_e + 9) are the same at both P. The top keeps
+the same register depth on every lane in both builds.
 
 Fields
 ------
@@ -295,7 +358,7 @@ Timing at the top ports
 -----------------------
 
 Latencies count clock cycles between the cycles in which the two events are
-seen at the ports.
+seen at the ports. They are the same at P = 6 and P = 8.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +475,10 @@ A CMD write with another opcode, or with a partition of P or more, sets
 STATUS.cmd_error and starts nothing. An accepted CMD write clears cmd_error
 and sets busy, which falls when the command has completed and its result is
 in the DATA registers. Global bin b is held in partition (b mod N/2) mod P at local
-bin 2 floor((b mod N/2) / P), plus 1 if b >= N/2.
+bin 2 floor((b mod N/2) / P), plus 1 if b >= N/2. Global bin 1,500, for
+example, is local bin 119 of partition 4 at P = 8 (476 = 1,500 - 1,024 and
+476 = 8 x 59 + 4), and local bin 245 of partition 0 at P = 6 (732 = 1,500 -
+768 and 732 = 6 x 122).
 
 CONFIG lives in the core clock domain. Its default after a core reset is
 0x0000_0CC0.
