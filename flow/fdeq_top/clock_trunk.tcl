@@ -51,7 +51,9 @@ proc trunk_wire {block master from_net x0 y0 x1 y1 limit name} {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     lappend ::trunk_nets $net
-    set net [odb::dbNet_create $block clock_trunk_${name}_$piece]
+    # A net named as its driver would make the SPEF's node names (net:node)
+    # read as that instance's pins.
+    set net [odb::dbNet_create $block clock_trunk_${name}_${piece}_clock]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
   }

@@ -95,6 +95,13 @@ export CAP_MARGIN = 30
 # of it. On the fifth pass's placement this split 760 nets with 1,074 buffers
 # (0.2% more area), and the setup repair after it found no violation.
 export MAX_WIRE_LENGTH = 120
+# At P = 8 three AHB read data nets still read 451 to 582 ps at SS, each
+# between two buffers about 126 um apart (Manhattan) from the spine's edge
+# down the centre channel, where the router took them on M2 and M3 (7.6 kohm
+# and 47 fF on the worst). The variant p8 splits nets at 80 um.
+ifeq ($(FLOW_VARIANT),p8)
+export MAX_WIRE_LENGTH = 80
+endif
 export POST_RESIZE_TCL = $(FLOW_DIR)/fdeq_top/place_repair.tcl
 # In the third full pass, routing moved the top's clock arrivals by up to
 # 55 ps from the tree stage's estimate: setup fell from +5.0 ps at global
