@@ -286,6 +286,39 @@ top-timing-%: $(TOP_RESULTS)/%.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl REPORT_STAGE=$* REPORT_SDC=2_floorplan.sdc \
 	  RUN_LOG_NAME_STEM=timing_$* > $(WORK_DIR)/top-timing-$*.log 2>&1
 
+# SPINE FLIGHTS
+# Delay per um of the longest flight of each spine lane (bins, folded bins,
+# errors), at SS, from a top's final database with the parasitics and the
+# functional SDC of its sign-off run (scripts/flight_delay.tcl).
+FLIGHT_ENV = FLIGHT_SPEF=$(CURDIR)/build/signoff/$(1)/parasitics/SS.spef FLIGHT_SDC=$(CURDIR)/constraints/fdeq_top_func.sdc \
+  FLIGHT_PREFIX=$(2) FLIGHT_COLUMNS=$(3) FLIGHT_OUT=$(WORK_DIR)/flights/$(1)
+
+top-flights: $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/scripts/flight_delay.tcl RUN_LOG_NAME_STEM=flights \
+	  $(call FLIGHT_ENV,fdeq_top,,3) 2>&1 | tee $(WORK_DIR)/top-flights.log | grep "^flight"
+
+p8-flights: $(P8_RESULTS)/6_final.odb
+	$(P8_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/scripts/flight_delay.tcl RUN_LOG_NAME_STEM=flights \
+	  $(call FLIGHT_ENV,fdeq_top_p8,top.,4) 2>&1 | tee $(WORK_DIR)/p8-flights.log | grep "^flight"
+
+# PARTITION CLOCK ARRIVALS
+# Each partition's clk pin and mean register arrival against the top's mean,
+# at SS and FF, one corner a session, from a top's final database with the
+# parasitics of its sign-off run (scripts/partition_clock.tcl).
+CLOCK_ENV = CLOCK_SPEF=$(CURDIR)/build/signoff/$(1)/parasitics/$(2).spef CLOCK_SDC=$(CURDIR)/constraints/fdeq_top_func.sdc
+
+top-clock: $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) CORNERS=slow CLOCK_CORNER=slow run RUN_SCRIPT=$(CURDIR)/scripts/partition_clock.tcl \
+	  RUN_LOG_NAME_STEM=clock_slow $(call CLOCK_ENV,fdeq_top,SS) 2>&1 | tee $(WORK_DIR)/top-clock.log | grep "^clock\|^FAIL"
+	$(TOP_ORFS) CORNERS=fast CLOCK_CORNER=fast run RUN_SCRIPT=$(CURDIR)/scripts/partition_clock.tcl \
+	  RUN_LOG_NAME_STEM=clock_fast $(call CLOCK_ENV,fdeq_top,FF) 2>&1 | tee -a $(WORK_DIR)/top-clock.log | grep "^clock\|^FAIL"
+
+p8-clock: $(P8_RESULTS)/6_final.odb
+	$(P8_ORFS) CORNERS=slow CLOCK_CORNER=slow run RUN_SCRIPT=$(CURDIR)/scripts/partition_clock.tcl \
+	  RUN_LOG_NAME_STEM=clock_slow $(call CLOCK_ENV,fdeq_top_p8,SS) 2>&1 | tee $(WORK_DIR)/p8-clock.log | grep "^clock\|^FAIL"
+	$(P8_ORFS) CORNERS=fast CLOCK_CORNER=fast run RUN_SCRIPT=$(CURDIR)/scripts/partition_clock.tcl \
+	  RUN_LOG_NAME_STEM=clock_fast $(call CLOCK_ENV,fdeq_top_p8,FF) 2>&1 | tee -a $(WORK_DIR)/p8-clock.log | grep "^clock\|^FAIL"
+
 # CONTINUOUS INTEGRATION
 # The checks of a landing: the model's tests, the sign-off tool on the sources
 # of every level (lock, design, bench, mutants, coverage), the partition through
@@ -380,7 +413,7 @@ scan-case: | $(WORK_DIR)
 SIGNOFF_PART_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 8
 
-.PHONY: signoff signoff-part signoff-top signoff-p8
+.PHONY: signoff signoff-part signoff-top signoff-p8 top-flights p8-flights top-clock p8-clock
 
 signoff-part: $(PART_RESULTS)/6_final.gds $(PART_VIEWS)
 	-signoff run -j $(SIGNOFF_PART_JOBS) signoff/fdeq_part.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_part.log 2>&1
