@@ -38,6 +38,8 @@ proc centre {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
+# The east output registers take the name of the output port they drive,
+# without the wrapper's prefix.
 # Registers whose name, read without escapes, starts with a literal prefix.
 # Names hold brackets, which a pattern would take as a set.
 set all_cells [get_cells *]
@@ -51,7 +53,7 @@ proc registers {literal} {
 
 set flights [list \
   bins "${prefix}bin_lanes.west_data\[" "${prefix}bin_lanes.column\[$last\].data\[" \
-  folded_bins "${prefix}fold_lanes.column\[0\]." "${prefix}fold_out_data\[" \
+  folded_bins "${prefix}fold_lanes.column\[0\]." "fold_out_data\[" \
   errors "${prefix}error_lanes.east_data\[" "${prefix}error_lanes.column\[0\].spine_data\["]
 
 set failed 0
