@@ -267,3 +267,107 @@ separate set of reviewers.
        90, 100 and 127 with error blocks in use, ``err_in_first`` on later
        bins, blocks at t_e + 7 and t_e + 6 with a gap inside pair 0), which
        fails with the earlier model, and model tests of each rule
+
+Review of the P = 8 derivative
+------------------------------
+
+The derivative ``fdeq_top_p8`` changes the architecture, so its plan was
+reviewed against the requirements, the plan with its derivative section and
+the interface specification before the build. Each finding DR-20 to DR-23
+came with a failing case, and the plan carries every fix. No requirement was relaxed. The runs
+named are those of the bench top ``fdeq_tb_p8``, which runs the twelve cases
+of ``fdeq_tb`` on ``fdeq_top_p8`` with the cases generated at N = 2,048.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-20
+     - high
+     - A relay added only where a flight needs it puts one column a cycle
+       behind the others. With column 3's bins one cycle late, its errors land
+       in the earlier-bin slot and are never used, or its grad_out_valid comes
+       a cycle late, so the centre sum, which loads only when every column is
+       valid in one cycle, never loads and R never updates. A matrix broadcast
+       in cycle w reaches that column a cycle after its bins and rotates a
+       block with two matrices. An error relay on column 0 alone makes its
+       errors a cycle late, so 512 of the 2,048 bins never adapt.
+     - Every partition sees its bins, its errors and the matrix at the same
+       local time. No relay is added to one column alone, and every lane
+       keeps the register depth of the P = 6 build (design plan, section
+       "Spine pipeline at P = 8").
+     - The twelve runs of ``fdeq_tb_p8``, bit-exact against the model at
+       N = 2,048, among them ``+test=workload`` with adaptation on and
+       ``+test=rotation``, which compares pair 0 of each block that takes up
+       a new matrix lane by lane and fails unless all eight partitions take
+       it up in the same block: ``signoff run`` of ``fdeq_top_p8``, bench
+       PASS, 16 of 16 items (commit 51d4f21 on). Latency figures at P = 8:
+       block interval 256 cycles, bin latency 13 cycles, rotation latency
+       13 cycles, as at P = 6
+   * - DR-21
+     - high
+     - A relay on every lane of a kind costs one cycle in and one out. The bin
+       latency becomes 14 cycles for even partitions and 15 for odd ones, over
+       the bound of 14 (the plan had said 13 and 14).
+     - No stage is added. A 513 um flight takes about 446 ps at the plan's
+       70 ps per 100 um, inside one cycle. Where the measured delay says a
+       flight does not fit, its column stage moves towards the edge register
+       to at most the 365 um met at P = 6, and the rest of the run comes out
+       of the partition's input budget. The latencies stay 12, 13 and 13
+       cycles.
+     - The delay per um of the longest P = 6 flight from its sign-off timing
+       at SS, recorded in the design plan before the P = 8 floorplan:
+       0.90 ps per um of wire on the longest bins flight (157.2 um, 297.1 ps
+       from the clock edge, slack +624.4 ps, ``make top-flights``). At P = 8
+       the longest bins flight is 196.6 um, 333.6 ps from the clock edge,
+       slack +551.2 ps at SS (``make p8-flights`` on the sign-off
+       parasitics), so no column stage moved. The bench latency figures at
+       P = 8 (DR-20)
+   * - DR-22
+     - medium
+     - At the centre cut of a 40.5 um spine about 1,280 nets cross, 516 of
+       them the tap responses of four partitions ORed at the centre. That is
+       87% of the M4 and M6 tracks before local wiring. Growing the spine
+       after the build moves the die, the pins and the bump sites.
+     - Decided on the P = 8 global route. Either the tap responses are ORed
+       column by column towards the centre (894 nets, 61%), which is an RTL
+       change of both builds, or the spine is sized for the count (about
+       56 um), before the floorplan is fixed. The track count from the RTL
+       (1,281 nets) is in the design plan, section "Spine tracks at P = 8".
+     - Track count in the design plan. The P = 8 global route has no
+       overflow on any layer; its guides take 1,064 nets across the centre
+       cut, M4 at 54% and M6 at 39% of their tracks there
+       (``scripts/spine_cut.py``). The decision taken on it: the spine stays
+       40.5 um and the responses stay ORed at the centre, with no RTL
+       change (run record "P = 8 top, spine tracks at global route"). Tap readback of every partition: ``+test=tap_idle``
+       (final reads of partitions 0 to 7) and ``+test=tap_traffic``
+       (partitions 6 and 7 under traffic), in the bench run of DR-20
+   * - DR-23
+     - medium
+     - The top's flow read P from the default of ``fdeq_top`` (6), and the
+       sign-off design description takes no parameter. A ``p8`` variant
+       then gets a 438.528 um die with partition 6 placed past its edge, and
+       sign-off elaborates six partitions. The drc tool row of ``fdeq_top``
+       does not cover a level of another name, and two views named
+       ``fdeq_top`` would clash in the hand-off manifest.
+     - The one-module wrapper ``fdeq_top_p8`` (``NUM_PARTITIONS`` = 8) is the
+       design top of the flow variant ``p8``, of its design description and
+       of the bench. The variant sets P = 8 in the flow's configuration.
+       ``fdeq_top_p8`` has its own sign-off configuration and views, and a
+       pending row of its own for any tool row that fires there.
+     - The floorplan check of ``fdeq_top_p8`` (eight partitions, die
+       586.512 x 321.3 um, positions, pin sides, channels):
+       ``make check-floorplan-fdeq_top_p8`` on the final top: 50 items passed,
+       0 failing.
+       ``signoff run`` of
+       ``fdeq_top_p8`` with its design check at eight partitions (lock,
+       design, bench, mutants and coverage in CI):
+       lock and design PASS (run record "Release 2.0 candidate build"),
+       and flat timing finds the eight partitions planned. The hand-off manifest lists both tops,
+       and ``make handoff`` read the three levels' views in a fresh timing
+       session: 268 passed, 0 failed

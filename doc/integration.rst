@@ -3,8 +3,11 @@ Integration notes
 
 Horsham-FDEQ is the frequency-domain polarization tracker of one subcarrier.
 It is delivered as the top ``fdeq_top``, which holds P hardened partitions
-``fdeq_part`` and the spine logic between them. This build has P = 6, so a
-block is N = 1,536 bins and the subcarrier runs at 3 GBd. The core clock
+``fdeq_part`` and the spine logic between them. The released build has
+P = 6, so a block is N = 1,536 bins and the subcarrier runs at 3 GBd. The
+full-rate build ``fdeq_top_p8`` has P = 8 (N = 2,048, 4 GBd) with the same
+partition, and section "The P = 8 top" gives where it differs. Everything
+before that section is the P = 6 build. The core clock
 ``clk`` runs at 1.0 GHz and the fabric clock ``hclk`` at 400 MHz. The block
 is built on ASAP7 and routes signals up to M7, with M8 and M9 for power.
 Ports, registers and stream timing are specified in document "Interface",
@@ -17,8 +20,9 @@ is the one to refresh after a new run.
 Levels and views
 ----------------
 
-``make handoff`` copies the views of both levels into ``build/handoff``, one
-folder a level, and writes ``MANIFEST.txt`` beside them. The top's GDS
+``make handoff`` copies the views of every level (``fdeq_part``,
+``fdeq_top`` and ``fdeq_top_p8``) into ``build/handoff``, one folder a level,
+and writes ``MANIFEST.txt`` beside them. The top's GDS
 already holds the partitions' layout, but its netlist only instantiates
 ``fdeq_part`` six times, so a flat netlist or flat timing needs the
 partition's netlist and SPEF as well.
@@ -67,10 +71,13 @@ partition's netlist and SPEF as well.
    * - SDC
      - ``fdeq_part_func.sdc``, ``fdeq_part_shift.sdc``
      - ``fdeq_top_func.sdc``, ``fdeq_top_shift.sdc``
-     - The sign-off SDCs. They source ``sdc.tcl`` of the installed
-       ``signoff`` command for ``at_mean_arrival``, which sets every port
-       delay against the level's mean register clock arrival. A tool
-       without that file cannot read them as they are.
+     - Written from the final database with the tree built
+       (``scripts/handoff_sdc.tcl``): the mode's sign-off SDC is read with
+       propagated clocks and written back, so every port delay stands as a
+       number against its reference register pin, and the file names no
+       file of the sign-off command. ``make handoff`` then reads each
+       level's views together in a fresh timing session and fails on any
+       error or unconstrained endpoint.
    * - Manifest
      - ``MANIFEST.txt``, for both levels
      -
@@ -577,3 +584,241 @@ listed as pending with its figure.
 - The top's Liberty views were written from the top's flow SDC, which
   drives every input, the clock pins too, with BUFx2_ASAP7_75t_R, so their
   arcs include that driver.
+
+The P = 8 top
+-------------
+
+``fdeq_top_p8`` is ``fdeq_top`` with eight partitions under a wrapper of its
+own name. It reads the same partition views, and it uses the same SDCs,
+locked limits, clocks, modes and port budgets as ``fdeq_top``. Its ports are
+those of ``fdeq_top`` at the widths of P = 8, and every latency is the same
+as at P = 6. Document "Interface", section "What depends on P", lists the
+widths, the lane map, N, the partitions that a host command can address and
+the scan chains. The floorplan, spine, clock trunk and power grid are derived
+in the design plan, section "Derivative at P = 8".
+
+``make handoff`` writes its views like those of ``fdeq_top``, named
+``fdeq_top_p8.*`` in ``build/handoff/fdeq_top_p8``, in the same manifest. Its
+netlist instantiates ``fdeq_part`` eight times.
+
+The die is 586.512 x 321.3 um: two rows of four partitions round a 40.5 um
+spine, with 9.744 um channels. The die centre (x = 293.256 um) lies in the
+middle of the channel between columns 1 and 2, so the south pins, the clock
+entry and the rise to the spine use that channel. There is no choice between
+two channels as at P = 6.
+
+Pins and budgets at P = 8
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 10 20 24
+
+   * - Edge
+     - Ports
+     - Clock
+     - Budget (max, min)
+     - Pins and places
+   * - west, on M4 within the spine (y = 140.4 to 180.9 um)
+     - ``bin_in_valid``, ``bin_in_first``, ``bin_in_data[255:0]``
+     - clk
+     - input 400 ps, 0
+     - 258 of 421
+   * - east, on M4 within the spine
+     - ``fold_out_valid``, ``fold_out_first``, ``fold_out_data[159:0]``
+     - clk
+     - output 400 ps, 0
+     - 228 of 421, with the error pins
+   * - east
+     - ``err_in_valid``, ``err_in_first``, ``err_in_data[63:0]``
+     - clk
+     - input 500 ps, 0
+     -
+   * - south, mouth of the centre channel (x = 288.884 to 297.628 um), M3 and
+       M5
+     - AHB-Lite inputs and outputs, as at P = 6
+     - hclk
+     - input and output 1.125 ns, 0
+     - 170 of 212, all south pins
+   * - south
+     - ``clk``, ``hclk``
+     -
+     - clock pins
+     -
+   * - south
+     - ``rst_n``, ``hresetn``
+     - none
+     - 1.0 ns to the reset synchronizers, no removal check
+     -
+   * - south
+     - ``scan_en``
+     - none
+     - held constant in each mode
+     -
+   * - south
+     - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - clk, hclk (chain 35)
+     - input and output 4 ns, 0, in shift mode, untimed in func
+     -
+   * - north
+     - none
+     -
+     -
+     -
+
+The budgets are those of the P = 6 build and count from the same reference,
+the mean clock arrival over the top's registers of that clock. The places are
+those at every second track, as in the design plan, and the pin placer orders
+the pins within each region. The south pins of the last build stand at
+170 pins (93 on M5, 77 on M3) at x = 288.5 to 297.4 um (read from the final
+database of the run record "Release 2.0 candidate build").
+
+Clocks at P = 8
+~~~~~~~~~~~~~~~
+
+The clocks, periods and crossings are those of section "Clocks". Both clocks
+enter in the mouth of the centre channel. clk rises in that channel to a root
+at the spine centre and runs as a balanced trunk along the spine to one tap
+pair at each column centre, 9 buffers and about 383 um from the pin to every
+tap. One tap of a column drives the tree of the column's spine registers and
+clock gates, and the other drives the column's two partition clk pins
+directly. After the tree, buffers in front of every register tap (7 in this
+build, the same in each column) bring the top's registers level with the
+partitions' registers, which lie the partition's internal latency behind its
+pin; the balance step of the P = 6 build then runs as before. hclk keeps the
+tree builder's tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 24 18
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - clk insertion delay, top's registers
+     - 693.8 ps
+     - 417.9 ps
+     -
+   * - hclk insertion delay, top's registers
+     - 269.7 ps
+     - 164.5 ps
+     -
+   * - clk arrival at the eight partition clk pins
+     - 423.2 to 434.5 ps
+     - 255.2 to 263.6 ps
+     -
+   * - skew between partitions (spread of their mean register arrivals)
+     - 11.3 ps (-12.8 to -1.5 ps from the top's mean)
+     - 8.4 ps (-2.4 to +6.0 ps from the top's mean)
+     -
+   * - port register skew, top, clk
+     - 25.5 ps
+     - 17.5 ps
+     - 50 ps
+   * - port register skew, top, hclk
+     - 73.0 ps
+     - 45.7 ps
+     - 125 ps
+   * - clock slew at TT
+     - 52.02 ps
+     -
+     - 60 ps
+   * - flat timing across the hierarchy, both modes
+     - setup -6.31 ps (functional mode, fails)
+     - hold +13.02 ps
+     - 0
+
+The figures come from the run record "Release 2.0 candidate build": the
+sign-off report of ``fdeq_top_p8`` (clocks), ``make p8-clock`` on its
+parasitics, and ``make check-flat-timing-fdeq_top_p8``. Flat timing fails
+setup in functional mode at SS by 6.31 ps on the east output register of
+``fold_out_data[2]``: that register sits near column 0, about 500 um from
+its east edge pin, and the flat session times the output budget from a
+reference register inside a partition, 16 ps earlier than the top's own
+mean, where the top's sign-off, which times it from the top's mean, keeps
++8.1 ps. Hold and every other mode and corner pass.
+
+Power at P = 8
+~~~~~~~~~~~~~~
+
+The supply pins, the grid and the bump assumption are those of section
+"Power", over the wider die. The bump lattice keeps its 40 um pitch a rail,
+which gives more sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - First site (x, y)
+     - Pitch in x and y
+     - Sites
+     - Source points
+   * - VDD
+     - 13.937, 13.937 um
+     - 40 um
+     - 15 x 8
+     - 360
+   * - VSS
+     - 33.937, 33.937 um
+     - 40 um
+     - 14 x 8
+     - 336
+
+The sites are written into the ``[power]`` table of
+``signoff/fdeq_top_p8.toml`` by ``scripts/power_sources.py``. The top's
+share of the drop stays 2.5% (17.5 mV). The eight partitions hold 176 SRAMs,
+counted at about 4.8 mW each in the sign-off drop analysis as at P = 6. The
+design plan expects the drop near that of the P = 6 build, because the power
+density and the load on each bump site stay about the same. The measured drop is
+1.79% on VDD and 1.78% on VSS (12.5 mV each) and the workload power
+1,020.1 mW, both estimates, from the sign-off ir and power checks of the run
+record "Release 2.0 candidate build".
+
+Scan at P = 8
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chain
+     - Clock
+     - Flops
+   * - ``scan_in[4q+k]``, ``scan_out[4q+k]``, q = 0 to 7, k = 0 to 3
+     - chain k of partition q
+     - clk
+     - 1,257, output inverted
+   * - ``scan_in[32]`` to ``scan_in[34]``, ``scan_out[32]`` to ``scan_out[34]``
+     - top chains 0 to 2
+     - clk
+     - 906, 907 and 907
+   * - ``scan_in[35]``, ``scan_out[35]``
+     - top chain 3
+     - hclk
+     - 173
+
+The shift rules of section "Scan" apply unchanged. The scan flush of all 36
+chains passes: ``make check-scan-plan-fdeq_top_p8`` flushed all 36 chains,
+43,117 of 43,117 scan flops on a chain, in the planned order and clocks
+(38 passed, 0 failed).
+
+Open at P = 8
+~~~~~~~~~~~~~
+
+- ``fdeq_top_p8`` is not signed off: its sign-off run ends in SIGNOFF FAIL
+  with 27 checks passed and two failed. electrical: two AHB read data nets
+  between repeaters in the centre channel, routed on M2 and M3, read 398.9
+  and 390.3 ps of slew at SS against 320 ps (the first build had three up to
+  582 ps, before the variant split nets at 80 um). drc: the tool row below.
+- Flat timing across the P = 8 hierarchy fails setup in functional mode at SS
+  by 6.31 ps (three paths, TNS -17.78 ps), on the output budget of
+  ``fold_out_data[2]``; its east output register was placed near column 0.
+- DRC at the top shows the same tool row as ``fdeq_top``: 18,589 M4.W.3
+  markers on 390 of 1,947 windows, and ``make check-sram-rails-fdeq_top_p8``
+  puts every one of them on the M4 supply rails of the 22 SRAMs in each of
+  the 8 partitions. It has its own pending row.
+- ``fdeq_top_p8`` has not been built by one ``make signoff``, and no release
+  run has been made on it.
+- As at P = 6, every figure that involves an SRAM rests on its typical-only
+  views, and the drop counts each SRAM at about 4.8 mW.

@@ -18,9 +18,11 @@ The block is built from P identical hardened partitions (``fdeq_part``) under
 a top (``fdeq_top``), on ASAP7 at 1.0 GHz. Each partition owns 256 bins of
 every block, one a cycle, with their taps and history. The top carries the
 lanes along a central spine, sums the partial rotation gradients, owns the
-matrix and holds the AHB-Lite slave. This build has P = 6 (section
+matrix and holds the AHB-Lite slave. The released build has P = 6 (section
 "Partition count"), so a block is N = 256 P = 1,536 bins and the subcarrier
-runs at P/2 = 3 GBd. Ports, registers, the bin order and the arithmetic are
+runs at P/2 = 3 GBd. The derivative ``fdeq_top_p8`` has P = 8 (N = 2,048,
+4 GBd) with the same partition, and section "Derivative at P = 8" gives
+where it differs. Ports, registers, the bin order and the arithmetic are
 specified in the interface specification and are not repeated here.
 
 Data flow
@@ -841,7 +843,9 @@ arrival, clock slew within 60 ps at TT, and setup and hold across the
 hierarchy in both modes at both corners. The builder's trees with the two
 steps above meet every one of these in the seventh and eighth passes, and
 the builder already roots the partitions' tree at the spine centre. A trunk
-would only even out the partitions among themselves, which no check needs.
+would only even out the partitions among themselves, which no check needs at
+P = 6. The P = 8 die is a third wider, and its build has a trunk (section
+"Derivative at P = 8").
 
 Partition count
 ---------------
@@ -878,8 +882,8 @@ it was reworked for 1 GHz, gave 68,049 cells with its macros.
 
 The top was synthesized at P = 6 only, so the P = 8 total uses the same top
 count, although the top's lanes and column stages grow with P. P = 6 is the
-nearest, and this build has ``NUM_PARTITIONS`` = 6, N = 1,536 bins a block
-and 3 GBd.
+nearest, and the released build has ``NUM_PARTITIONS`` = 6, N = 1,536 bins a
+block and 3 GBd.
 
 The partition comes out at about twice the architects' estimate of 26,000
 cells. The multipliers and their adders are nearly all of it. A partition
@@ -1005,10 +1009,12 @@ Macros
   and latency").
 
 Spine reach
-  At P = 6 the column centres lie at 71.82 + 149.04 m um from the west edge.
-  The longest hop is one cycle of about 370 um: from the west input register
-  to column 2's stage, from column 0's spine register to the east output
-  register, and from the east error register to column 0's stage. The
+  At P = 6 the column centres lie at 71.28 + 147.984 m um from the west edge
+  (71.82 + 149.04 m um on the 139.32 um partition of the first seven passes).
+  The longest hop is one cycle of about 365 um (370 um then): from the west
+  input register to column 2's stage, from column 0's spine register to the
+  east output register, and from the east error register to column 0's
+  stage. The
   rotation loop's hops to and from the spine centre are at most 149 um. The
   plan of record (P = 8) had hops of about 425 um. The flat timing run at
   first placement is to check the 370 um hop. If it fails, the bin path has
@@ -1051,3 +1057,396 @@ routed partition stands above 56% at either size. From the eighth full pass
 the die is 138.24 um square (19,110 um2), under the specification's outline
 goal of 19,245 um2, and the core is 136.08 um square.
 
+
+Derivative at P = 8
+-------------------
+
+The derivative ``fdeq_top_p8`` is the full-rate tracker: eight partitions,
+N = 2,048 bins a block, 4 GBd. It is a one-module wrapper that sets
+``NUM_PARTITIONS`` = 8 on ``fdeq_top``, and it is the design top of the flow
+variant ``p8``, of its sign-off configuration and of the bench top
+``fdeq_tb_p8``. The flow takes P = 8 from the variant and never from the
+default of ``fdeq_top``, which stays 6 for the released build.
+
+What stays:
+
+- the partition as released: its RTL, scripts, 138.24 um outline and views,
+  read by both tops,
+- the top's RTL, constraints and locked limits: the same clocks, modes, port
+  budgets, IR split, routing layers and bench goals,
+- the register depth of every spine lane, so the bin latency is 12 cycles for
+  even partitions and 13 for odd ones and the rotation latency is 13, as at
+  P = 6.
+
+What depends on P at the ports (widths, lane map, N, tap access targets and
+scan chains) is listed in the interface specification, section "What depends
+on P". Inside the top, P sets the number of column stages and column sums,
+the tap request valids and the width of the response OR. The centre sum keeps
+16 + ceil(log2 P) = 19 bits at both P.
+
+Floorplan at P = 8
+~~~~~~~~~~~~~~~~~~
+
+Two rows of four partitions stand round the spine, as in section "Top
+floorplan", with the same 9.744 um channels, 2.16 um edge strips and 40.5 um
+spine. ``flow/fdeq_top/config.mk`` derives the die from P and the
+partition's abstract, and ``flow/fdeq_top/macros.tcl`` places partition 2m at
+the foot of column m and 2m+1 above the spine, mirrored.
+
+- Die width: 2 x 2.16 + 4 x 138.24 + 3 x 9.744 = 586.512 um.
+- Die height: 2 x 2.16 + 2 x 138.24 + 40.5 = 321.3 um, so the die is
+  0.188 mm2 against 0.141 mm2 at P = 6.
+- Column m starts at x = 2.16 + 147.984 m um: 2.16, 150.144, 298.128 and
+  446.112 um. The column pitch of 147.984 um is 3,083 M5 pitches, so every
+  column's pins lie on the top's tracks.
+- The south row stands at y = 2.16 um (R0), the north row at
+  y = 2.16 + 138.24 + 40.5 = 180.9 um (MX), and the spine runs from 140.4 to
+  180.9 um.
+- Column centres lie at x = 71.28 + 147.984 m um: 71.28, 219.264, 367.248 and
+  515.232 um.
+- The die centre, x = 293.256 um, is the middle of the channel between
+  columns 1 and 2 (288.384 to 298.128 um). That channel carries the south
+  pins, the clock entry and the rise to the spine centre, where the rotation
+  estimator, the AHB-Lite slave and the command engine sit. The pin script
+  takes the channel nearest the centre, which at P = 8 is this one alone.
+
+Top pins at P = 8, counted from the RTL with the method of section "Sizes and
+margins":
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Places
+     - Used
+   * - west, M4 within the 40.5 um spine
+     - 258 (bin_in_data[255:0], valid, first)
+     - 421 (843 tracks, every second)
+     - 61%
+   * - east, M4 within the spine
+     - 228 (162 out, 66 in)
+     - 421
+     - 54%
+   * - south, M3 and M5 in the 8.744 um mouth (x = 288.884 to 297.628 um)
+     - 170 (93 AHB-Lite, 4 clock and reset, 73 scan)
+     - 212 (121 on M3, 91 on M5)
+     - 80%
+
+The south mouth is 80% used against 73% at P = 6, because the scan ports grow
+from 57 to 73. The floorplan check of ``fdeq_top_p8`` checks eight
+partitions, the die, their positions and orientations, the pin sides, the
+channels and that no top cell or wire below M7 lies inside a partition.
+
+Spine pipeline at P = 8
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine has the stages of section "Top pipeline" on every lane, with one
+column stage a column. The flights get longer because the die does. A flight
+is measured from the edge register at the spine's end to a column centre, or
+from a column centre to the spine centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flight
+     - P = 6
+     - P = 8
+   * - west input register to the farthest column stage (bins)
+     - column 2, about 365 um
+     - column 3, about 513 um
+   * - farthest column spine register to the east output register (folded
+       bins)
+     - column 0, about 365 um
+     - column 0, about 513 um
+   * - east error register to the farthest column stage (errors)
+     - column 0, about 365 um
+     - column 0, about 513 um
+   * - column gradient sum to the centre sum
+     - 148 um
+     - 222 um
+   * - broadcast register to the farthest partition pin (matrix, tap
+       requests, configuration), and back for tap responses
+     - 217 um
+     - 291 um
+
+The rotation loop's flights stay within the 300 um that section "Partition
+port budgets" assumed on the top's side of a partition input. The three
+flights of about 513 um are new. At the plan's figure of about 70 ps per
+100 um of buffered wire, such a flight takes 87 + 5.13 x 70 = 446 ps from the
+clock edge, inside one cycle. We did not rely on that estimate.
+``make top-flights`` reads, from each top's final database with the
+parasitics and functional SDC of its sign-off run at SS, the worst path to
+every capturing register of a lane and reports the one whose two registers
+lie farthest apart (``scripts/flight_delay.tcl``). The placer does not keep
+the edge registers at the spine's ends, so the flights it leaves are shorter
+than the table's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane, longest flight at SS
+     - P = 6 (``make top-flights``)
+     - P = 8 (``make p8-flights``)
+   * - bins, west input register to column stage
+     - 157.2 um to column 2, 90.1 ps per 100 um of wire, 297.1 ps from the
+       clock edge, slack +624.4 ps
+     - 196.6 um to column 3, 127.3 ps per 100 um of wire, 333.6 ps from the
+       clock edge, slack +551.2 ps
+   * - folded bins, column 0 to east output register
+     - 113.2 um, 211.2 ps from the clock edge, slack +710.8 ps
+     - 26.2 um, 271.2 ps from the clock edge, slack +653.6 ps
+   * - errors, east error register to column 0's stage
+     - 125.1 um, 182.2 ps from the clock edge, slack +731.4 ps
+     - 48.4 um, 272.4 ps from the clock edge, slack +641.2 ps
+
+The wire delay counts from the launching register's output to the capturing
+register's input, hold buffers and any gate on the way included, so on the
+short folded-bin and error flights it is not a wire rate. The P = 6 bins
+flight gives 0.90 ps per um of buffered wire at SS; at that rate a 513 um
+flight would take about 155 + 513 x 0.90 = 617 ps from the clock edge with
+the slowest clock-to-output seen, inside the cycle less 30 ps of
+uncertainty and about 19 ps of setup. Every P = 8 flight meets its cycle with
+over 550 ps to spare, so no column stage moved. Both builds are those of
+the run record "Release 2.0 candidate build".
+
+A flight that does not fit one cycle keeps its register depth. Its column
+stage moves along the spine towards the edge register, until the flight is at
+most the 365 um met at P = 6, and the rest of the run to the partition pins
+comes out of the top's share of the partition's 600 ps input budget. For
+column 3's bins that puts the stage at about x = 367 um and leaves about
+148 um of wire to the column's pins.
+
+No relay is added to one column alone, and no stage is added to every lane
+of a kind:
+
+- Every partition must see its bins, its errors and the matrix at the same
+  local time. A column one cycle late puts its errors in the earlier-bin
+  slot, where they are not used, and delays its gradient, so the centre sum,
+  which loads only when every column is valid in one cycle, never loads.
+- A matrix that reaches one column a cycle later than its bins rotates a block
+  with two matrices there.
+- A stage on every lane costs one cycle in and one out, which takes the odd
+  partitions to 15 cycles of bin latency, over the bound of 14.
+
+Spine tracks at P = 8
+~~~~~~~~~~~~~~~~~~~~~
+
+We count the nets that cross the spine at the die centre, between the west
+half (columns 0 and 1) and the east half (columns 2 and 3), from the RTL and
+the register places above. Where a bus meets logic at the centre, one half's
+share is counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets at the centre cut
+     - Source in the RTL
+     - Nets
+   * - bins for columns 2 and 3, with valid and first
+     - ``fdeq_bin_lanes``: 2 x 64 + 2
+     - 130
+   * - folded bins of columns 0 and 1, with column 0's valid and first
+     - ``fdeq_fold_lanes``: 2 x 40 + 2
+     - 82
+   * - errors for columns 0 and 1, with valid and first
+     - ``fdeq_error_lanes``: 2 x 16 + 2
+     - 34
+   * - gradient sums of columns 0 and 1
+     - ``fdeq_rotation_estimator``: 2 x (8 x 17 + 1)
+     - 274
+   * - matrix broadcast
+     - 64 + 1
+     - 65
+   * - tap requests, shared fields and four partition valids
+     - ``fdeq_command_engine``: 1 + 8 + 128 + 4
+     - 141
+   * - tap responses of partitions 0 to 3, ORed at the centre
+     - ``fdeq_command_engine``: 4 x (128 + 1)
+     - 516
+   * - configuration and core reset
+     - 5 + 1
+     - 6
+   * - scan chains of partitions 0 to 3 and scan_en
+     - 4 x 8 + 1
+     - 33
+   * - total
+     -
+     - 1,281
+
+The AHB-Lite, clock and reset nets rise in the centre channel to the logic at
+the centre and do not run along the spine, so they are not counted. The top's
+own scan links and the local wiring of the centre logic come on top.
+
+The 40.5 um spine has 843 M4 tracks (48 nm) and 632 M6 tracks (64 nm), 1,475
+in all. The core grid's M6 straps take a VDD and VSS pair every 5.4 um, 8
+pairs across the spine in the P = 8 floorplan, each pair 0.672 um wide, about
+12 tracks with its spacing. That leaves about 1,380 tracks. The 1,281 nets
+need 87% of the gross tracks and 93% of those left, before local wiring. At
+P = 6 the same count gave about 920 nets, about 62% of the gross tracks, and
+the top routed with no overflow at global route.
+
+There are two ways out, and one of them must be taken before the P = 8
+floorplan is fixed:
+
+- OR the tap responses column by column towards the centre. Then 129
+  response nets cross each side, the total falls to 1,281 - 516 + 129 = 894
+  nets, 61% of the gross tracks, as at P = 6. Synthesis regroups a flat OR
+  freely, so the column order must stand in the top's RTL. That is a change of
+  both builds, and the P = 6 top is then built and signed off again on it.
+- Size the spine for the count. At the P = 6 share of about 62%, 1,281 nets need
+  about 2,050 tracks. M4 and M6 give 20.8 + 15.6 = 36.5 tracks per um of
+  spine height, so the spine grows to about 56 um and the die to about
+  337 um high. That moves every west and east pin, the bump sites and the
+  power sources, so it cannot wait for routing.
+
+The P = 8 global route (third P = 8 build, commit 9c41cb9) has no overflow
+on any layer after the router's extra iterations, with M4 at 36.9% and M6 at
+27.7% of their resources over the die. At the centre cut its guides take
+1,064 nets across the spine, 458 of them on M4 (54% of its 843 tracks) and
+245 on M6 (39% of its 632), by ``scripts/spine_cut.py``. So the spine stays
+40.5 um and the tap responses stay ORed at the centre, in both builds (run
+record "P = 8 top, spine tracks at global route").
+
+Clock at P = 8
+~~~~~~~~~~~~~~
+
+At P = 6 the partitions' mean register arrivals spread by 65.5 ps at SS
+(section "Clock structure"), and flat timing kept +7.48 ps of setup. The
+P = 8 die is a third wider, so the variant ``p8`` builds a balanced trunk of
+its own before the tree builder runs (``flow/fdeq_top/clock_trunk.tcl``). The
+trunk is buffered with BUFx12_ASAP7_75t_L, cut into equal pieces of at most
+the tree builder's buffer distance (60 um), with a buffer at the end of each.
+
+- Rise. From the clk pin in the centre channel's mouth up the channel to a
+  root at the spine centre (293.256, 160.65 um): at least 160.65 um, 3
+  buffers.
+- First branch. From the root west and east to the middle of each half
+  (x = 145.272 and 441.24 um): 147.984 um each, 3 buffers.
+- Second branch. From each half to its two column centres: 73.992 um each,
+  2 buffers.
+- Taps. At each column centre the last branch buffer drives two tap buffers.
+  The register tap is the root of the tree builder's tree for the column's
+  registers and clock gates. The partition tap drives the column's two
+  partition clk pins directly, so that every partition pin is reached through
+  the same buffers and wire.
+- Register tap delay. A partition's registers lie its internal latency
+  (257.8 ps at SS, from its slow timing view) behind its clk pin, which put
+  them 128 to 131 ps behind the top's registers in the first P = 8 build
+  (setup -17.8 ps after the tree's repair). A second build put the partitions
+  on the register tap, so that the tree builder would balance them by their
+  views' insertion delay; it left them 127 to 185 ps late, a different amount
+  in each column (setup -6.2 ps). So after the tree,
+  ``flow/fdeq_top/trunk_repair.tcl`` puts buffers in front of every column's
+  register tap, the same number in each column, until the partitions'
+  registers lie within one buffer delay (24 ps) of the top's mean arrival: 7
+  buffers in the third build, which left the partitions 1.2 to 4.2 ps ahead
+  of the mean with setup +25.5 ps and hold +38.8 ps after the tree.
+
+Every tap is reached through 9 buffers and about 383 um of trunk wire
+(160.65 + 147.984 + 73.992), so the trunk has 25 buffers: 3 in the rise, 6 in
+the first branch, 8 in the second and 8 taps, and the register taps take the
+delay buffers on top. Every clk pin of the top goes to
+the column whose centre is nearest, so the west and east edge registers join
+columns 0 and 3. The clock gate delay and the balance step of section "Clock
+structure" are kept and run after the builder, so each group, each partition
+included, is brought within half a buffer of the mean arrival of the top's
+registers. hclk has no trunk and keeps the builder's tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, P = 8, extracted
+     - SS
+     - FF
+     - Limit
+   * - clk insertion delay, top's registers
+     - 693.8 ps
+     - 417.9 ps
+     -
+   * - clk arrival at the eight partition clk pins
+     - 423.2 to 434.5 ps
+     - 255.2 to 263.6 ps
+     -
+   * - skew between partitions (spread of their mean register arrivals)
+     - 11.3 ps (-12.8 to -1.5 ps from the top's mean)
+     - 8.4 ps (-2.4 to +6.0 ps from the top's mean)
+     -
+   * - port register skew, top, clk
+     - 25.5 ps
+     - 17.5 ps
+     - 50 ps
+   * - port register skew, top, hclk
+     - 73.0 ps
+     - 45.7 ps
+     - 125 ps
+
+These come from the run record "Release 2.0 candidate build": the
+insertion delays and port register skews from ``fdeq_top_p8``'s sign-off
+report (clocks), the partition pins and the skew between partitions from
+``make p8-clock`` on that run's parasitics. At P = 6 the same measurement
+gives a skew between partitions of 45.9 ps at SS and 34.3 ps at FF.
+
+Power at P = 8
+~~~~~~~~~~~~~~
+
+The grid is the top's grid of section "Power grid" (``flow/fdeq_top/pdn.tcl``),
+laid over the wider die: M7 straps of 0.544 um on a 2.7 um pitch dropping onto
+every partition's M6 pins, and the M8 and M9 mesh of 2 um straps on a 40/7 um
+pitch. The bump lattice keeps its 40 um pitch a rail, so the sites of
+``signoff/fdeq_top_p8.toml`` (from ``scripts/power_sources.py``) grow with
+the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Sites, P = 6
+     - Sites, P = 8
+     - Source points, P = 8
+   * - VDD
+     - 11 x 8
+     - 15 x 8 (x = 13.937 to 573.937 um)
+     - 360
+   * - VSS
+     - 11 x 8
+     - 14 x 8 (x = 33.937 to 553.937 um)
+     - 336
+
+The VSS lattice sits half a pitch from the VDD lattice, so its fifteenth
+column would fall at x = 593.937 um, outside the die. The load grows with the
+die. Scaling the P = 6 workload power (763.8 mW over 0.141 mm2, eighth pass,
+an estimate) by 8/6 gives about 1.02 W over 0.188 mm2, the same 5.4 W/mm2.
+Each VDD site then feeds about 8.5 mW, against 8.7 mW at P = 6, so we expect
+the top's drop near the 1.79% of the P = 6 build and within its 2.5%
+(17.5 mV). The counted SRAMs rise to 176 macros (352 mW at 2 mW each). The
+drop is 1.79% on VDD and 1.78% on VSS (12.5 mV each), from the sign-off
+ir check of the run record "Release 2.0 candidate build", an estimate.
+
+Scan at P = 8
+~~~~~~~~~~~~~
+
+The top has 36 chains: 4 in each of the eight partitions (scan_in and
+scan_out bits 4q to 4q+3, 1,257 flops each, as released) and the top's own 4,
+chains 32 to 34 on clk and chain 35 on hclk. The constraints find the hclk
+chain as the last scan port, so the same SDCs serve both tops. The top's own
+chains hold 906, 907, 907 (clk) and 173 (hclk) flops, and the scan flush
+covers all 36 chains (``make check-scan-plan-fdeq_top_p8``: 43,117 of 43,117
+scan flops on a chain, 38 passed, 0 failed).
+
+Open at P = 8
+~~~~~~~~~~~~~
+
+- The sign-off verdict of ``fdeq_top_p8``: SIGNOFF FAIL on electrical (two
+  AHB read data nets in the centre channel at 398.9 and 390.3 ps of slew at
+  SS against 320 ps, routed on M2 and M3 between repeaters about 150 um
+  apart) and on drc (the M4.W.3 tool row, all 18,589 markers on SRAM rails).
+  The fix still to be made is a flow step that keeps repeaters in the centre
+  channel for the nets that rise in it, or a routing ECO that buffers a net
+  over its slew limit on the routed database.
+- Flat timing at SS misses setup by 6.31 ps on the output budget of
+  ``fold_out_data[2]``, whose east output register the placer left near
+  column 0. The edge registers of the spine are not held at its ends in
+  either build; at P = 8 that needs a placement rule.
+- Setup at SS is +5.3 ps after the routed repair, which swapped 46 cells to a
+  faster threshold voltage from -33.5 ps after routing.

@@ -1,8 +1,9 @@
 P = 8 top, clock trunk and register tap delay
 =============================================
 
-Three builds of the P = 8 top (flow variant ``p8``) through the clock tree,
-each from the same placed database: the released partition's views, 8
+Four builds of the P = 8 top (flow variant ``p8``) through the clock tree,
+the first three from the same placed database and the fourth from a new
+placement: the released partition's views, 8
 partitions in two rows of four round a 40.5 um spine, die 586.512 x 321.3 um.
 Figures are those that the flow's balance step and repair print
 (``build/flow/p8-cts.log``): SS, placement parasitics with clock wires
@@ -39,6 +40,12 @@ each partition's registers (its clk pin plus its internal latency of
      - +25.5
      - +38.8
      - 0
+   * - 4 (commit 214114d)
+     - as 3, trunk nets named apart from their buffers, nets split at 80 um
+     - 7 buffers on each tap; +0.5 ps (-1.0 to +2.0) before the repair
+     - +19.6
+     - +37.5
+     - 0
 
 Build 1. The trunk reached every column tap through the same 9 buffers and
 about 383 um of wire, but the partitions' registers sat a whole internal
@@ -64,6 +71,13 @@ column, then runs the flow's repair::
     worst slack max 25.5
     worst slack min 38.8
     tns max 0.0
+
+Build 4 is the build that was routed and signed off (run record "Release
+2.0 candidate build"). There, from the sign-off parasitics
+(``make p8-clock``), the partitions' mean register arrivals lie -12.8 to
+-1.5 ps from the top's mean at SS (skew between partitions 11.3 ps) and -2.4
+to +6.0 ps at FF (8.4 ps), against -25.7 to +20.2 ps (45.9 ps) and -5.8 to
++28.5 ps (34.3 ps) for the P = 6 top of the same run record.
 
 The spread of the eight partitions is 3.0 ps in build 3 (about 3 ps in build 1,
 58 ps in build 2). The register taps' delay is a flow step of the variant

@@ -270,3 +270,33 @@ ones in the final report. The DRC column gives the detailed router's count.
      - 0
      - 0 (router)
      - 139,247 um2 core
+   * - ``p8_clock_trunk``
+     - top, P = 8
+     - DR-15 RTL under the wrapper fdeq_top_p8
+     - clock tree, four builds of the trunk
+     - +25.5 (build 3), +19.6 (build 4), tree stage
+     - 0
+     - +38.8, +37.5 (tree stage)
+     - not run
+     - not run
+     - die 586.512 x 321.3 um
+   * - ``p8_spine_tracks``
+     - top, P = 8
+     - DR-15 RTL under the wrapper fdeq_top_p8
+     - global route
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - die 586.512 x 321.3 um
+   * - ``release2_candidate``
+     - partition, top P = 6, top P = 8
+     - DR-15 RTL; 25,104 cells at the end at P = 8
+     - all three levels to GDS and sign-off, stage by stage
+     - +5.3 (P = 8 sign-off, SS)
+     - 0
+     - +31.3 (P = 8 sign-off, FF)
+     - 0
+     - 0 (router)
+     - die 586.512 x 321.3 um at P = 8

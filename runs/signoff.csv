@@ -30,3 +30,19 @@ fdeq_top,setup_slack_ns,0.014674
 fdeq_top,synth_cells,11808
 fdeq_top,timed_endpoints,13216
 fdeq_top,wire_length_um,422241
+fdeq_top_p8,bench_bin_latency_cycles,13
+fdeq_top_p8,bench_block_interval_cycles,256
+fdeq_top_p8,bench_rotation_latency_cycles,13
+fdeq_top_p8,cell_area_um2,3762.4
+fdeq_top_p8,core_area_um2,186484
+fdeq_top_p8,die_area_um2,188446
+fdeq_top_p8,excepted_endpoints,1768
+fdeq_top_p8,exceptions,16
+fdeq_top_p8,hold_slack_ns,0.031265
+fdeq_top_p8,max_delays_ns,1
+fdeq_top_p8,period_ns,1
+fdeq_top_p8,power_mw,1020.08
+fdeq_top_p8,setup_slack_ns,0.005292
+fdeq_top_p8,synth_cells,12863
+fdeq_top_p8,timed_endpoints,16258
+fdeq_top_p8,wire_length_um,631834

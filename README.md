@@ -8,136 +8,169 @@ block comes back two blocks later and adapts the taps (block LMS) and the
 matrix. The tap memories are rebanked from the withdrawn fakeram7_128x64 onto
 fakeram7_64x28. The block is built on ASAP7 at 1.0 GHz as P = 6 hardened
 partitions (`fdeq_part`) under a top (`fdeq_top`), N = 1,536 bins at 3 GBd.
+The derivative `fdeq_top_p8` is the same partition eight times under the
+same top RTL (N = 2,048 at 4 GBd), in two rows of four round the spine.
 
-<img src="runs/fdeq_top_routed.png" width="420" alt="Routed top">
+<img src="runs/fdeq_top_routed.png" width="380" alt="Routed top, P = 6"> <img src="runs/fdeq_top_p8_routed.png" width="460" alt="Routed top, P = 8">
 
-The routed top of the ninth full pass (`make images`): six partitions in two
-rows round the spine, with the channels between them.
+The routed tops (`make images`): `fdeq_top` with six partitions and
+`fdeq_top_p8` with eight, each in two rows round the spine, with the
+channels between them.
 
-The partition is signed off on the specification's outline: one
-`make signoff` from an empty build folder ends the partition's sign-off run
-in SIGNOFF PASS with 28 checks passed, on a die of 138.24 x 138.24 um
-(19,110 um2, goal at most 19,245 um2), and its release run
-(`signoff run --release`) passes too. The top is not signed off: the same
-run ends the top in SIGNOFF OPEN with one open check, drc, which is the tool
-row listed in signoff/pending (11,248 M4.W.3 markers, every one on an SRAM
-supply rail inside a partition by the project's own check). Every other
-check of the top passes, and so do flat timing across the hierarchy, the
-project's own checks and the scan flush of both levels
-(runs/ninth_full_pass.rst).
+The partition is signed off on the specification's outline: its sign-off
+run ends in SIGNOFF PASS with 29 checks passed, on a die of 138.24 x
+138.24 um (19,110 um2, goal at most 19,245 um2). `fdeq_top` is not signed
+off: its run ends in SIGNOFF OPEN with one open check, drc, which is the
+tool row listed in signoff/pending (11,248 M4.W.3 markers, every one on an
+SRAM supply rail inside a partition by the project's own check).
+`fdeq_top_p8` is not signed off: its run ends in SIGNOFF FAIL with 27 checks
+passed and two failed, electrical (two nets over the slew limit) and drc
+(the same tool row as `fdeq_top`, with a pending row of its own). Flat
+timing across the hierarchy passes at P = 6 and misses by 6.31 ps at P = 8;
+the other project checks and the scan flush pass at both tops.
+Release 2.0 is not made: no single `make signoff` from an empty build folder
+has yet built all three levels at one commit.
 
 ## Targets and results
 
-Figures come from the ninth full pass (runs/ninth_full_pass.rst): one
-`make -j2 signoff NUM_CORES=11 SIGNOFF_PART_JOBS=4 SIGNOFF_TOP_JOBS=14` in a
-fresh clone of commit cc2a25e with an empty build folder, run to its end in
-1 h 58 min with nothing rebuilt or rerun by hand. Both levels came out
-identical to the eighth pass's final builds, figure for figure. Later
-commits change only documents, run records, Makefile comments and the
-stand-alone bench script (`tb/run_bench.sh`), which `make signoff` does not
-use. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and
-10 ps hold uncertainty, propagated clocks and extracted parasitics. Paths
-through the SRAMs rest on their typical-only views and are estimates, as
-are power and IR drop.
+The partition and `fdeq_top` figures come from this session's build of
+them (run record "Release 2.0 candidate build"), from an empty build folder
+with the flow inputs of commit cc2a25e; both came out equal to the ninth
+full pass (run record "Ninth full pass") figure for figure. The `fdeq_top_p8`
+figures come from its build at commit 214114d (flow variant p8, 6 threads)
+in the same folder and its sign-off run there. None of the three was built
+by one `make signoff`. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV,
+30 ps setup and 10 ps hold uncertainty, propagated clocks and extracted
+parasitics. Paths through the SRAMs rest on their typical-only views and are
+estimates, as are power and IR drop.
 
-| Target | Limit | Partition | Top | Source |
-|---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS: 28 checks passed | OPEN: drc (tool row); 28 checks passed | `signoff run` of each level |
-| Partition outline | die area at most 19,245 um2 | 19,110 um2 (138.24 um square) | | sign-off goals |
-| Setup, SS and FF, extracted | slack >= 0 | +7.5 ps (SS) | +14.7 ps (SS) | sign-off slack |
-| Hold, SS and FF, extracted | slack >= 0 | +9.1 ps (FF) | +26.7 ps (FF) | sign-off slack |
-| Setup and hold after global route | slack >= 0 | +10.3 ps, +20.0 ps, no overflow | +25.0 ps, +24.5 ps, no overflow | flow logs |
-| Detailed routing | no violation | 0 | 0 | sign-off routing |
-| DRC, LVS | stock-block classes only | drc pass on 40 sampled windows, lvs pass | drc OPEN: 11,248 M4.W.3 markers, no other rule; lvs pass | sign-off drc, lvs; check-sram-rails |
-| Slew, capacitance | Liberty and SDC limits | met (worst slew 295.4 ps at SS) | met (worst slew 310.6 ps at SS) | sign-off electrical |
-| Clock slew at TT | at most 60 ps | 51.84 ps | 44.76 ps | sign-off clocks |
-| Port register skew | 50 ps (5%) | 38.3 ps | 23.6 ps (clk), 51.3 ps of 125 (hclk) | sign-off clocks |
-| Static IR drop (estimate) | 0.5% partition, 2.5% top | 0.30% | 1.79% | sign-off ir |
-| Block interval | 256 cycles | | 256 | bench workload run (sign-off bench) |
-| Bin latency | at most 14 cycles, the same before and after the rebank | | 13 (12 for even partitions); 13 with the old map | bench, latency figures, check-rebank-latency |
-| Rotation latency | at most 16 cycles | | 13 | bench, latency figures |
-| SLVT share | at most 25% | 9.1% of 57,122 cells | 11.5% of 18,961 cells | level figures on the final databases |
-| Partition utilization | 56% | 56.50% placed, 60.04% final (cells, taps and macros over the core) | | level figures |
-| Channels between partitions | at most 10 um | | 9.74 um, all four | level figures |
-| Top wiring inside a partition | none below M7 | | none, in all six outlines | level figures |
-| fakeram7_128x64 in a netlist | none | none | none | level figures |
-| Scan flush | every chain | 5 passed (4 chains, 5,028 flops) | 29 passed (28 chains, 32,586 flops) | scripts/scan_flush.py on the final netlists |
-| Flat timing across the hierarchy | slack >= 0 | | 47 passed: setup +7.48 ps at SS, hold +13.02 ps at FF (functional and shift) | scripts/checks/flat_timing.py |
-| Cells after synthesis | | 52,664 | 11,808 of its own | sign-off size |
+| Target | Limit | Partition | Top, P = 6 | Top, P = 8 | Source |
+|---|---|---|---|---|---|
+| Whole sign-off run | SIGNOFF PASS | PASS: 29 checks passed | OPEN: drc (tool row); 29 checks passed | FAIL: electrical, drc (tool row); 27 checks passed | `signoff run` of each level |
+| Partition outline | die area at most 19,245 um2 | 19,110 um2 (138.24 um square) | | | sign-off goals |
+| Die | | | 438.528 x 321.3 um | 586.512 x 321.3 um | floorplan |
+| Setup, SS and FF, extracted | slack >= 0 | +7.5 ps (SS) | +14.7 ps (SS) | +5.3 ps (SS) | sign-off slack |
+| Hold, SS and FF, extracted | slack >= 0 | +9.1 ps (FF) | +26.7 ps (FF) | +31.3 ps (FF) | sign-off slack |
+| Detailed routing | no violation | 0 | 0 | 0 | sign-off routing |
+| DRC, LVS | stock-block classes only | drc pass, lvs pass | drc OPEN: 11,248 M4.W.3 markers, no other rule; lvs pass | drc: 18,589 M4.W.3 markers, all on SRAM rails, no other rule; lvs pass | sign-off drc, lvs; check-sram-rails |
+| Slew, capacitance | Liberty and SDC limits | met (worst slew 295.4 ps at SS) | met (worst slew 310.6 ps at SS) | **missed**: 2 pins over, 398.9 and 390.3 ps at SS against 320 | sign-off electrical |
+| Clock slew at TT | at most 60 ps | 51.84 ps | 44.76 ps | 52.02 ps | sign-off clocks |
+| Port register skew | 50 ps (5%) | 38.3 ps | 23.6 ps (clk), 51.3 ps of 125 (hclk) | 25.5 ps (clk), 73.0 ps of 125 (hclk) | sign-off clocks |
+| Partitions' mean register arrival against the top's mean (SS) | | | -25.7 to +20.2 ps | -12.8 to -1.5 ps (skew between partitions 11.3 ps) | make top-clock, p8-clock |
+| Static IR drop (estimate) | 0.5% partition, 2.5% top | 0.30% | 1.79% | 1.79% | sign-off ir |
+| Block interval | 256 cycles | | 256 | 256 | sign-off bench |
+| Bin latency | at most 14 cycles, the same before and after the rebank | | 13 (12 for even partitions); 13 with the old map | 13; 13 with the old map | bench, latency figures, check-rebank-latency |
+| Rotation latency | at most 16 cycles | | 13 | 13 | bench, latency figures |
+| SLVT share | at most 25% | 9.1% of 57,122 cells | 11.5% of 18,961 cells | 10.4% of 25,104 cells | level figures on the final databases |
+| Partition utilization | 56% | 56.50% placed, 60.04% final (cells, taps and macros over the core) | | | level figures |
+| Channels between partitions | at most 10 um | | 9.74 um, all four | 9.74 um, all six | level figures |
+| Top wiring inside a partition | none below M7 | | none, in all six outlines | none, in all eight outlines | level figures, floorplan check |
+| fakeram7_128x64 in a netlist | none | none | none | none | level figures |
+| Scan flush | every chain | 5 passed (4 chains, 5,028 flops) | 30 passed (28 chains, 32,586 flops, chain plan) | 38 passed (36 chains, 43,117 flops, chain plan) | scripts/scan_flush.py on the final netlists |
+| Flat timing across the hierarchy | slack >= 0 | | 47 passed: setup +7.48 ps at SS, hold +13.02 ps at FF (functional and shift) | **missed**: 46 passed, 1 failed: setup -6.31 ps at SS (func); hold +13.02 ps at FF | scripts/checks/flat_timing.py |
+| Longest spine flight (bins), SS | one cycle | | 157.2 um, 90.1 ps per 100 um of wire, 297.1 ps from the clock edge, slack +624.4 ps | 196.6 um, 127.3 ps per 100 um of wire, 333.6 ps from the clock edge, slack +551.2 ps | make top-flights, p8-flights |
+| Hand-off views in a fresh timing session | no error, no unconstrained endpoint | passed | passed | passed (268 items for the three levels) | make handoff |
+| Cells after synthesis | | 52,664 | 11,808 of its own | 12,863 of its own | sign-off size |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification (doc/interface.rst), the design plan, the review table
-  (DR-1 to DR-19, none open), the rebank note with its bit check
-  (scripts/check_rebank.py) and the integration notes.
+- The specification ("Interface", with its new section "What depends on P"), the
+  design plan with the derivative's floorplan, spine, track count, clock,
+  power and scan sections, the review table (DR-1 to DR-23, none open), the
+  rebank note with its bit check (scripts/check_rebank.py) and the
+  integration notes with the P = 8 top.
 - The reference model (model/), cycle-exact at the top ports, and the
   top-level bench, written apart from the RTL. Its twelve runs pass
-  bit-exact against the model's cases. Coverage is 100% in the partition
-  and 99.5% of lines and 99.0% of branches at the top, and CI checks it.
-- Review finding DR-15: the bench run `error_timing` breaks the error
-  source's frame timing in every way a source can. The frozen RTL failed it
-  on an error block that starts an odd number of cycles early into an error
-  block in use, which updated the other partition's taps, and the RTL now
-  ends the error block in use at an `err_in_first` in a later bin's cycle
-  (design plan, section "RTL freeze"). DR-19 is an input rule of the
-  specification, with the defined outcome kept for a stream that breaks it.
-- A pair whose error is present in one of its two cycles only: each
-  partition ends its use of the error block at its own missing error bin,
-  as the specification says, in the RTL and now in the model too. The bench
-  run `flags` drives such pairs (blocks 44 to 53), in either cycle and at
-  pairs 0 and 127;
-  its expected lines differ from those of the model's earlier rule (both
-  errors dropped), on which the RTL fails the run.
+  bit-exact against the model's cases at P = 6 and at P = 8 (cases at
+  N = 2,048 in tests/cases/p8, from the same generator). The bench tops
+  `fdeq_tb` and `fdeq_tb_p8` share one body, so the design stands as dut in
+  both. The rotation run fails unless every partition takes up a new matrix
+  in the same block, and the tap runs read back every partition at P = 8.
+  Coverage is 100% in the partition, 99.5% of lines and 99.0% of branches at
+  both tops, and CI checks all three.
+- Mutants: the sign-off mutant check passes at every level. The partition
+  catches every mutant of its main set and 19 of 20 control mutants, the top
+  29 of 30 and every control mutant, and `fdeq_top_p8` 30 of 30 and 20 of 20.
+  The partition's 107 and the top's 19 are answered by a proof
+  (`make check-weighted-load-proof`): every read of the weighted error comes
+  one cycle after its load, or two cycles after it with no error use, block
+  start or reset between. That the register's inputs cannot change without
+  one of those three is read from the RTL, not proved. The top's 111 is
+  proved redundant (`make check-tap-init-proof`). The one survivor of the
+  P = 8 set's first draw (the tap access's update write stuck at 1) is
+  caught by a host write added to the P = 8 tap_traffic case.
 - The partition on the 56% outline: 138.24 um square, SIGNOFF PASS, with
   setup +7.5 ps, hold +9.1 ps, clock slew 51.84 ps at TT, port register
   skew 38.3 ps and IR drop 0.30%. Its abstract obstructs the whole outline
-  on M1 to M6, so the top routes nothing inside it below M7.
-- The top: setup +14.7 ps, hold +26.7 ps, no pin over a slew or load limit,
-  port register skew 23.6 ps, clock slew 44.76 ps, IR drop 1.79%, routing
-  and lvs clean, levels passed. The south pins stand in the mouth of the
-  west middle channel, and the strips between the partitions and the die
-  edge carry routing obstructions on M2 to M5, so the long scan and spine
-  nets run in the channels, the spine or on M6.
-- Flat timing across the hierarchy passes in both modes at both corners.
-- One `make signoff` from an empty build folder at one commit (cc2a25e)
-  builds both levels, runs the sign-off command on each, writes the
-  hand-off views and runs every project check and the scan flush, in 1 h
-  58 min on this machine, with the verdicts above.
-- Scan chains are ordered along the clock tree at the tree stage, which cut
-  the buffers on the partition's scan links from 3,782 (385.5 um2) to 3,001
-  (306.6 um2), and both levels' chains are flushed by the project's own
-  simulation.
-- The bin latency is the same before and after the rebank: the old map,
-  built with a simulation model of the withdrawn shape, passes every bench
-  case and prints 13 cycles, as the rebanked design does (doc/rebank.rst).
-- `make signoff` writes the hand-off views of both levels with a manifest.
-- Mutants: the sign-off mutant check passes at both levels. The partition
-  catches every mutant of its main set and 19 of 20 control mutants, and
-  the top 29 of 30 and every control mutant. The partition's 110, a
-  survivor of the seventh pass, is now caught by a partition checked on its
-  own ports in the bench. The partition's 107 ('weighted_load' stuck at 1)
-  and the top's 19 (the back rotation's error gate with its test enable
-  inverted, which acts the same in functional mode) are answered by a proof
-  (`make check-weighted-load-proof`): every read of the weighted error comes
-  one cycle after its load, or two cycles after it with no error use,
-  block start or reset between. That the register's inputs cannot change
-  without one of those three is read from the RTL, not proved. The top's
-  111, a survivor of earlier draws, is proved redundant
-  (`make check-tap-init-proof`).
+  on M1 to M6, so the tops route nothing inside it below M7.
+- `fdeq_top`: setup +14.7 ps, hold +26.7 ps, no pin over a slew or load
+  limit, port register skew 23.6 ps, clock slew 44.76 ps, IR drop 1.79%,
+  routing and lvs clean, levels passed, flat timing passed in both modes at
+  both corners.
+- The P = 8 floorplan: eight partitions in two rows of four, 9.744 um
+  channels, die 586.512 x 321.3 um, the south pins, clk and hclk in the
+  centre channel on the die centre. Its floorplan check (eight partitions,
+  positions, pin sides, channels, centre channel, clock entry, no top cell
+  or wire below M7 inside a partition) passes on the final top.
+- The P = 8 spine: its global route has no overflow on any layer with the
+  40.5 um spine, and 1,064 nets cross its centre cut (M4 at 54% of its
+  tracks there), so the spine and the centre OR of the tap responses stay
+  (design review, DR-22). The register depth of every lane is that of P = 6,
+  and the latencies are 12/13, 13 and 13 cycles at both P. The longest P = 6
+  flight runs at 0.90 ps per um of wire at SS, and every P = 8 flight meets
+  its cycle with over 550 ps to spare, so no column stage moved (DR-21).
+- The P = 8 clock: a balanced trunk from the clock pin up the centre channel
+  to the spine centre and out to one tap pair a column; the register taps
+  take the partitions' internal latency (7 buffers), and the balance step is
+  kept. At SS the eight partitions' registers lie 1.5 to 12.8 ps ahead of the
+  top's mean (skew between partitions 11.3 ps, against 45.9 ps at P = 6).
+- The review findings of release 1.1: the hand-off SDCs are written from the
+  final database with every port delay as a number and no file of the
+  sign-off command, and `make handoff` reads every level's views (Liberty,
+  netlist, SPEF, SDC) in a fresh timing session and fails on any error or
+  unconstrained endpoint (268 passed for the three levels; its bad case
+  fails on 8 planted faults). runs/signoff.csv holds the partition of the
+  release build.
+- The project's own checks run at each top: four-state simulation, level
+  figures, flat timing, SRAM rails, the floorplan of the final top and the
+  scan plan with its flush (36 chains at P = 8, 4 a partition and the top's
+  3 on clk and 1 on hclk, all flushed).
+- The bin latency is the same before and after the rebank at both P: the
+  old map, built with a simulation model of the withdrawn shape, prints 13
+  cycles, as the rebanked design does (rebank note).
+- Review finding DR-15 and the rule for a pair whose error is present in one
+  cycle only, as in release 1.1.
 
 Open:
 
-- DRC at the top, as a tool row. The top's drc draws a kit SRAM as its pin
+- `fdeq_top_p8` electrical (a listed miss): two AHB read data nets run
+  about 150 um between repeaters down the centre channel on M2 and M3 and
+  read 398.9 and 390.3 ps of slew at SS against 320 ps. Splitting the P = 8
+  top's nets at 80 um instead of 120 um took the first build's three misses
+  (up to 582 ps) to these two, and cost routed setup (from +1.7 ps to
+  -33.5 ps before the routed repair, +5.3 ps after it). Not yet done: keeping
+  repeaters in the channel, or a routing ECO on the routed database.
+- Flat timing across the P = 8 hierarchy (a listed miss): setup -6.31 ps at
+  SS in functional mode on the output budget of `fold_out_data[2]`, whose
+  east output register the placer left near column 0, about 500 um from its
+  pin. The top's own sign-off times it from the top's mean clock arrival and
+  keeps +8.1 ps; the flat session's reference register lies 16 ps earlier.
+  Not yet done: holding the spine's edge registers at its ends.
+- DRC at each top, as a tool row. The top's drc draws a kit SRAM as its pin
   shapes only where the top's own database places one, and the SRAMs inside
   the partitions' GDS have no layout. Each V4 via enclosure of the
   partition's SRAM macro grids then stands alone and reads as M4.W.3 (M4
   width twice the minimum); on the SRAM's 14.4 um M4 rail it is part of the
   rail, as the partition's own drc draws it. The project's check
-  `make check-sram-rails` stands in for this one rule at the top: all 11,248
-  markers of the ninth pass lie on SRAM supply rails, and its case with a
-  marker off a rail fails. No other drc rule fires at either level.
+  `make check-sram-rails` stands in for this one rule at each top: all
+  11,248 markers of `fdeq_top` lie on SRAM supply rails, and all 18,589 of `fdeq_top_p8`, and
+  its case with a marker off a rail fails. No other drc rule fires at any
+  level.
+- Release 2.0: no single `make signoff` from an empty build folder has built
+  all three levels at one commit, and `signoff run --release` has not run on
+  this build.
 - The sign-off drop analysis counts each SRAM at its Liberty power (about
   2.8 mW) plus the 2 mW estimate of power.macro_mw, so 4.8 mW, where the
   specification counts 2 mW. The grids are sized for the larger figure.
@@ -150,12 +183,12 @@ Open:
   completed before it, because the reset restores the same word, so the
   reset_command run catches only dropped reads. The run relies on CMD and
   DATA keeping their contents across a core reset, which the specification
-  now states (section "Host interface").
+  states (section "Host interface").
 
 ## Release 1.1
 
 Release 1.1 is commit cc2a25e, the state of the ninth full pass
-(runs/ninth_full_pass.rst). On the build of its `make signoff`,
+(run record "Ninth full pass"). On the build of its `make signoff`,
 `signoff run --release` gave:
 
 - fdeq_part: SIGNOFF PASS, 28 checks passed, release bars met.
@@ -183,37 +216,50 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model tests, `signoff run` with lock, design, bench, mutants
-and coverage on both levels, the partition through global placement with the
-flow's constraint, layout and withdrawn-macro checks, `signoff run --early`
-on the placed partition and the synthesized top, and the bad inputs of the
-project's own checks. It ends with a line of the form `N passed, N failed`.
-On this machine (15 cores) it took 10 min 12 s in a clean clone of
-commit 2a33328, with an empty HOME, beside the top's detailed routing, and
-passed 7 of 7.
+and coverage on all three levels, the partition through global placement
+with the flow's constraint, layout and withdrawn-macro checks,
+`signoff run --early` on the placed partition and on both synthesized tops,
+and the bad inputs of the project's own checks, four checks at a time. It
+ends with a line of the form `N passed, N failed`. On this machine (15
+cores) it passed 9 of 9 in 26 min 43 s in a clean clone with an empty HOME,
+at a commit whose make rules and checked files equal those of the P = 8
+top's flow inputs (before the flight and clock measurement targets were
+added), niced beside the P = 6 and P = 8 tops' detailed routing; it has not
+been timed on an idle machine.
 
 The full build and sign-off:
 
-    make -j2 signoff NUM_CORES=11 SIGNOFF_PART_JOBS=4 SIGNOFF_TOP_JOBS=14
+    make -j3 signoff NUM_CORES=11 P8_CORES=6 SIGNOFF_PART_JOBS=4 SIGNOFF_TOP_JOBS=7
 
-It rebuilds both levels from a clean checkout to GDS, writes the hand-off
-views, runs `signoff run` on the partition beside the top's flow and then on
-the top, and then the project's own checks and the scan flush of both
-levels. The flow's results repeat exactly only at the same NUM_CORES. A
-sign-off run whose figures have moved more than 2% from runs/signoff.csv
-fails record; `signoff run --record` writes the new ones.
+It rebuilds the three levels from a clean checkout to GDS (the partition
+first, then both tops side by side), writes the hand-off views, runs
+`signoff run` on the partition beside the tops' flows and then on each top,
+and then the project's own checks and the partition's scan flush (each
+top's flush runs among the own checks, held to its chain plan). The flow's
+results repeat exactly only at the same thread counts. This command has not
+yet run with the P = 8 top in it. A sign-off run whose figures have moved
+more than 2% from runs/signoff.csv fails record; `signoff run --record`
+writes the new ones.
 
 `make handoff` (part of `make signoff`) writes build/handoff/LEVEL/ for
-each level: the GDS, the LEF abstract, Liberty for the slow, typical and
-fast corners (each corner written in a session of its own), the final
-netlist, SPEF for each corner (ASAP7 has one set of extraction rules, so
-the three are the same extraction), the sign-off SDC of each mode, and
+each level (`fdeq_part`, `fdeq_top`, `fdeq_top_p8`): the GDS, the LEF
+abstract, Liberty for the slow, typical and fast corners (each corner
+written in a session of its own), the final netlist, SPEF for each corner
+(ASAP7 has one set of extraction rules, so the three are the same
+extraction), an SDC of each mode written from the final database with every
+port delay as a number (scripts/handoff_sdc.tcl), and
 build/handoff/MANIFEST.txt with each file's size, SHA-256, source and
-database. The Liberty views of both levels rest on the SRAMs' typical-only
-views wherever a path touches an SRAM. The integration notes
-(doc/integration.rst) say what each view is for.
+database. It then reads each level's views together in a fresh timing
+session, in both modes at all three corners, and fails on any error or
+unconstrained endpoint (scripts/handoff_check.py). The Liberty views rest
+on the SRAMs' typical-only views wherever a path touches an SRAM. The
+integration notes say what each view is for.
 
-Other targets: `make part-gds`, `make part-abstract`, `make top-gds` (each
-rebuilds from committed files), `make images` for the layout pictures,
+Other targets: `make part-gds`, `make part-abstract`, `make top-gds`,
+`make p8-gds` (each rebuilds from committed files), `make top-flights`,
+`make p8-flights`, `make top-clock` and `make p8-clock` for the spine
+flights and the partitions' clock arrivals of a signed-off top,
+`make images` for the layout pictures,
 `make own-checks own-cases` for the project's checks and their bad inputs,
 `bash tb/run_bench.sh` for the bench alone, `python3 model/gen_cases.py` to
 regenerate the bench cases.
@@ -223,12 +269,12 @@ regenerate the bench cases.
 | Path | Contents |
 |---|---|
 | doc/ | interface specification, design plan, review table, rebank note, integration notes |
-| rtl/ | partition, top and wrapper RTL |
-| tb/ | top-level bench, SRAM simulation models, scan flush bench, the old map's bench build |
+| rtl/ | partition, top and P = 8 wrapper RTL |
+| tb/ | top-level bench (one body, a top for each P), SRAM simulation models, the old map's bench build |
 | model/ | reference model and case generator |
 | tests/ | model tests, generated cases and the checks' bad inputs |
 | constraints/ | SDC by level and mode |
 | designs/, signoff/ | sign-off configuration, locked limits, pending list |
-| flow/ | synthesis, floorplan, power grid, scan, placement, clock tree and ECO scripts |
-| scripts/ | rebank check, bump sites, scan flush, hand-off manifest and the own sign-off checks |
+| flow/ | synthesis, floorplan, power grid, scan, placement, clock tree (with the P = 8 trunk) and ECO scripts |
+| scripts/ | rebank check, bump sites, scan flush, hand-off views and their check, spine measurements and the own sign-off checks |
 | runs/ | run records and layout pictures |
