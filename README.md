@@ -221,11 +221,10 @@ with the flow's constraint, layout and withdrawn-macro checks,
 `signoff run --early` on the placed partition and on both synthesized tops,
 and the bad inputs of the project's own checks, four checks at a time. It
 ends with a line of the form `N passed, N failed`. On this machine (15
-cores) it passed 9 of 9 in 26 min 43 s in a clean clone with an empty HOME,
-at a commit whose make rules and checked files equal those of the P = 8
-top's flow inputs (before the flight and clock measurement targets were
-added), niced beside the P = 6 and P = 8 tops' detailed routing; it has not
-been timed on an idle machine.
+cores) it passed 9 of 9 in 15 min 33 s in a clean clone of commit 36c0e4b
+with an empty HOME; for its first 4 minutes the P = 8 top's drc was still
+running beside it. Later commits change documents, run records, the pending
+list and runs/signoff.csv, which CI's checks do not read.
 
 The full build and sign-off:
 
