@@ -16,10 +16,11 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(WORK_DIR) -f $(FLOW_HOME)/Makefile 
        FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_DIR) NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE)'
 PART_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fdeq_part/config.mk
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fdeq_top/config.mk
 # The two tops can build side by side, each with its own thread count.
+TOP_CORES ?= $(NUM_CORES)
 P8_CORES ?= $(NUM_CORES)
-P8_ORFS = $(TOP_ORFS) FLOW_VARIANT=p8 NUM_CORES=$(P8_CORES)
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fdeq_top/config.mk NUM_CORES=$(TOP_CORES)
+P8_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fdeq_top/config.mk FLOW_VARIANT=p8 NUM_CORES=$(P8_CORES)
 
 PART_RESULTS = $(WORK_DIR)/results/asap7/fdeq_part/base
 TOP_RESULTS = $(WORK_DIR)/results/asap7/fdeq_top/base
@@ -121,13 +122,15 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/scan_swap.tcl fl
     flow/fdeq_top/macros.tcl flow/fdeq_top/pins.tcl flow/fdeq_top/pdn.tcl
 	$(TOP_ORFS) do-floorplan 2>&1 | tee $(WORK_DIR)/top-floorplan.log
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_HOOKS) flow/fdeq_top/place_repair.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_HOOKS) flow/fdeq_top/place_repair.tcl flow/fdeq_top/post_global_place.tcl
 	$(TOP_ORFS) do-place 2>&1 | tee $(WORK_DIR)/top-place.log
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) do-cts 2>&1 | tee $(WORK_DIR)/top-cts.log
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/fdeq_top/grt_strips.tcl
+TOP_ROUTE_HOOKS = flow/fdeq_top/grt_strips.tcl flow/fdeq_top/grt_slew.tcl flow/fdeq_top/channel_path.tcl
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_HOOKS)
 	$(TOP_ORFS) do-route 2>&1 | tee $(WORK_DIR)/top-route.log
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/route_repair.tcl flow/eco_vt.tcl constraints/fdeq_top_func.sdc
@@ -163,13 +166,13 @@ $(P8_RESULTS)/2_floorplan.odb: $(P8_RESULTS)/1_synth.odb flow/scan_swap.tcl flow
     flow/fdeq_top/macros.tcl flow/fdeq_top/pins.tcl flow/fdeq_top/pdn.tcl
 	$(P8_ORFS) do-floorplan 2>&1 | tee $(WORK_DIR)/p8-floorplan.log
 
-$(P8_RESULTS)/3_place.odb: $(P8_RESULTS)/2_floorplan.odb $(PLACE_HOOKS) flow/fdeq_top/place_repair.tcl
+$(P8_RESULTS)/3_place.odb: $(P8_RESULTS)/2_floorplan.odb $(PLACE_HOOKS) flow/fdeq_top/place_repair.tcl flow/fdeq_top/post_global_place.tcl
 	$(P8_ORFS) do-place 2>&1 | tee $(WORK_DIR)/p8-place.log
 
 $(P8_RESULTS)/4_cts.odb: $(P8_RESULTS)/3_place.odb $(CTS_HOOKS) flow/fdeq_top/clock_trunk.tcl flow/fdeq_top/trunk_repair.tcl
 	$(P8_ORFS) do-cts 2>&1 | tee $(WORK_DIR)/p8-cts.log
 
-$(P8_RESULTS)/5_route.odb: $(P8_RESULTS)/4_cts.odb flow/fdeq_top/grt_strips.tcl
+$(P8_RESULTS)/5_route.odb: $(P8_RESULTS)/4_cts.odb $(TOP_ROUTE_HOOKS)
 	$(P8_ORFS) do-route 2>&1 | tee $(WORK_DIR)/p8-route.log
 
 $(P8_RESULTS)/6_final.odb: $(P8_RESULTS)/5_route.odb flow/route_repair.tcl flow/eco_vt.tcl constraints/fdeq_top_func.sdc

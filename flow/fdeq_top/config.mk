@@ -103,6 +103,9 @@ ifeq ($(FLOW_VARIANT),p8)
 export MAX_WIRE_LENGTH = 80
 endif
 export POST_RESIZE_TCL = $(FLOW_DIR)/fdeq_top/place_repair.tcl
+# The spine's edge registers go beside their pins after global placement
+# (flow/fdeq_top/post_global_place.tcl), ahead of the shared hook.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fdeq_top/post_global_place.tcl
 # In the third full pass, routing moved the top's clock arrivals by up to
 # 55 ps from the tree stage's estimate: setup fell from +5.0 ps at global
 # route to -17.7 ps at sign-off, and hold at the west port registers from
@@ -115,6 +118,11 @@ export HOLD_SLACK_MARGIN = 40
 # there cannot be buffered; the global router may cross them only on M6 and
 # M7 (flow/fdeq_top/grt_strips.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fdeq_top/grt_strips.tcl
+# After the stock repairs at global route, every net longer than LONG_NET_UM
+# along its path in the spine and the channels gets a buffer halfway
+# (flow/fdeq_top/grt_slew.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fdeq_top/grt_slew.tcl
+export LONG_NET_UM = 120
 
 # FINISH
 # The partition's GDS is merged in for each of its instances.
