@@ -634,6 +634,46 @@ routed M2 and M3 wire, read 388 ps of slew at SS against 320 ps. From the
 sixth pass the top's placement splits every net longer than 120 um with
 buffers, which the channels' rows take.
 
+That split works on each net's Steiner tree, which crosses the partitions.
+A buffer that lands over a partition is moved by the detailed placement to
+the nearest free row, in a channel or at the spine's edge, up to 90 um from
+where the repair put it, and nothing measures the net again. In the first
+P = 8 sign-off two scan input nets so ran 142.6 and 153.6 um between
+buffers, up the centre channel and along the spine's edge on M2 and M3, and
+read 390 and 399 ps of slew at SS, although that build split nets at 80 um.
+The estimate on the global routes did not single them out (one read 252 ps,
+the other under 200 ps, while a net that read 343 ps there passed once
+routed). So after the stock repairs at global route, the top measures every
+net of up to 8 loads on placed cells along the path that a wire below M7
+must take, straight inside the spine or a channel, and gives a net whose
+path is its Manhattan length and longer than 120 um a buffer halfway along
+it (flow/fdeq_top/grt_slew.tcl, flow/fdeq_top/channel_path.tcl). On the
+first P = 8 sign-off database that rule found 23 nets, the two failing ones
+among them, and every buffer legalized within 3 um of its place. A net from
+one channel to another is left alone: the router takes it across a partition
+on M7 or along a die-edge strip on M6 and M7, and no such net has broken the
+slew limit.
+
+Output registers at their pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An output register takes its port's budget, so it stands beside its pin.
+Global placement pulls each towards the logic that feeds it: in the first
+P = 8 sign-off the register of ``fold_out_data[2]``, on the east edge, stood
+near column 0, about 500 um from its pin, and flat timing missed setup there
+by 6.31 ps. After global placement the top moves every register whose output
+reaches an output port only through buffers and inverters, each with no
+other load, beside the pin with its port buffer and inverters, and takes out
+the buffers between them (flow/fdeq_top/post_global_place.tcl); its data
+input, a full cycle away, is buffered by the placement repair. At P = 8 that
+moves 162 registers and removes 295 buffers, at P = 6 122 and 139.
+
+Input registers stay where global placement puts them, 0 to 500 um from
+their pins. Moved beside their pins as well, at P = 8, the west bin
+registers clocked about 80 ps before the reference register at SS, the hold
+repair put up to three 150 ps delay cells in front of each, and setup after
+the tree fell from +19.6 to -72.2 ps; that move was dropped.
+
 The 2.16 um strips between the partitions and the die edge hold no row, but
 they do hold routing tracks. In the seventh pass the global router carried
 south-edge scan inputs for partitions 2, 4 and 5 from the mouth of the west
@@ -1437,10 +1477,10 @@ scan flops on a chain, 38 passed, 0 failed).
 Open at P = 8
 ~~~~~~~~~~~~~
 
-- The sign-off verdict of ``fdeq_top_p8``: SIGNOFF FAIL on electrical (two
-  AHB read data nets in the centre channel at 398.9 and 390.3 ps of slew at
-  SS against 320 ps, routed on M2 and M3 between repeaters about 150 um
-  apart) and on drc (the M4.W.3 tool row, all 18,589 markers on SRAM rails).
+- The sign-off verdict of ``fdeq_top_p8`` in its first sign-off: SIGNOFF FAIL
+  on electrical (two scan input nets in the centre channel at 398.9 and
+  390.3 ps of slew at SS against 320 ps, routed on M2 and M3 between
+  repeaters about 150 um apart) and on drc (the M4.W.3 tool row, all 18,589 markers on SRAM rails).
   The fix still to be made is a flow step that keeps repeaters in the centre
   channel for the nets that rise in it, or a routing ECO that buffers a net
   over its slew limit on the routed database.

@@ -87,8 +87,11 @@ Sign-off, ``signoff run signoff/fdeq_top_p8.toml --record`` at 12 threads:
    * - electrical
      - FAIL: slew 398.9 ps at ``wire23245/A`` and 390.3 ps at ``wire19376/A``
        at SS against 320 ps, in functional and shift mode at every corner;
-       both are AHB read data nets between repeaters about 150 um apart in
-       the centre channel
+       both are scan input nets between repeaters about 150 um apart in
+       the centre channel (``scan_in[31]``'s chain, and the chain into
+       partition 4's ``scan_in[3]``; an earlier edition of this record called
+       them AHB read data nets, which a later reading of the database did not
+       bear out)
    * - clocks
      - clk insertion 693.8 ps (SS), 517.3 ps (TT), 417.9 ps (FF); hclk
        269.7, 202.2 and 164.5 ps; port register skew clk 25.5 ps (SS), 17.5 ps

@@ -95,13 +95,13 @@ export CAP_MARGIN = 30
 # of it. On the fifth pass's placement this split 760 nets with 1,074 buffers
 # (0.2% more area), and the setup repair after it found no violation.
 export MAX_WIRE_LENGTH = 120
-# At P = 8 three AHB read data nets still read 451 to 582 ps at SS, each
+# At P = 8 the first build read three nets at 451 to 582 ps at SS, each
 # between two buffers about 126 um apart (Manhattan) from the spine's edge
-# down the centre channel, where the router took them on M2 and M3 (7.6 kohm
-# and 47 fF on the worst). The variant p8 splits nets at 80 um.
-ifeq ($(FLOW_VARIANT),p8)
-export MAX_WIRE_LENGTH = 80
-endif
+# down the centre channel, where the router took them on M2 and M3. Splitting
+# at 80 um in the variant p8 left two such nets (390 and 399 ps) and took
+# routed setup to -33.5 ps before the threshold-voltage swaps. Their cause
+# was the detailed placement's moves of the repair's buffers, which the split
+# after global routing (below) now mends, so both tops split at 120 um again.
 export POST_RESIZE_TCL = $(FLOW_DIR)/fdeq_top/place_repair.tcl
 # The spine's edge registers go beside their pins after global placement
 # (flow/fdeq_top/post_global_place.tcl), ahead of the shared hook.
@@ -123,6 +123,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fdeq_top/grt_strips.tcl
 # (flow/fdeq_top/grt_slew.tcl).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fdeq_top/grt_slew.tcl
 export LONG_NET_UM = 120
+export LONG_NET_DETOUR_SLACK_PS = 300
 
 # FINISH
 # The partition's GDS is merged in for each of its instances.

@@ -20,12 +20,27 @@
 # database 23 nets were over 120 um so measured, up to 176 um; the nets that
 # failed were 142.6 and 153.6 um, and others of 164 to 176 um passed.
 #
-# A net between two channels is left alone: its path by the spine is longer
-# than the router's, which crosses a partition on M7 or a die-edge strip on
-# M6 and M7 (flow/fdeq_top/grt_strips.tcl), and no such net has broken the
-# slew limit. The new buffers are legalized with every other cell held, and
-# their nets are routed again incrementally.
+# A net between two channels runs by the spine only if buffered: the router
+# takes it across a partition on M7 or along a die-edge strip on M6 and M7
+# (flow/fdeq_top/grt_strips.tcl), where no buffer can stand. In the second
+# P = 8 build one such scan input net, 174 um Manhattan from the centre
+# channel's mouth to the east channel, read 334.6 ps of slew on the flow's
+# extraction. So a net between channels whose Manhattan length is over the
+# limit, and whose driver has at least LONG_NET_DETOUR_SLACK_PS of setup slack
+# on the global routes, is split along the path by the spine as well. The new
+# buffers are legalized with every other cell held, and their nets are routed
+# again incrementally.
 source [file join [file dirname [info script]] channel_path.tcl]
+
+# The setup slack (ps) at a net's driver, on the global routes' parasitics.
+proc grt_driver_slack {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { utl::error FLW 953 "Long nets: no timing pin $name." }
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack]} { return 1e30 }
+  return $slack
+}
 
 proc grt_long_nets {limit_um max_loads} {
   set block [ord::get_db_block]
@@ -36,9 +51,11 @@ proc grt_long_nets {limit_um max_loads} {
   set added 0
   set new_insts {}
   set started 0
+  set detour_slack $::env(LONG_NET_DETOUR_SLACK_PS)
   for {set round 1} {$round <= 8} {incr round} {
     set work {}
     set longest 0
+    set detours 0
     foreach net [$block getNets] {
       set cand [channel_path::candidate $net $max_loads]
       if {![llength $cand]} continue
@@ -46,12 +63,19 @@ proc grt_long_nets {limit_um max_loads} {
       lassign [channel_path::measure $driver $loads] dx dy items worst far
       if {$worst <= $limit} continue
       lassign $far fterm fx fy
-      if {$worst > abs($fx - $dx) + abs($fy - $dy) + $dbu} continue
+      set manhattan [expr {abs($fx - $dx) + abs($fy - $dy)}]
+      if {$worst > $manhattan + $dbu} {
+        # From one channel to another: split by the spine only where the
+        # direct route is itself over the limit and the detour costs no
+        # timing that matters.
+        if {$manhattan <= $limit || [grt_driver_slack $driver] < $detour_slack} continue
+        incr detours
+      }
       lappend work $net
       set longest [expr {max($longest, $worst)}]
     }
-    utl::info FLW 949 [format "Long nets, round %d: %d over %.0f um on their path, longest %.1f um" \
-      $round [llength $work] $limit_um [expr {double($longest) / $dbu}]]
+    utl::info FLW 949 [format "Long nets, round %d: %d over %.0f um on their path (%d of them between channels), longest %.1f um" \
+      $round [llength $work] $limit_um $detours [expr {double($longest) / $dbu}]]
     if {![llength $work]} break
     if {$round == 8} {
       utl::error FLW 952 "Long nets: [llength $work] nets still over $limit_um um after seven rounds."
