@@ -806,14 +806,18 @@ chains passes: ``make check-scan-plan-fdeq_top_p8`` flushed all 36 chains,
 Open at P = 8
 ~~~~~~~~~~~~~
 
-- ``fdeq_top_p8`` is not signed off: its sign-off run ends in SIGNOFF FAIL
-  with 27 checks passed and two failed. electrical: two AHB read data nets
-  between repeaters in the centre channel, routed on M2 and M3, read 398.9
-  and 390.3 ps of slew at SS against 320 ps (the first build had three up to
-  582 ps, before the variant split nets at 80 um). drc: the tool row below.
-- Flat timing across the P = 8 hierarchy fails setup in functional mode at SS
-  by 6.31 ps (three paths, TNS -17.78 ps), on the output budget of
-  ``fold_out_data[2]``; its east output register was placed near column 0.
+- ``fdeq_top_p8`` is not signed off. Its first sign-off failed electrical
+  (two scan input nets at 398.9 and 390.3 ps of slew at SS against 320 ps)
+  and drc (the tool row below). Its latest, at commit 779ca90, ends in
+  SIGNOFF FAIL on slack, clocks and gatesim, with electrical passed (run
+  record "Release 2.0 build attempt"): setup misses by 16.3 ps at SS on the
+  synchronous reset of the east output registers, which now stand at their
+  pins, 500 um from the reset register; the port register skew of the
+  ``err_in`` registers and one clock pin's slew at TT are over their
+  limits; and gate-level simulation fails under one random start state,
+  where the per-column reset registers, which have no reset, let a column's
+  partitions out of reset for the first cycle. Integration should not take
+  the P = 8 views until these are closed.
 - DRC at the top shows the same tool row as ``fdeq_top``: 18,589 M4.W.3
   markers on 390 of 1,947 windows, and ``make check-sram-rails-fdeq_top_p8``
   puts every one of them on the M4 supply rails of the 22 SRAMs in each of

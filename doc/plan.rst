@@ -650,9 +650,24 @@ path is its Manhattan length and longer than 120 um a buffer halfway along
 it (flow/fdeq_top/grt_slew.tcl, flow/fdeq_top/channel_path.tcl). On the
 first P = 8 sign-off database that rule found 23 nets, the two failing ones
 among them, and every buffer legalized within 3 um of its place. A net from
-one channel to another is left alone: the router takes it across a partition
-on M7 or along a die-edge strip on M6 and M7, and no such net has broken the
-slew limit.
+one channel to another is routed across a partition on M7 or along a
+die-edge strip on M6 and M7, where no buffer can stand; in the second P = 8
+build one such scan input net (174 um Manhattan) read 334.6 ps. Such a net
+whose Manhattan length is over 120 um, and whose driver keeps at least
+300 ps of setup slack on the global routes, is buffered along the path by
+the spine as well. The third P = 8 build so added 110 buffers (20 of the
+nets between channels), the P = 6 top 55 (11), and the flow's extraction
+found no pin over its slew limit in either.
+
+The 2.16 um strips between the partitions and the die edge hold no row, but
+they do hold routing tracks. In the seventh pass the global router carried
+south-edge scan inputs for partitions 2, 4 and 5 from the mouth of the west
+channel to the mouth of the east channel through the strip under
+partition 2, 145 um on M2 and M3, where no buffer can stand; four such nets
+read 364 to 418 ps of slew at SS. The strips now carry routing obstructions
+on M2 to M5 (flow/fdeq_top/grt_strips.tcl), each ending 0.3 um short of the
+pins beside its ends, so a net that must cross one goes up to M6 or round
+by the channels and the spine.
 
 Output registers at their pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -673,16 +688,6 @@ their pins. Moved beside their pins as well, at P = 8, the west bin
 registers clocked about 80 ps before the reference register at SS, the hold
 repair put up to three 150 ps delay cells in front of each, and setup after
 the tree fell from +19.6 to -72.2 ps; that move was dropped.
-
-The 2.16 um strips between the partitions and the die edge hold no row, but
-they do hold routing tracks. In the seventh pass the global router carried
-south-edge scan inputs for partitions 2, 4 and 5 from the mouth of the west
-channel to the mouth of the east channel through the strip under
-partition 2, 145 um on M2 and M3, where no buffer can stand; four such nets
-read 364 to 418 ps of slew at SS. The strips now carry routing obstructions
-on M2 to M5 (flow/fdeq_top/grt_strips.tcl), each ending 0.3 um short of the
-pins beside its ends, so a net that must cross one goes up to M6 or round
-by the channels and the spine.
 
 Power grid
 ----------
@@ -1477,16 +1482,21 @@ scan flops on a chain, 38 passed, 0 failed).
 Open at P = 8
 ~~~~~~~~~~~~~
 
-- The sign-off verdict of ``fdeq_top_p8`` in its first sign-off: SIGNOFF FAIL
-  on electrical (two scan input nets in the centre channel at 398.9 and
-  390.3 ps of slew at SS against 320 ps, routed on M2 and M3 between
-  repeaters about 150 um apart) and on drc (the M4.W.3 tool row, all 18,589 markers on SRAM rails).
-  The fix still to be made is a flow step that keeps repeaters in the centre
-  channel for the nets that rise in it, or a routing ECO that buffers a net
-  over its slew limit on the routed database.
-- Flat timing at SS misses setup by 6.31 ps on the output budget of
-  ``fold_out_data[2]``, whose east output register the placer left near
-  column 0. The edge registers of the spine are not held at its ends in
-  either build; at P = 8 that needs a placement rule.
-- Setup at SS is +5.3 ps after the routed repair, which swapped 46 cells to a
-  faster threshold voltage from -33.5 ps after routing.
+- The first sign-off of ``fdeq_top_p8`` failed electrical on two scan input
+  nets in the centre channel (398.9 and 390.3 ps of slew at SS against
+  320 ps) and drc on the M4.W.3 tool row. The split of long nets after
+  global routing (section "Top floorplan") leaves no pin over its slew
+  limit on the flow's extraction of the third build (run record
+  "Release 2.0 build attempt").
+- Holding the output registers at their pins moved the P = 8 top's worst
+  setup path to their synchronous reset: the reset register
+  ``bin_lanes.rst_n`` stands at the west end, and its net reaches the east
+  output registers through about 500 um of buffered wire. The third build
+  misses setup there by 16.3 ps on the flow's extraction after the routed
+  repair (the second build, which split nets at 80 um, by 1.5 ps). A reset
+  register near the east end of the spine would shorten it; that is a change
+  of the top's RTL and so of both builds, and is not made.
+- The east error inputs (``err_in_data``) are captured by registers that
+  global placement spreads along the spine, up to 500 um from their pins,
+  and clocked about 116 ps before the reference register at SS; they are the
+  next paths after the reset.

@@ -300,3 +300,16 @@ ones in the final report. The DRC column gives the detailed router's count.
      - 0
      - 0 (router)
      - die 586.512 x 321.3 um at P = 8
+   * - ``release2_build``
+     - partition, top P = 6, top P = 8
+     - DR-15 RTL; output registers at their pins, long nets split after
+       global routing
+     - one ``make signoff`` at b345701 (partition and P = 6 to sign-off),
+       then both tops again at 779ca90
+     - +6.4 (P = 6 sign-off, SS); -16.3 (P = 8, flow, after the routed
+       repair)
+     - 0
+     - +26.3 (P = 6 sign-off, FF)
+     - 0
+     - 0 (router)
+     - die 438.528 x 321.3 um (P = 6), 586.512 x 321.3 um (P = 8)

@@ -13,63 +13,68 @@ same top RTL (N = 2,048 at 4 GBd), in two rows of four round the spine.
 
 <img src="runs/fdeq_top_routed.png" width="380" alt="Routed top, P = 6"> <img src="runs/fdeq_top_p8_routed.png" width="460" alt="Routed top, P = 8">
 
-The routed tops (`make images`): `fdeq_top` with six partitions and
-`fdeq_top_p8` with eight, each in two rows round the spine, with the
-channels between them.
+The routed tops (`make images`, from the builds at commit 779ca90):
+`fdeq_top` with six partitions and `fdeq_top_p8` with eight, each in two
+rows round the spine, with the channels between them.
 
 The partition is signed off on the specification's outline: its sign-off
 run ends in SIGNOFF PASS with 29 checks passed, on a die of 138.24 x
 138.24 um (19,110 um2, goal at most 19,245 um2). `fdeq_top` is not signed
 off: its run ends in SIGNOFF OPEN with one open check, drc, which is the
-tool row listed in signoff/pending (11,248 M4.W.3 markers, every one on an
+tool row listed in signoff/pending (12,038 M4.W.3 markers, every one on an
 SRAM supply rail inside a partition by the project's own check).
-`fdeq_top_p8` is not signed off: its run ends in SIGNOFF FAIL with 27 checks
-passed and two failed, electrical (two nets over the slew limit) and drc
-(the same tool row as `fdeq_top`, with a pending row of its own). Flat
-timing across the hierarchy passes at P = 6 and misses by 6.31 ps at P = 8;
-the other project checks and the scan flush pass at both tops.
-Release 2.0 is not made: no single `make signoff` from an empty build folder
-has yet built all three levels at one commit.
+`fdeq_top_p8` is not signed off: its latest run ends in SIGNOFF FAIL
+25 checks passed; failed slack, clocks, gatesim and record; drc open on its tool row. Its slew misses are mended, but holding the output
+registers at their pins lengthened their synchronous reset from the single
+reset register at the west end, and setup misses by 16.3 ps there.
+Release 2.0 is not made: one `make signoff` from an empty build folder ran
+at commit b345701 and signed off the partition and `fdeq_top`, but its
+P = 8 top was stopped, and no release run has been made.
 
 ## Targets and results
 
-The partition and `fdeq_top` figures come from this session's build of
-them (run record "Release 2.0 candidate build"), from an empty build folder
-with the flow inputs of commit cc2a25e; both came out equal to the ninth
-full pass (run record "Ninth full pass") figure for figure. The `fdeq_top_p8`
-figures come from its build at commit 214114d (flow variant p8, 6 threads)
-in the same folder and its sign-off run there. None of the three was built
-by one `make signoff`. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV,
+The partition and `fdeq_top` figures come from one `make signoff` from an
+empty build folder in a fresh clone of commit b345701 (run record "Release
+2.0 build attempt"; 11 and 5 threads); the partition came out equal to the
+release build figure for figure. That run's P = 8 top was stopped in
+detailed routing, and `make top-gds` and `signoff run` finished the P = 6
+top in the same folder. The `fdeq_top_p8` figures come from its build at
+commit 779ca90 (flow variant p8, 6 threads) in the session's build folder
+and its sign-off run there. The P = 6 top built at 779ca90 in that folder
+gave setup +5.7 ps on the flow's extraction after the routed repair and no
+pin over its slew limit; its sign-off run had passed 20 checks, slack,
+electrical and clocks among them, and had not ended when this was written.
+Timing is at SS (0.63 V, 100 C) and FF with 5% OCV,
 30 ps setup and 10 ps hold uncertainty, propagated clocks and extracted
 parasitics. Paths through the SRAMs rest on their typical-only views and are
 estimates, as are power and IR drop.
 
 | Target | Limit | Partition | Top, P = 6 | Top, P = 8 | Source |
 |---|---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS: 29 checks passed | OPEN: drc (tool row); 29 checks passed | FAIL: electrical, drc (tool row); 27 checks passed | `signoff run` of each level |
+| Whole sign-off run | SIGNOFF PASS | PASS: 29 checks passed | OPEN: drc (tool row); 29 checks passed | FAIL: slack, clocks, gatesim, record; drc open (tool row); 25 checks passed | `signoff run` of each level |
 | Partition outline | die area at most 19,245 um2 | 19,110 um2 (138.24 um square) | | | sign-off goals |
 | Die | | | 438.528 x 321.3 um | 586.512 x 321.3 um | floorplan |
-| Setup, SS and FF, extracted | slack >= 0 | +7.5 ps (SS) | +14.7 ps (SS) | +5.3 ps (SS) | sign-off slack |
-| Hold, SS and FF, extracted | slack >= 0 | +9.1 ps (FF) | +26.7 ps (FF) | +31.3 ps (FF) | sign-off slack |
+| Setup, SS and FF, extracted | slack >= 0 | +7.5 ps (SS) | +6.4 ps (SS) | **missed**: -16.3 ps (SS), the output registers' synchronous reset; 27 endpoints | sign-off slack |
+| Hold, SS and FF, extracted | slack >= 0 | +9.1 ps (FF) | +26.3 ps (FF) | +16.7 ps (FF) | sign-off slack |
 | Detailed routing | no violation | 0 | 0 | 0 | sign-off routing |
-| DRC, LVS | stock-block classes only | drc pass, lvs pass | drc OPEN: 11,248 M4.W.3 markers, no other rule; lvs pass | drc: 18,589 M4.W.3 markers, all on SRAM rails, no other rule; lvs pass | sign-off drc, lvs; check-sram-rails |
-| Slew, capacitance | Liberty and SDC limits | met (worst slew 295.4 ps at SS) | met (worst slew 310.6 ps at SS) | **missed**: 2 pins over, 398.9 and 390.3 ps at SS against 320 | sign-off electrical |
-| Clock slew at TT | at most 60 ps | 51.84 ps | 44.76 ps | 52.02 ps | sign-off clocks |
-| Port register skew | 50 ps (5%) | 38.3 ps | 23.6 ps (clk), 51.3 ps of 125 (hclk) | 25.5 ps (clk), 73.0 ps of 125 (hclk) | sign-off clocks |
-| Partitions' mean register arrival against the top's mean (SS) | | | -25.7 to +20.2 ps | -12.8 to -1.5 ps (skew between partitions 11.3 ps) | make top-clock, p8-clock |
+| DRC, LVS | stock-block classes only | drc pass, lvs pass | drc OPEN: 12,038 M4.W.3 markers, all on SRAM rails, no other rule; lvs pass | drc OPEN: 18,589 M4.W.3 markers, all on SRAM rails, no other rule; lvs pass | sign-off drc, lvs; check-sram-rails |
+| Slew, capacitance | Liberty and SDC limits | met (worst slew 295.4 ps at SS) | met (worst slew 311.3 ps at SS) | met (worst slew 319.0 ps at SS) | sign-off electrical |
+| Clock slew at TT | at most 60 ps | 51.84 ps | 46.29 ps | **missed**: 61.28 ps (one register clock pin) | sign-off clocks |
+| Port register skew | 50 ps (5%) | 38.3 ps | 22.4 ps (clk), 53.9 ps of 125 (hclk) | **missed**: 98.2 ps (clk, 18 of 486 port registers over, the `err_in` ones), 72.9 ps of 125 (hclk) | sign-off clocks |
+| Partitions' mean register arrival against the top's mean (SS) | | | not measured on this build (release build: -25.7 to +20.2 ps) | not measured on this build (first P = 8 sign-off: -12.8 to -1.5 ps, skew between partitions 11.3 ps) | make top-clock, p8-clock |
 | Static IR drop (estimate) | 0.5% partition, 2.5% top | 0.30% | 1.79% | 1.79% | sign-off ir |
 | Block interval | 256 cycles | | 256 | 256 | sign-off bench |
 | Bin latency | at most 14 cycles, the same before and after the rebank | | 13 (12 for even partitions); 13 with the old map | 13; 13 with the old map | bench, latency figures, check-rebank-latency |
 | Rotation latency | at most 16 cycles | | 13 | 13 | bench, latency figures |
-| SLVT share | at most 25% | 9.1% of 57,122 cells | 11.5% of 18,961 cells | 10.4% of 25,104 cells | level figures on the final databases |
+| SLVT share | at most 25% | 9.1% of 57,122 cells | 11.6% of 19,406 cells | 11.9% of 24,325 cells | level figures on the final databases |
 | Partition utilization | 56% | 56.50% placed, 60.04% final (cells, taps and macros over the core) | | | level figures |
 | Channels between partitions | at most 10 um | | 9.74 um, all four | 9.74 um, all six | level figures |
 | Top wiring inside a partition | none below M7 | | none, in all six outlines | none, in all eight outlines | level figures, floorplan check |
 | fakeram7_128x64 in a netlist | none | none | none | none | level figures |
-| Scan flush | every chain | 5 passed (4 chains, 5,028 flops) | 30 passed (28 chains, 32,586 flops, chain plan) | 38 passed (36 chains, 43,117 flops, chain plan) | scripts/scan_flush.py on the final netlists |
-| Flat timing across the hierarchy | slack >= 0 | | 47 passed: setup +7.48 ps at SS, hold +13.02 ps at FF (functional and shift) | **missed**: 46 passed, 1 failed: setup -6.31 ps at SS (func); hold +13.02 ps at FF | scripts/checks/flat_timing.py |
-| Longest spine flight (bins), SS | one cycle | | 157.2 um, 90.1 ps per 100 um of wire, 297.1 ps from the clock edge, slack +624.4 ps | 196.6 um, 127.3 ps per 100 um of wire, 333.6 ps from the clock edge, slack +551.2 ps | make top-flights, p8-flights |
-| Hand-off views in a fresh timing session | no error, no unconstrained endpoint | passed | passed | passed (268 items for the three levels) | make handoff |
+| Scan flush | every chain | 5 passed (4 chains, 5,028 flops) | 30 passed (28 chains, chain plan) | 38 passed (36 chains, chain plan) | scripts/scan_flush.py on the final netlists |
+| Flat timing across the hierarchy | slack >= 0 | | 47 passed: setup +1.42 ps at SS, hold +13.02 ps at FF (functional and shift) | **missed**: 45 passed, 2 failed: setup -16.30 ps at SS (func, TNS -226.9 ps) on the output registers' reset; hold +5.71 ps at FF | scripts/checks/flat_timing.py |
+| Longest spine flight (bins), SS | one cycle | | not measured on this build (release build: 157.2 um, slack +624.4 ps) | not measured on this build (first P = 8 sign-off: 196.6 um, slack +551.2 ps) | make top-flights, p8-flights |
+| Hand-off views in a fresh timing session | no error, no unconstrained endpoint | not rerun on this build (release 2.0 candidate build: passed) | not rerun on this build (candidate build: passed) | not rerun on this build (candidate build: passed, 268 items for the three levels) | make handoff |
 | Cells after synthesis | | 52,664 | 11,808 of its own | 12,863 of its own | sign-off size |
 
 ## What is closed and what is open
@@ -105,10 +110,20 @@ Closed:
   setup +7.5 ps, hold +9.1 ps, clock slew 51.84 ps at TT, port register
   skew 38.3 ps and IR drop 0.30%. Its abstract obstructs the whole outline
   on M1 to M6, so the tops route nothing inside it below M7.
-- `fdeq_top`: setup +14.7 ps, hold +26.7 ps, no pin over a slew or load
-  limit, port register skew 23.6 ps, clock slew 44.76 ps, IR drop 1.79%,
-  routing and lvs clean, levels passed, flat timing passed in both modes at
-  both corners.
+- `fdeq_top` (one `make signoff` at b345701): setup +6.4 ps, hold +26.3 ps,
+  output setup +376 ps with the output registers at their pins, no pin over
+  a slew or load limit, port register skew 22.4 ps, clock slew 46.29 ps,
+  IR drop 1.79%, routing and lvs clean, record passed, flat timing passed in
+  both modes at both corners.
+- Long nets at the tops: after global routing, every net longer than
+  120 um along its path in the spine and channels gets a buffer halfway,
+  in a channel or the spine (flow/fdeq_top/grt_slew.tcl). The two slew
+  misses of the first P = 8 sign-off, scan input nets whose repair buffers
+  the detailed placement had moved off their paths, are gone, and the P = 8
+  top's latest sign-off passes electrical.
+- Output registers at their pins (flow/fdeq_top/post_global_place.tcl),
+  which mends the first P = 8 build's flat-timing miss on
+  `fold_out_data[2]`, whose register stood 500 um from its pin.
 - The P = 8 floorplan: eight partitions in two rows of four, 9.744 um
   channels, die 586.512 x 321.3 um, the south pins, clk and hclk in the
   centre channel on the die centre. Its floorplan check (eight partitions,
@@ -145,19 +160,37 @@ Closed:
 
 Open:
 
-- `fdeq_top_p8` electrical (a listed miss): two AHB read data nets run
-  about 150 um between repeaters down the centre channel on M2 and M3 and
-  read 398.9 and 390.3 ps of slew at SS against 320 ps. Splitting the P = 8
-  top's nets at 80 um instead of 120 um took the first build's three misses
-  (up to 582 ps) to these two, and cost routed setup (from +1.7 ps to
-  -33.5 ps before the routed repair, +5.3 ps after it). Not yet done: keeping
-  repeaters in the channel, or a routing ECO on the routed database.
-- Flat timing across the P = 8 hierarchy (a listed miss): setup -6.31 ps at
-  SS in functional mode on the output budget of `fold_out_data[2]`, whose
-  east output register the placer left near column 0, about 500 um from its
-  pin. The top's own sign-off times it from the top's mean clock arrival and
-  keeps +8.1 ps; the flat session's reference register lies 16 ps earlier.
-  Not yet done: holding the spine's edge registers at its ends.
+- `fdeq_top_p8` setup (a listed miss): -16.3 ps at SS in the latest
+  sign-off (27 endpoints, -226 ps in all); the worst eight read are all paths
+  into output registers beside the east pins. Holding the output
+  registers at their pins lengthened their synchronous reset: the reset
+  register `bin_lanes.rst_n` stands at the west end, and its net reaches the
+  east output registers through about 500 um of small repair buffers. The
+  build at b345701, which split nets at 80 um, missed by 1.5 ps on the
+  flow's extraction; the build at 779ca90 (120 um) by 16.3 ps. Not yet
+  done: a reset register near the east end of the spine, a change of the
+  top's RTL and so of both builds.
+- `fdeq_top_p8` clocks (a listed miss): the port register skew of `clk` is 98.2 ps at SS against 50 ps: 18 of
+  486 port registers, the `err_in` capture registers such as
+  `error_lanes.east_valid`, clock 98 ps after the mean; one register clock
+  pin reads 61.28 ps of slew at TT against 60. The first P = 8 sign-off had
+  25.5 ps and 52.02 ps; the build at 779ca90 differs from it in placement
+  (output registers at their pins, nets split at 120 um), and the cause has
+  not been traced.
+- `fdeq_top_p8` gate-level simulation (a listed miss): with Verilator's
+  random initial values (seed 2), the final netlist fails every run in the
+  second clock cycle on the write buffer's occupancy assertion in partition
+  4. The top's per-column reset registers (`core_reset.column[m]`) have no
+  reset of their own, so in the first cycle, while rst_n is held low, a
+  column's partitions can see their reset high and take random state, which
+  the assertion reads. The earlier builds passed the same seed; the random
+  values fall differently on a changed netlist. Not yet done: a reset value
+  for those registers (RTL, both builds). The all-ones and all-zeros runs
+  pass.
+- `fdeq_top_p8` record: the latest sign-off's setup and cell area moved
+  from runs/signoff.csv, which keeps the first P = 8 sign-off; a failing
+  build is not recorded.
+- `fdeq_top_p8` flat timing: **missed**: 45 passed, 2 failed: setup -16.30 ps at SS (func, TNS -226.9 ps) on the output registers' reset; hold +5.71 ps at FF_OPEN
 - DRC at each top, as a tool row. The top's drc draws a kit SRAM as its pin
   shapes only where the top's own database places one, and the SRAMs inside
   the partitions' GDS have no layout. Each V4 via enclosure of the
@@ -165,12 +198,15 @@ Open:
   width twice the minimum); on the SRAM's 14.4 um M4 rail it is part of the
   rail, as the partition's own drc draws it. The project's check
   `make check-sram-rails` stands in for this one rule at each top: all
-  11,248 markers of `fdeq_top` lie on SRAM supply rails, and all 18,589 of `fdeq_top_p8`, and
+  12,038 markers of `fdeq_top` lie on SRAM supply rails, and all 18,589 of `fdeq_top_p8`, and
   its case with a marker off a rail fails. No other drc rule fires at any
-  level.
-- Release 2.0: no single `make signoff` from an empty build folder has built
-  all three levels at one commit, and `signoff run --release` has not run on
-  this build.
+  level. Tried again with signoff 1.6d, the row still fires (11,248 markers
+  on the release 1.1 database, unchanged).
+- Release 2.0: the one `make signoff` from an empty build folder (commit
+  b345701) signed off the partition and `fdeq_top` but its P = 8 top was
+  stopped, the top flow changed after it (779ca90), and `signoff run
+  --release` has not run. A release run takes no pending row, so the tops'
+  drc tool row would fail it.
 - The sign-off drop analysis counts each SRAM at its Liberty power (about
   2.8 mW) plus the 2 mW estimate of power.macro_mw, so 4.8 mW, where the
   specification counts 2 mW. The grids are sized for the larger figure.
@@ -221,22 +257,25 @@ with the flow's constraint, layout and withdrawn-macro checks,
 `signoff run --early` on the placed partition and on both synthesized tops,
 and the bad inputs of the project's own checks, four checks at a time. It
 ends with a line of the form `N passed, N failed`. On this machine (15
-cores) it passed 9 of 9 in 15 min 33 s in a clean clone of commit 36c0e4b
-with an empty HOME; for its first 4 minutes the P = 8 top's drc was still
-running beside it. Later commits change documents, run records, the pending
-list and runs/signoff.csv, which CI's checks do not read.
+cores) it passed 9 of 9 in 18 min 53 s in a clean clone of commit 779ca90
+with an empty HOME and a bare environment, beside two sign-off runs and two
+flow runs. Later commits change documents, run records, pictures and the
+pending list, which CI's checks do not read.
 
 The full build and sign-off:
 
-    make -j3 signoff NUM_CORES=11 P8_CORES=6 SIGNOFF_PART_JOBS=4 SIGNOFF_TOP_JOBS=7
+    make -j4 signoff NUM_CORES=11 TOP_CORES=5 P8_CORES=6 SIGNOFF_PART_JOBS=4 SIGNOFF_TOP_JOBS=7
 
 It rebuilds the three levels from a clean checkout to GDS (the partition
 first, then both tops side by side), writes the hand-off views, runs
 `signoff run` on the partition beside the tops' flows and then on each top,
 and then the project's own checks and the partition's scan flush (each
 top's flush runs among the own checks, held to its chain plan). The flow's
-results repeat exactly only at the same thread counts. This command has not
-yet run with the P = 8 top in it. A sign-off run whose figures have moved
+results repeat exactly only at the same thread counts (NUM_CORES for the
+partition, TOP_CORES and P8_CORES for the tops). At commit b345701 it built
+and signed off the partition and the P = 6 top in a fresh clone; its P = 8
+top was stopped in detailed routing (run record "Release 2.0 build
+attempt"). A sign-off run whose figures have moved
 more than 2% from runs/signoff.csv fails record; `signoff run --record`
 writes the new ones.
 
