@@ -169,12 +169,11 @@ and flags are reset.
      - west input register (end of t), column stage (end of t+1)
      - partition pins in t+2
    * - folded bins, even
-     - column spine register (end of t+10), east output register (end of
-       t+11)
+     - column register (end of t+10), east output register (end of t+11)
      - fold_out in t+12
    * - folded bins, odd
-     - column spine register, stagger register, east output register (end of
-       t+12)
+     - odd spine register (end of t+10), column register, east output
+       register (end of t+12)
      - fold_out in t+13
    * - errors, partition 2m+1
      - east input register, column stage
@@ -196,6 +195,14 @@ err_in_first goes to both partitions of a column delayed by 3, so it marks
 the later-bin slot of pair 0 for both. fold_out_valid is the OR of column 0's
 even valid (one stage) and odd valid (two stages) through the east register.
 fold_out_first is partition 0's flag through the even valid's stages.
+
+The column register of the folded bins holds the even partition's word ORed
+with the odd partition's word from the odd spine register. The two words are
+zero while not valid and never valid together, so the column register holds
+what a separate even spine register and odd stagger register would hold
+ORed, in the same cycle, and one wire a bit runs from it to the east output
+register. Its data gate, which applies the output enable, goes beside the
+east output register with it (section "Output registers at their pins").
 
 The rotation estimator sits at the spine centre. Each column sums its two
 partial gradients in a register fed straight from the partition pins, the
@@ -366,10 +373,11 @@ at the top ports.
    * - partition output register
      - 1
      - t+9
-   * - column spine register
+   * - column register (even partitions), odd spine register (odd
+       partitions)
      - 1
      - t+10
-   * - stagger register (odd partitions)
+   * - column register (odd partitions)
      - 0 or 1
      - t+11
    * - east output register
@@ -682,6 +690,26 @@ other load, beside the pin with its port buffer and inverters, and takes out
 the buffers between them (flow/fdeq_top/post_global_place.tcl); its data
 input, a full cycle away, is buffered by the placement repair. At P = 8 that
 moves 162 registers and removes 295 buffers, at P = 6 122 and 139.
+
+The register's data gate goes with it where that adds no wire: the gate that
+drives the data input, through buffers and inverters with no other load,
+when it drives nothing else and at most one of its inputs is a net of its
+own. Left beside the column stage, the gate of ``fold_out_data[7]`` at P = 8
+(the two spine words and the output enable) took the output enable from the
+die centre about 200 um west to column 0, and the bit then ran about 450 um
+east to its register: setup slack -16.3 ps at SS in the run record "Release
+2.0 build attempt". With the folded-bin words merged in one column register
+(section "Top pipeline") the gate has one private input, so it moves, and
+the output enable reaches it from the centre.
+
+The clock balance after the tree delays an early group of registers by a
+buffer in front of its leaf buffer. A tree buffer one level above the leaves
+drives registers and leaf buffers alike, and a buffer at its input delayed
+the leaf groups below it as well: in the P = 8 build of that run record,
+four such buffers left a leaf group 86.5 ps late, and port register skew of
+clk read 98.2 ps at SS against 50. Such a group now gets its buffer behind
+the tree buffer, at the centroid of its own registers, which move to it
+(flow/cts_repair.tcl).
 
 Input registers stay where global placement puts them, 0 to 500 um from
 their pins. Moved beside their pins as well, at P = 8, the west bin

@@ -236,7 +236,7 @@ proc ::balance_clock_groups {clock_name buffer_master step apply} {
       }
     } elseif {$change > 0} {
       for {set stage 0} {$stage < min(3, $change)} {incr stage} {
-        ::insert_clock_buffer $block $buffer_master [$inst findITerm A]
+        ::delay_leaf_registers $block $buffer_master $inst
         incr moved
       }
     }
@@ -292,6 +292,53 @@ proc ::partition_latencies {} {
     puts "Clock balance: $master registers [format %.1f [expr {([lindex $times 0] + [lindex $times 1]) / 2}]] ps behind its clock pin ($lib)"
   }
   return $found
+}
+
+# An early ungated group is delayed by a buffer in front of its leaf buffer.
+# Where that leaf buffer also drives other clock buffers, as a tree buffer one
+# level up from the leaves does, a buffer at its input would delay those
+# buffers' groups too: in the P = 8 build of the release 2.0 build attempt,
+# four buffers put in front of such a buffer left the leaf group below it
+# 86.5 ps late, and port register skew of clk read 98.2 ps at SS against
+# 50. There the buffer goes behind the leaf buffer, at the centroid of the
+# group's own sinks, which move to it; the next round then finds the group
+# behind that buffer alone.
+proc ::delay_leaf_registers {block master inst} {
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  set own {}
+  set others 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output || ![$iterm isInputSignal]} continue
+    set load_master [[$iterm getInst] getMaster]
+    if {[$load_master isBlock] || [regexp {^(BUF|INV|HB|ICG)} [$load_master getName]]} {
+      incr others
+      continue
+    }
+    lappend own $iterm
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {$others == 0 || [llength $own] == 0} {
+    return [::insert_clock_buffer $block $master [$inst findITerm A]]
+  }
+  set name clock_balance_$::clock_balance_serial
+  incr ::clock_balance_serial
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$sum_x / [llength $own]}] [expr {$sum_y / [llength $own]}]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block ${name}_clock]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $own {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  return $buffer
 }
 
 # A buffer in front of one input pin: the pin moves to the buffer's output.

@@ -19,6 +19,19 @@
 # 150 ps delay cells in front of each, and setup at the tree missed by up to
 # 65 ps on those inputs (worst -72.2 ps, against +19.6 ps before the move).
 #
+# The register's data gate goes with it where that adds no wire: the gate
+# that drives its data input (through buffers and inverters with no other
+# load) when that gate drives nothing else and at most one of its inputs is
+# a net of its own, the others being nets that many gates share. Left where
+# global placement put it, beside the column stage, the gate of
+# fold_out_data[7] at P = 8 (AOI21 of the two spine words and the output
+# enable) took the output enable from the die centre about 200 um west to
+# column 0 and sent the bit back about 450 um east to its register: 1,664 ps
+# of arrival against 1,648 required at SS, slack -16.3 ps, in the release
+# 2.0 build attempt. The top's RTL merges the two spine words in one column
+# register, so the gate's only private input is that register, and beside
+# the pin the output enable reaches it straight from the centre.
+#
 # The other port buffers and the scan stitching by location follow in the
 # shared hook.
 
@@ -79,11 +92,54 @@ proc edge_bypass {inst} {
   odb::dbNet_destroy $out_net
 }
 
+# The data gate of a register: the chain from its D pin back through
+# buffers and inverters, each net with one load, to the first other gate.
+# Returns the gate and the chain's inverters when the gate may move (it is a
+# core cell, drives only the chain, and has at most one input net with a
+# single load); the chain's buffers are then taken out.
+proc edge_data_gate {register} {
+  set d [$register findITerm D]
+  if {$d eq "NULL" || [$d getNet] eq "NULL"} { return {} }
+  set net [$d getNet]
+  set buffers {}
+  set inverters {}
+  set gate ""
+  for {set step 0} {$step < 12} {incr step} {
+    if {[llength [edge_loads $net]] != 1} { return {} }
+    set driver [edge_driver $net]
+    if {$driver eq ""} { return {} }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [edge_is_register $master]} { return {} }
+    if {[regexp {^BUF} [$master getName]]} {
+      lappend buffers $inst
+    } elseif {[regexp {^INV} [$master getName]]} {
+      lappend inverters $inst
+    } else {
+      set gate $inst
+      break
+    }
+    set net [[edge_input_of $inst] getNet]
+    if {$net eq "NULL"} { return {} }
+  }
+  if {$gate eq "" || [$gate isFixed]} { return {} }
+  set private 0
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    if {[llength [edge_loads [$iterm getNet]]] == 1} { incr private }
+  }
+  if {$private > 1} { return {} }
+  foreach inst $buffers { edge_bypass $inst }
+  return [concat [list $gate] $inverters]
+}
+
 proc edge_registers_to_pins {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set moved 0
   set bypassed 0
+  set gates 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} continue
     set net [$bterm getNet]
@@ -109,6 +165,11 @@ proc edge_registers_to_pins {} {
     }
     if {$register eq "" || [$register isFixed]} continue
     set keep [list $register $port_buffer]
+    set gate [edge_data_gate $register]
+    if {[llength $gate]} {
+      lappend keep {*}$gate
+      incr gates
+    }
     foreach inst [lrange $chain 1 end] {
       if {[regexp {^BUF} [[$inst getMaster] getName]]} {
         edge_bypass $inst
@@ -127,7 +188,7 @@ proc edge_registers_to_pins {} {
     }
     incr moved
   }
-  utl::info FLW 944 "Output registers moved beside their pins with their port buffers: $moved; buffers taken out between them: $bypassed"
+  utl::info FLW 944 "Output registers moved beside their pins with their port buffers: $moved; buffers taken out between them: $bypassed; data gates moved with them: $gates"
 }
 edge_registers_to_pins
 

@@ -55,8 +55,16 @@ module fdeq_history_ram (
   assign read_data = forward_valid ? forward_data : macro_read_data;
 
   // CHECKS
+  // The checks start once the reset has been seen, because before it the
+  // registers hold their power-up state. Only the checks read checks_armed,
+  // so synthesis keeps no register for it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed) begin
       assert (!(read_enable && macro_write));
     end
   end

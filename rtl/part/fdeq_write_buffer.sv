@@ -118,8 +118,16 @@ module fdeq_write_buffer #(
   assign forward_data = slot_data[forward_index];
 
   // CHECKS
+  // The checks start once the reset has been seen, because before it the
+  // registers hold their power-up state. Only the checks read checks_armed,
+  // so synthesis keeps no register for it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed) begin
       assert (!(enqueue && !retire && (count == COUNT_BITS'(DEPTH))));
     end
   end

@@ -50,23 +50,28 @@ module fdeq_fold_lanes #(
   end
 
   // SPINE, STAGGER AND EAST REGISTERS
+  // The odd partition's word waits one cycle in its spine register, so that
+  // it meets the east register one cycle after the even partition's word of
+  // the same pair. The column stage holds the two words merged: the even
+  // word as it leaves its partition, ORed with the odd word from its spine
+  // register. Both sources are zero while not valid and never valid
+  // together, so the merged register holds what a separate even spine
+  // register and odd stagger register would give ORed, in the same cycle,
+  // and one wire a bit runs from the column stage to the east register.
   for (genvar m = 0; m < NUM_COLUMNS; m++) begin : column
-    logic [39:0] even_spine;
     logic [39:0] odd_spine;
-    logic [39:0] odd_stagger;
+    logic [39:0] merged;
 
     always_ff @(posedge clk) begin
-      even_spine <= part_fold_data[40*(2*m) +: 40];
       odd_spine <= part_fold_data[40*(2*m+1) +: 40];
-      odd_stagger <= odd_spine;
+      merged <= part_fold_data[40*(2*m) +: 40] | odd_spine;
     end
 
-    // Both sources are zero while not valid and never valid together.
     always_ff @(posedge clk) begin
       if (!output_enable) begin
         fold_out_data[40*m +: 40] <= '0;
       end else begin
-        fold_out_data[40*m +: 40] <= even_spine | odd_stagger;
+        fold_out_data[40*m +: 40] <= merged;
       end
     end
   end
