@@ -77,8 +77,8 @@ module fdeq_tap_ram #(
 
   // CHECKS
   // The checks start once the reset has been seen, because before it the
-  // registers hold their power-up state. Only the checks read checks_armed,
-  // so synthesis keeps no register for it.
+  // registers hold their power-up state. They are left out of synthesis.
+`ifndef SYNTHESIS
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -89,5 +89,6 @@ module fdeq_tap_ram #(
       assert (!(read_enable && macro_write));
     end
   end
+`endif
 
 endmodule

@@ -119,8 +119,8 @@ module fdeq_write_buffer #(
 
   // CHECKS
   // The checks start once the reset has been seen, because before it the
-  // registers hold their power-up state. Only the checks read checks_armed,
-  // so synthesis keeps no register for it.
+  // registers hold their power-up state. They are left out of synthesis.
+`ifndef SYNTHESIS
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -131,5 +131,6 @@ module fdeq_write_buffer #(
       assert (!(enqueue && !retire && (count == COUNT_BITS'(DEPTH))));
     end
   end
+`endif
 
 endmodule
