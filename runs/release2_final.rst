@@ -53,3 +53,80 @@ Causes found and fixes
   partition synthesizes to the released netlist, source attributes aside,
   and the sign-off rtl check passes. The old P = 8 netlist with the new
   partition RTL passed all 48 runs (12 cases, seeds 1 to 3 and all ones).
+
+Builds
+------
+
+- P = 8 in the session's build folder at commit 284cb60 (4 threads, the
+  released partition's views): tree +12.9 / +38.9; ``signoff run`` without
+  drc, lock, mutants and coverage: 24 passed, slack, clocks, electrical and
+  gatesim (24 of 24) among them; levels failed on that folder's stale
+  partition report and record on moved figures.
+- One ``make -j4 signoff NUM_CORES=11 TOP_CORES=5 P8_CORES=6
+  SIGNOFF_PART_JOBS=4 SIGNOFF_TOP_JOBS=7`` in a fresh clone of commit
+  a561235 with an empty build folder (08:08 to about 11:30 UTC). Its
+  partition's final netlist is byte for byte the released one.
+
+The one ``make signoff`` at a561235
+-----------------------------------
+
+::
+
+   fdeq_part: SIGNOFF PASS fdeq_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   fdeq_top: SIGNOFF FAIL fdeq_top (not signed off): 28 passed; failed: record; open: drc; not applicable: frozen, antenna, rebuilt, faults
+   fdeq_top_p8: SIGNOFF FAIL fdeq_top_p8 (not signed off): 28 passed; failed: record; open: drc; not applicable: frozen, antenna, rebuilt, faults
+   handoff check: 268 passed, 0 failed
+   own checks: 16 passed, 0 failed; own check cases: 11 passed, 0 failed; scan: 5 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fdeq_top (P = 6)
+     - fdeq_top_p8
+   * - setup at SS
+     - +15.0 ps (``bin_in_data[27]``)
+     - +6.4 ps (``rot_shift[0]`` to ``rotation_estimator.scaled[100]``)
+   * - output setup at SS
+     - +392.3 ps
+     - +378.0 ps
+   * - hold at FF
+     - +24.1 ps
+     - +27.4 ps
+   * - port register skew clk / hclk (SS)
+     - 21.1 / 52.7 ps
+     - 23.5 / 52.0 ps
+   * - clock slew at TT
+     - 45.73 ps
+     - 55.06 ps
+   * - worst slew at SS
+     - 273.4 ps
+     - 312.4 ps (limit 320)
+   * - IR drop, power (estimates)
+     - 1.79%, 764.0 mW
+     - 1.79%, 1,019.3 mW
+   * - drc (tool row)
+     - 11,696 M4.W.3 markers
+     - 18,589 M4.W.3 markers
+   * - record
+     - FAIL: cell area and timed endpoints moved (the fold-lane merge takes
+       120 registers out, 480 endpoints)
+     - FAIL: cell area 3,557.4 against 3,762.4 um2, timed endpoints 15,618
+       against 16,258
+
+Own checks in the same run: level figures 29 and 33 passed (SLVT 12.2% of
+19,481 cells at P = 6), flat timing 47 and 47 passed, four-state 12 and 12
+passed, SRAM rails passed, latency figures 14 passed, scan flush passed.
+``signoff run --release`` on the partition of that build (from the clone):
+SIGNOFF PASS, 29 passed.
+
+What this record does not show
+------------------------------
+
+- The record check failed at both tops because their figures moved with
+  the fold-lane merge and had not been recorded before the run. A
+  ``--record`` run on that build's tops was started after it; whether its
+  file was committed is stated in the README.
+- ``signoff run --release`` was not run on the tops. A release run takes no
+  pending row, so their drc tool row would fail it, as at release 1.1.
+- The layout pictures in runs/ are still those of commit 779ca90.

@@ -19,17 +19,28 @@ rows round the spine, with the channels between them.
 
 The partition is signed off on the specification's outline: its sign-off
 run ends in SIGNOFF PASS with 29 checks passed, on a die of 138.24 x
-138.24 um (19,110 um2, goal at most 19,245 um2). `fdeq_top` is not signed
-off: its run ends in SIGNOFF OPEN with one open check, drc, which is the
-tool row listed in signoff/pending (12,038 M4.W.3 markers, every one on an
-SRAM supply rail inside a partition by the project's own check).
-`fdeq_top_p8` is not signed off: its latest run ends in SIGNOFF FAIL
-25 checks passed; failed slack, clocks, gatesim and record; drc open on its tool row. Its slew misses are mended, but holding the output
-registers at their pins lengthened their synchronous reset from the single
-reset register at the west end, and setup misses by 16.3 ps there.
-Release 2.0 is not made: one `make signoff` from an empty build folder ran
-at commit b345701 and signed off the partition and `fdeq_top`, but its
-P = 8 top was stopped, and no release run has been made.
+138.24 um (19,110 um2, goal at most 19,245 um2), and `signoff run
+--release` on it passes. Neither top is signed off. One `make signoff` from
+an empty build folder in a fresh clone of commit a561235 (run record
+"Release 2.0 build") gave SIGNOFF FAIL at both tops with 28 checks passed,
+drc open on its tool row, and record failed alone: their figures moved with
+the fold-lane merge (cell area, timed endpoints) and had not been recorded
+before the run. Slack, clocks, electrical and gatesim now pass at P = 8
+(setup +6.4 ps, hold +27.4 ps, port register skew 23.5 ps, clock slew
+55.06 ps); at P = 6 setup +15.0 ps, hold +24.1 ps. The own checks, the
+hand-off check (268 passed) and the scan flush passed in that run.
+
+## Release 2.0
+
+Not made. Commit a561235, run record "Release 2.0 build": fdeq_part SIGNOFF
+PASS (and PASS with --release); fdeq_top and fdeq_top_p8 SIGNOFF FAIL on
+record alone besides the drc tool row. runs/signoff.csv now holds the tops'
+figures of that build from a `--record` run limited to design, bench, size,
+routing, power, slack, sdc, constrained and exceptions; cell_area_um2 was
+not among the figures it wrote and still holds the older value, so record
+would still fail on it. `signoff run --release` was not run on the tops.
+The table below still gives the earlier builds' figures (commits b345701
+and 779ca90); the run record has the new ones.
 
 ## Targets and results
 
