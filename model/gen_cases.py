@@ -409,9 +409,9 @@ def case_core_reset():
     targets = [(0.7, 0.5, -0.5, 0.7)] * 2
     stimulus = steered_traffic(rng, setup, targets, gain=0.2, noise=2.0)
 
-    # Reset in block 4 just after its 100th output line, then block 5 without
-    # its flag and flagged blocks from block 6, at least FLAG_MARGIN cycles
-    # after rst_n rises.
+    # Reset in block 4 just after its 100th output line, which delivers 102
+    # lines, then block 5 without its flag and flagged blocks from block 6,
+    # at least FLAG_MARGIN cycles after rst_n rises.
     start = len(stimulus)
     local_fall = 112
     fall = start + local_fall
@@ -425,10 +425,63 @@ def case_core_reset():
     for _ in range(4):
         stimulus += block_cycles(random_block(rng), random_errors(rng))
     model, lines, _ = simulate(stimulus, setup)
-    cut = [line for line in lines if line.src_cycle >= start and line.out_cycle <= fall]
-    assert len(cut) == 100 and cut[-1].out_cycle == fall
-    after = [line for line in lines if line.out_cycle > fall]
+    delivered = fall + tracker.RESET_DELIVERED
+    cut = [line for line in lines if line.src_cycle >= start and line.out_cycle <= delivered]
+    assert len(cut) == 102 and cut[-1].out_cycle == delivered
+    after = [line for line in lines if line.out_cycle > delivered]
     assert after[0].flags == 2 and after[0].pair == 0
+    final = final_checks(model, spread_bins(rng, 8))
+    return stimulus, lines, setup, final, []
+
+
+def case_reset_phase():
+    """Core resets at every phase of the folded-bin stream: the last folded
+    bin delivered before each reset is the last of a block, the first, the
+    second, a later even or odd one, the second to last, or none, in a gap
+    between blocks. The bench lets rst_n fall at a different point of its
+    clk cycle in each reset."""
+    rng = random.Random(0x5EED000C)
+    config = arith.make_config(tap_adapt_en=1, rot_adapt_en=1, tap_shift=7, rot_shift=0)
+    setup = [(KIND_CFG_WRITE, 0, 0, config)]
+    low = 6
+    # output index j of a block whose first bin is in cycle s is due in
+    # cycle s + FIRST_OUT + j
+    first_out = tracker.BIN_LATENCY_EVEN + 1
+    # (last output index delivered, idle cycles between the first two blocks)
+    phases = [(-1, 0), (0, 0), (1, 0), (2, 0), (3, 0), (128, 0), (129, 0), (254, 0), (255, 0),
+              (257, 7), (258, 7), (-2, 7)]
+    stimulus = idle_cycles(8)
+    falls = []
+    for last, gap in phases:
+        first = len(stimulus)
+        stimulus += block_cycles(random_block(rng), random_errors(rng))
+        stimulus += idle_cycles(gap, rng)
+        second = len(stimulus)
+        stimulus += block_cycles(random_block(rng), random_errors(rng))
+        stimulus += block_cycles(random_block(rng), random_errors(rng))
+        if last >= 256:
+            # in the gap after the first block's last output
+            delivered = first + first_out + 255 + (last - 255)
+        else:
+            delivered = second + first_out + last
+        fall = delivered - tracker.RESET_DELIVERED
+        assert first + BLOCK < fall < len(stimulus) - low
+        for inputs in stimulus[fall:fall + low]:
+            inputs.rst_n = 0
+        # the rest of the cut block and idle cycles up to the flag margin
+        stimulus = stimulus[:fall + low] + idle_cycles(tracker.FLAG_MARGIN, rng)
+        falls.append((fall, delivered, last, gap))
+    stimulus += block_cycles(random_block(rng), random_errors(rng))
+    stimulus += idle_cycles(32)
+    model, lines, _ = simulate(stimulus, setup)
+    for fall, delivered, last, gap in falls:
+        before = [line for line in lines if line.out_cycle <= delivered]
+        assert not [line for line in lines if delivered < line.out_cycle <= fall + tracker.FLAG_MARGIN]
+        index = 2 * before[-1].pair + before[-1].odd
+        if gap == 0:
+            assert before[-1].out_cycle == delivered and index == last % BLOCK
+        else:
+            assert before[-1].out_cycle < delivered and index == BLOCK - 1
     final = final_checks(model, spread_bins(rng, 8))
     return stimulus, lines, setup, final, []
 
@@ -950,6 +1003,7 @@ CASES = {
     "tap_idle": case_tap_idle,
     "tap_traffic": case_tap_traffic,
     "core_reset": case_core_reset,
+    "reset_phase": case_reset_phase,
     "fabric_reset": case_fabric_reset,
     "rotation": case_rotation,
     "flags": case_flags,

@@ -8,6 +8,7 @@ BIN_LATENCY_ODD = 13        # same for partition 2m+1
 MATRIX_SWITCH = 9           # t_e to the earliest later bin of pair 0 that takes the new matrix
 INIT_CYCLES = 160           # rst_n rising to the end of the tap initialization
 FLAG_MARGIN = 200           # first bin_in_first that the model accepts after rst_n rises
+RESET_DELIVERED = 2         # cycles after the rst_n fall cycle whose folded bins are still delivered
 
 BLOCK_CYCLES = 256
 PAIRS = 128
@@ -156,10 +157,10 @@ class Tracker:
         t = self.cycle
         self.cycle += 1
 
-        # lines due after the fall cycle are lost
+        # lines due more than RESET_DELIVERED cycles after the fall cycle are lost
         if not inputs.rst_n:
             if not self.in_reset:
-                self.lines = [line for line in self.lines if line.out_cycle <= t]
+                self.lines = [line for line in self.lines if line.out_cycle <= t + RESET_DELIVERED]
                 if self.command is not None and not self.rerun:
                     self.results.append(self.execute(*self.command))
                 elif self.command is not None:

@@ -728,7 +728,9 @@
     logic [STIM_BITS-1:0] line;
     if (cycle < stim_count) begin
       line = stim_mem[cycle];
-      rst_n = line[4];
+      // In reset_phase the fall is placed by run_stream.
+      if (line[4] || test_name != "reset_phase")
+        rst_n = line[4];
       bin_in_valid = line[0];
       bin_in_first = line[1];
       err_in_valid = line[2];
@@ -946,6 +948,40 @@
       fail($sformatf("%s: fold_out_data 0x%040h while fold_out_valid is 0", when, fold_out_data));
   endtask
 
+  // RESET FALL INSIDE THE CYCLE
+  // In reset_phase, rst_n falls at a fraction of the clk cycle that ends at
+  // rising edge t, counted from the rising edge before it, where stim line t
+  // holds the fall. The fraction moves from one reset to the next.
+  localparam int FALL_POINTS = 5;
+  localparam real FALL_AT [FALL_POINTS] = '{0.02, 0.3, 0.55, 0.8, 0.98};
+  // Interface, "Resets": fold_out_valid is 0 from the fourth cycle after the
+  // fall cycle, up to the release.
+  localparam int RESET_IDLE_FROM = 4;
+
+  int falls_placed = 0;
+  int reset_fall_cycle = -1;
+
+  task automatic place_fall(input int cycle);
+    real fraction;
+    fraction = FALL_AT[falls_placed % FALL_POINTS];
+    falls_placed++;
+    // called at clk_sample, a tenth of a period ahead of the rising edge
+    #((0.1 + fraction) * clk_ns);
+    rst_n = 1'b0;
+    $display("fdeq_tb: rst_n falls %0.2f of a period after the rising edge, in the cycle of stim line %0d",
+             fraction, cycle);
+  endtask
+
+  task automatic reset_idle_check(input int cycle);
+    if (cycle < stim_count && stim_mem[cycle][4] && cycle > 0 && !stim_mem[cycle - 1][4])
+      reset_fall_cycle = -1;
+    if (cycle < stim_count && !stim_mem[cycle][4] && (cycle == 0 || stim_mem[cycle - 1][4]))
+      reset_fall_cycle = cycle;
+    if (reset_fall_cycle >= 0 && cycle >= reset_fall_cycle + RESET_IDLE_FROM && fold_out_valid !== 1'b0)
+      fail($sformatf("cycle %0d: fold_out_valid %b, %0d cycles after the rst_n fall in cycle %0d", cycle,
+                     fold_out_valid, cycle - reset_fall_cycle, reset_fall_cycle));
+  endtask
+
   // Inputs for cycle t are driven at the falling clk edge before rising edge
   // t, and outputs are sampled just ahead of that rising edge.
   task automatic run_stream();
@@ -962,7 +998,12 @@
       end
 
       @(clk_sample);
+      if (test_name == "reset_phase" && cycle + 1 < stim_count && stim_mem[cycle][4] && !stim_mem[cycle + 1][4])
+        fork
+          place_fall(cycle + 1);
+        join_none
       receiver_step();
+      reset_idle_check(cycle);
       if (expect_index < expect_count && expect_out_cycle(expect_index) == cycle) begin
         check_line(cycle, expect_index);
         expect_index++;
@@ -1730,7 +1771,8 @@
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test= given");
     if (test_name != "workload" && test_name != "gaps" && test_name != "tap_idle" &&
-        test_name != "tap_traffic" && test_name != "core_reset" && test_name != "fabric_reset" &&
+        test_name != "tap_traffic" && test_name != "core_reset" && test_name != "reset_phase" &&
+        test_name != "fabric_reset" &&
         test_name != "rotation" && test_name != "flags" && test_name != "pair_gaps" &&
         test_name != "tap_steps" && test_name != "reset_command" &&
         test_name != "error_timing")
@@ -1800,6 +1842,9 @@
                P);
     end
 
+    if (test_name == "reset_phase" && falls_placed < FALL_POINTS)
+      fail($sformatf("reset_phase case placed %0d rst_n falls, fewer than the %0d points of a cycle", falls_placed,
+                     FALL_POINTS));
     if (test_name == "core_reset" && receiver_resets_inside == 0)
       fail("core_reset case has no core reset inside a block at the output");
 

@@ -540,9 +540,11 @@ def test_core_reset():
     stimulus += idle(200) + block(rng)
     sim = model()
     lines, _ = tracker.run(sim, stimulus)
-    before = [line for line in lines if line.out_cycle <= 300]
-    assert before[-1].out_cycle == 300
-    after = [line for line in lines if line.out_cycle > 300]
+    # lines due up to RESET_DELIVERED cycles after the fall cycle are delivered
+    delivered = 300 + tracker.RESET_DELIVERED
+    before = [line for line in lines if line.out_cycle <= delivered]
+    assert before[-1].out_cycle == delivered
+    after = [line for line in lines if line.out_cycle > delivered]
     assert after[0].src_cycle == 556 + 1 and len(after) == 256
     assert sim.read_config() == arith.CONFIG_DEFAULT
     assert sim.read_state() == arith.IDENTITY_STATE
@@ -938,11 +940,28 @@ def test_core_reset_case_frames_after_reset(partitions):
         ctrl = [int(row[-2:], 16) for row in handle.read().split()]
     fall = next(cycle for cycle, value in enumerate(ctrl) if not value & 0x10)
     lines = read_expect("core_reset", partitions)
-    before = [line for line in lines if line["out"] <= fall]
+    delivered = fall + tracker.RESET_DELIVERED
+    before = [line for line in lines if line["out"] <= delivered]
     block_start = max(line["src"] for line in before if line["flags"] & 6 == 2) - 1
-    assert sum(line["src"] > block_start for line in before) == 100
-    after = [line for line in lines if line["out"] > fall]
+    assert sum(line["src"] > block_start for line in before) == 102
+    after = [line for line in lines if line["out"] > delivered]
     assert after[0]["flags"] == 2 and after[0]["pair"] == 0
+
+
+def test_reset_phase_case_meets_every_phase_of_a_block(partitions):
+    with open(case_file(partitions, "reset_phase", "stim.hex")) as handle:
+        ctrl = [int(row[-2:], 16) for row in handle.read().split()]
+    falls = [cycle for cycle in range(1, len(ctrl)) if ctrl[cycle - 1] & 0x10 and not ctrl[cycle] & 0x10]
+    lines = read_expect("reset_phase", partitions)
+    last = []
+    for fall in falls:
+        delivered = fall + tracker.RESET_DELIVERED
+        before = [line for line in lines if line["out"] <= delivered]
+        index = 2 * before[-1]["pair"] + (before[-1]["flags"] >> 2 & 1)
+        last.append(index if before[-1]["out"] == delivered else "gap")
+        assert not [line for line in lines if delivered < line["out"] <= fall + tracker.FLAG_MARGIN]
+    assert len(falls) == 12
+    assert set(last) == {255, 0, 1, 2, 3, 128, 129, 254, "gap"}
 
 
 def test_reset_command_case_meets_every_command_with_a_reset(partitions):
