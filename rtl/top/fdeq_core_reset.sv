@@ -6,45 +6,68 @@ module fdeq_core_reset #(
   input  logic                          rst_n,
   output logic                          core_rst_n,
   output logic [NUM_PARTITIONS/2-1:0]   column_rst_n,
-  output logic                          output_enable,
+  output logic                          output_enable_next,
   output logic                          core_ready
 );
 
   localparam int NUM_COLUMNS = NUM_PARTITIONS / 2;
 
-  // The partitions take their registered reset two cycles after the top and
-  // then need 128 cycles for the tap initialization. 144 leaves room for both
-  // and still raises STATUS.core_ready within 160 cycles of the release.
-  localparam int READY_DELAY = 144;
+  // The partitions take their registered reset two cycles after the
+  // synchronizer and then need 128 cycles for the tap initialization. 142
+  // cycles from the release of core_rst_n, which comes two cycles after the
+  // synchronizer's, leave room for both and raise core_ready 146 cycles after
+  // rst_n rises, within 160.
+  localparam int READY_DELAY = 142;
 
   // RESET SYNCHRONIZER
+  // Its output falls at once, at any time in the clk cycle.
+  logic sync_rst_n;
+
   fdeq_reset_sync core_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
-    .sync_rst_n (core_rst_n)
+    .sync_rst_n (sync_rst_n)
   );
 
   // COLUMN RESET STAGES
+  // Each partition registers its column's reset again before using it.
   for (genvar m = 0; m < NUM_COLUMNS; m++) begin : column
     always_ff @(posedge clk) begin
-      column_rst_n[m] <= core_rst_n;
+      column_rst_n[m] <= sync_rst_n;
     end
   end
 
+  // SAMPLED RESET
+  // The fall of sync_rst_n reaches the top's own registers only through
+  // reset_sample, which takes it on a clk edge and has the next cycle to
+  // settle. core_rst_n and the output enables take it from there, so every
+  // register behind them sees the reset on the same edge: no register whose
+  // value reaches a port or crosses into hclk takes the asynchronous fall
+  // through logic.
+  logic reset_sample;
+
+  always_ff @(posedge clk) begin
+    reset_sample <= sync_rst_n;
+    core_rst_n <= reset_sample;
+  end
+
   // PARTITION OUTPUT ENABLE
-  // Outputs of the partitions are not trusted for three cycles after the
-  // release, because a short reset can end before they have seen it.
-  logic [2:0] release_delay;
+  // Outputs of the partitions are not trusted for three cycles after
+  // core_rst_n rises, because a short reset can end before they have seen
+  // it. output_enable_next is the next value of an enable that falls with
+  // core_rst_n. Each user registers it in its own module, so that the
+  // register can stand next to the registers that it resets.
+  logic [1:0] release_delay;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       release_delay <= '0;
     end else begin
-      release_delay <= {release_delay[1:0], 1'b1};
+      release_delay <= {release_delay[0], 1'b1};
     end
   end
 
-  assign output_enable = core_rst_n && release_delay[2];
+  assign output_enable_next = reset_sample && release_delay[1];
 
   // CORE READY
   logic [7:0] ready_count;

@@ -4,7 +4,7 @@ module fdeq_fold_lanes #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           output_enable,
+  input  logic                           output_enable_next,
   input  logic                           even_valid,      // partition 0
   input  logic                           even_first,      // partition 0
   input  logic                           odd_valid,       // partition 1
@@ -36,6 +36,14 @@ module fdeq_fold_lanes #(
       odd_spine_valid <= odd_valid;
       odd_stagger_valid <= odd_spine_valid;
     end
+  end
+
+  // OUTPUT ENABLE
+  // The enable register stands with the output registers that it resets.
+  logic output_enable;
+
+  always_ff @(posedge clk) begin
+    output_enable <= output_enable_next;
   end
 
   // EAST VALID

@@ -4,7 +4,7 @@ module fdeq_rotation_estimator #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           output_enable,
+  input  logic                           output_enable_next,
   input  logic                           scan_en,
   input  logic [NUM_PARTITIONS-1:0]      grad_valid,
   input  logic [128*NUM_PARTITIONS-1:0]  grad_data,
@@ -23,6 +23,13 @@ module fdeq_rotation_estimator #(
   localparam logic [127:0] IDENTITY = 128'h0000_4000_0000_0000_0000_0000_0000_4000;
   localparam logic signed [DIFFERENCE_WIDTH-1:0] PART_MAX = 32767;
   localparam logic signed [DIFFERENCE_WIDTH-1:0] PART_MIN = -32768;
+
+  // GRADIENT ENABLE
+  logic gradient_enable;
+
+  always_ff @(posedge clk) begin
+    gradient_enable <= output_enable_next;
+  end
 
   // COLUMN SUMS
   logic [NUM_COLUMNS-1:0]                column_valid;
@@ -44,7 +51,7 @@ module fdeq_rotation_estimator #(
 
     // Gradients still leaving the partitions after a core reset are ignored.
     always_ff @(posedge clk) begin
-      if (!output_enable) begin
+      if (!gradient_enable) begin
         column_valid[m] <= 1'b0;
       end else begin
         column_valid[m] <= load;

@@ -47,7 +47,7 @@ module fdeq_top #(
   // RESETS
   logic                   core_rst_n;
   logic [NUM_COLUMNS-1:0] column_rst_n;
-  logic                   output_enable;
+  logic                   output_enable_next;
   logic                   core_ready;
   logic                   fabric_rst_n;
 
@@ -58,7 +58,7 @@ module fdeq_top #(
     .rst_n         (rst_n),
     .core_rst_n    (core_rst_n),
     .column_rst_n  (column_rst_n),
-    .output_enable (output_enable),
+    .output_enable_next (output_enable_next),
     .core_ready    (core_ready)
   );
 
@@ -118,7 +118,7 @@ module fdeq_top #(
   ) fold_lanes (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .output_enable  (output_enable),
+    .output_enable_next (output_enable_next),
     .even_valid     (part_fold_valid[0]),
     .even_first     (part_fold_first[0]),
     .odd_valid      (part_fold_valid[1]),
@@ -151,7 +151,7 @@ module fdeq_top #(
   ) rotation_estimator (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .output_enable (output_enable),
+    .output_enable_next (output_enable_next),
     .scan_en       (scan_en),
     .grad_valid    (part_grad_valid),
     .grad_data     (part_grad_data),
