@@ -7,6 +7,7 @@ module fdeq_core_reset #(
   output logic                          core_rst_n,
   output logic [NUM_PARTITIONS/2-1:0]   column_rst_n,
   output logic                          output_enable_next,
+  output logic                          gradient_enable_next,
   output logic                          core_ready
 );
 
@@ -54,9 +55,11 @@ module fdeq_core_reset #(
   // PARTITION OUTPUT ENABLE
   // Outputs of the partitions are not trusted for three cycles after
   // core_rst_n rises, because a short reset can end before they have seen
-  // it. output_enable_next is the next value of an enable that falls with
-  // core_rst_n. Each user registers it in its own module, so that the
-  // register can stand next to the registers that it resets.
+  // it. output_enable_next is the next value of the output registers'
+  // enable, which falls with core_rst_n, and gradient_enable_next that of the
+  // rotation estimator's gradient enable, which falls a cycle later, with the
+  // estimator's own reset. Each user registers its enable in its own module,
+  // so that the register can stand next to the registers that it resets.
   logic [1:0] release_delay;
 
   always_ff @(posedge clk) begin
@@ -68,6 +71,7 @@ module fdeq_core_reset #(
   end
 
   assign output_enable_next = reset_sample && release_delay[1];
+  assign gradient_enable_next = core_rst_n && release_delay[1];
 
   // CORE READY
   logic [7:0] ready_count;

@@ -4,7 +4,7 @@ module fdeq_rotation_estimator #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           output_enable_next,
+  input  logic                           gradient_enable_next,
   input  logic                           scan_en,
   input  logic [NUM_PARTITIONS-1:0]      grad_valid,
   input  logic [128*NUM_PARTITIONS-1:0]  grad_data,
@@ -28,7 +28,7 @@ module fdeq_rotation_estimator #(
   logic gradient_enable;
 
   always_ff @(posedge clk) begin
-    gradient_enable <= output_enable_next;
+    gradient_enable <= gradient_enable_next;
   end
 
   // COLUMN SUMS

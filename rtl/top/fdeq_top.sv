@@ -48,6 +48,7 @@ module fdeq_top #(
   logic                   core_rst_n;
   logic [NUM_COLUMNS-1:0] column_rst_n;
   logic                   output_enable_next;
+  logic                   gradient_enable_next;
   logic                   core_ready;
   logic                   fabric_rst_n;
 
@@ -58,7 +59,8 @@ module fdeq_top #(
     .rst_n         (rst_n),
     .core_rst_n    (core_rst_n),
     .column_rst_n  (column_rst_n),
-    .output_enable_next (output_enable_next),
+    .output_enable_next   (output_enable_next),
+    .gradient_enable_next (gradient_enable_next),
     .core_ready    (core_ready)
   );
 
@@ -151,7 +153,7 @@ module fdeq_top #(
   ) rotation_estimator (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .output_enable_next (output_enable_next),
+    .gradient_enable_next (gradient_enable_next),
     .scan_en       (scan_en),
     .grad_valid    (part_grad_valid),
     .grad_data     (part_grad_data),
