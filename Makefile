@@ -415,17 +415,20 @@ scan-case: | $(WORK_DIR)
 # 'make -j2 signoff' it runs beside the top's flow, with fewer threads.
 SIGNOFF_PART_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 8
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs, after a change
+# that moves the recorded figures. CI can't record.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-part signoff-top signoff-p8 top-flights p8-flights top-clock p8-clock
 
 signoff-part: $(PART_RESULTS)/6_final.gds $(PART_VIEWS)
-	-signoff run -j $(SIGNOFF_PART_JOBS) signoff/fdeq_part.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_part.log 2>&1
+	-signoff run $(SIGNOFF_FLAGS) -j $(SIGNOFF_PART_JOBS) signoff/fdeq_part.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_part.log 2>&1
 
 signoff-top: signoff-part $(TOP_RESULTS)/6_final.gds
-	-signoff run -j $(SIGNOFF_TOP_JOBS) signoff/fdeq_top.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_top.log 2>&1
+	-signoff run $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_JOBS) signoff/fdeq_top.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_top.log 2>&1
 
 signoff-p8: signoff-part $(P8_RESULTS)/6_final.gds
-	-signoff run -j $(SIGNOFF_TOP_JOBS) signoff/fdeq_top_p8.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_top_p8.log 2>&1
+	-signoff run $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_JOBS) signoff/fdeq_top_p8.toml -D results=$(WORK_DIR)/results > build/signoff-fdeq_top_p8.log 2>&1
 
 signoff: signoff-top signoff-p8 handoff
 	-$(MAKE) --no-print-directory own-checks own-cases > build/own-checks.log 2>&1

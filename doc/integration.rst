@@ -202,7 +202,8 @@ The two clocks are asynchronous. They meet only in the host command channel,
 whose request, acknowledge and core_ready each pass a two-flop synchronizer
 while the command and response words are held still. The SDCs bound every
 path between the clocks to 1.0 ns and drop hold on them. The integrator's
-clocks need no phase relation.
+clocks need no phase relation. hclk may stop while no transfer or command is
+in flight. The core keeps processing.
 
 The top's tree is the tree builder's, followed by a balance step that puts
 the partitions' registers, the gated registers and the ungated leaf groups
@@ -219,7 +220,13 @@ Resets
 ``rst_n`` and ``hresetn`` are asynchronous and active low. Each enters a
 two-flop synchronizer of its own, asserted at once and released on its
 clock. Past the synchronizers every reset is synchronous, so clk must run
-while rst_n is low and hclk while hresetn is low. The two resets are
+while rst_n is low and hclk while hresetn is low. The core's synchronizer
+feeds the partitions' column reset registers and one register on clk, from
+which the top's own logic and the output registers take the reset, so that
+every folded bin at the port is whole or absent. The slave takes hresetn's
+fall from its synchronizer at once, as the AHB-Lite master takes the same
+reset, so its outputs are not defined in the hclk cycle in which hresetn
+falls. The two resets are
 independent and may be asserted alone, in either order, or together. The
 outcome of each is specified in document "Interface", section "Resets".
 
@@ -232,10 +239,14 @@ outcome of each is specified in document "Interface", section "Resets".
      - First transfer accepted after it
    * - rst_n
      - Clears the datapath and CONFIG to their defaults and drops bins.
-       ``fold_out_valid`` is 0 from the cycle after rst_n falls. After the
-       release the taps are initialized, which ends within 160 clk cycles,
-       and STATUS.core_ready stays 0 until then. The host side keeps
-       running.
+       Folded bins due at the port up to the second cycle after the cycle in
+       which rst_n falls are delivered, ``fold_out_valid`` is 0 from the
+       fifth cycle after it, and every folded bin before that is whole.
+       After the release the taps are initialized, which ends within 160 clk
+       cycles. STATUS.core_ready rises 146 clk cycles after rst_n rises,
+       after the initialization has ended, and reaches STATUS through the
+       slave's synchronizer. The host side keeps running, and STATUS.cmd_error
+       keeps its value.
      - The bin port starts a block with the first ``bin_in_first`` after
        the initialization and drops earlier bins. An error block is used
        only for a block received in full since the reset, so the first
@@ -243,8 +254,9 @@ outcome of each is specified in document "Interface", section "Resets".
        third. The slave answers reads at once and CMD and DATA writes with
        ERROR until core_ready is 1.
    * - hresetn
-     - Returns the slave and its side of the handshake to idle. The core
-       keeps CONFIG, its taps and matrix, and keeps processing.
+     - Returns the slave and its side of the handshake to idle and clears
+       STATUS.cmd_error. The core keeps CONFIG, its taps and matrix, and
+       keeps processing.
      - A transfer may start in the first hclk cycle after hresetn
        rises. The slave holds ``ahb_hreadyout`` low in its data
        phase until it leaves reset, then decodes it. CMD and DATA writes
@@ -267,8 +279,8 @@ these rules:
   P p + q + N/2, with N/2 = 768) in the next valid cycle. A block is 256
   valid cycles marked by ``bin_in_first`` in its first cycle. Gaps of any
   length are allowed between blocks. A gap inside a pair stops the use of
-  that block's error block. Document "Interface", sections "Bin mapping" and
-  "Stream rules".
+  the error block in the block's slots from that pair on. Document
+  "Interface", sections "Bin mapping" and "Stream rules".
 - Error frame timing. The error spectrum of block n arrives with input
   block n+2, aligned to it cycle for cycle, so ``err_in_valid`` and
   ``err_in_first`` repeat ``bin_in_valid`` and ``bin_in_first`` of block

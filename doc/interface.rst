@@ -307,7 +307,8 @@ missing error bin, or an ``err_in_first`` in any other slot, stops the use of
 that error block for its remaining pairs. An error bin outside the slots of a
 block in progress is dropped. An error is also used only if the earlier bin of
 its pair arrived in the cycle just before the later bin, so a gap inside a
-pair stops the use of the error block as a missing error bin does.
+pair stops the use of the error block as a missing error bin does. Such a
+block still counts as received in full.
 
 At the top ports the error of partition 2m is present when ``err_in_valid``
 is 1 in the cycle of the earlier bin, and that of partition 2m+1 when it is 1
@@ -405,7 +406,9 @@ t_p + 4 - t_e (t_b + 5 - t_e) for the one that uses the new matrix.
 Taps updated with the error of block n are used from block n+3 on, provided
 block n+3 starts at least 6 cycles after the last bin of block n+2. A block
 cut short by a flag can break that spacing, and a bin read before its update
-is written then sees the older word.
+is written then sees the older word. Per bin, a read 7 or more cycles after
+that bin's own read in block n+2 sees the update, and an earlier read sees
+the older word.
 
 Host interface
 --------------
@@ -439,12 +442,14 @@ are ignored, and each beat of a burst is an ordinary transfer.
      - R/W
      - staging words of one tap word, matrix state or configuration
 
-Any other address, a write to STATUS or ID, or a transfer of another size is
+Other bits read 0. Any other address, a write to STATUS or ID, or a transfer of another size is
 answered ERROR and has no effect. A write to CMD or to a DATA register while
 STATUS.busy is 1 or STATUS.core_ready is 0 is answered ERROR and has no
 effect. ERROR is decided from the state in the address phase, and an
 accepted CMD write counts as busy from its own data phase, so a DATA write
-right behind it is answered ERROR. The core copies the command and the DATA
+right behind it is answered ERROR. cmd_error, like busy, changes at the end
+of the CMD write's data phase, so a STATUS read right behind it shows the new
+value. The core copies the command and the DATA
 registers when it starts a command. CMD and DATA are cleared by neither
 reset, so a command that the core starts just after a fabric reset, or
 executes again after a core reset, still sees the words that the host wrote.
@@ -471,8 +476,10 @@ executes again after a core reset, still sees the words that the host wrote.
      - ROT_READ
      - DATA0 to DATA3 get S_xx, S_xy, S_yx, S_yy, I in [15:0] and Q in [31:16]
 
-A CMD write with another opcode, or with a partition of P or more, sets
-STATUS.cmd_error and starts nothing. An accepted CMD write clears cmd_error
+TAP_WRITE and CFG_WRITE leave DATA0 to DATA3 unchanged. A CMD write with
+another opcode, or with a partition of P or more, sets STATUS.cmd_error and
+starts nothing. CMD holds the fields of the last CMD write answered OKAY,
+also one that starts nothing. An accepted CMD write clears cmd_error
 and sets busy, which falls when the command has completed and its result is
 in the DATA registers. Global bin b is held in partition (b mod N/2) mod P at local
 bin 2 floor((b mod N/2) / P), plus 1 if b >= N/2. Global bin 1,500, for
@@ -502,8 +509,12 @@ CONFIG lives in the core clock domain. Its default after a core reset is
      - rot_shift
      - 12
 
+Other bits read 0.
+
 A configuration write applies to the pairs processed after it completes.
-Which pair of a block in progress sees it first is not specified.
+Which pair of a block in progress sees it first is not specified. A
+CFG_WRITE that completes within 13 cycles after t_e may or may not apply to
+the matrix update of that error block.
 
 Tap access
 ----------
@@ -512,8 +523,9 @@ A host tap access takes the first cycle in which the addressed bank has
 neither a bin read nor an update write, and its write queue is empty. A read may also take the bin's own
 equalizer read, and a write may take the bin's own update write, which it
 then replaces. With no bins flowing a tap command completes within 40 core
-cycles plus the handshake, and under any traffic within one block and the
-gap after it.
+cycles plus 7 hclk cycles for the handshake, and under any traffic within one
+block and the gap after it, or within two blocks where a bin_in_first cuts a
+block short before the addressed bin.
 
 Resets
 ------
@@ -524,16 +536,20 @@ Resets
    * - Event
      - Outcome
    * - rst_n low
-     - The datapath and CONFIG return to their defaults, bins are dropped and
-       fold_out_valid is 0 from the cycle after rst_n falls at the port. A
-       folded bin due at the port in the cycle in which rst_n falls, or
-       earlier, is delivered. After rst_n rises the taps are initialized, which
-       ends at most 160 core cycles later. STATUS.core_ready is 0 from the
-       reset until the initialization ends. The first bin_in_first after that
-       starts a block. Earlier bins are dropped.
+     - The datapath and CONFIG return to their defaults and bins are dropped.
+       A folded bin due at the port up to the second cycle after the cycle in
+       which rst_n falls at the port is delivered. fold_out_valid is 0 from
+       the fifth cycle after it, and every folded bin before that is whole.
+       After rst_n rises the taps are initialized, which ends at most 160 core
+       cycles later. STATUS.core_ready falls with the reset and rises 146
+       core cycles after rst_n rises, after the initialization has ended, and
+       reaches STATUS through the slave's synchronizer. The first
+       bin_in_first after that starts a block. Earlier bins are dropped. A
+       core reset leaves STATUS.cmd_error.
    * - hresetn low
-     - The slave and its side of the handshake return to idle. The core keeps
-       CONFIG, its taps and matrix, and keeps processing.
+     - The slave and its side of the handshake return to idle, and
+       STATUS.cmd_error is cleared. The core keeps CONFIG, its taps and
+       matrix, and keeps processing.
    * - first two hclk cycles after hresetn rises
      - The slave is still in reset, but records the address phase of a
        transfer. It holds ahb_hreadyout low in that transfer's data phase
@@ -543,7 +559,8 @@ Resets
    * - after a fabric reset
      - STATUS.busy is 1 until the core's acknowledge is seen low, which takes
        at least two more hclk cycles. CMD and DATA writes are answered ERROR
-       meanwhile.
+       meanwhile. STATUS.core_ready reads 0 until the slave has sampled it
+       again, no later than busy falls.
 
 Requests that meet
 ------------------
@@ -566,7 +583,8 @@ Requests that meet
        after the initialization, against the reset state
    * - fabric reset during a command
      - a command that the core has not started is dropped. One that it has
-       started completes in the core, and its result is lost
+       started completes in the core, and its result is lost. DATA then holds
+       either the words written or the result
    * - bin_in_first inside a block
      - a new block starts, see stream rules
    * - error without history, or outside its slot

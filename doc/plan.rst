@@ -483,16 +483,22 @@ whose flops are the only ones with an asynchronous reset, because ASAP7 scan
 flops have none. Every other register uses a synchronous reset or none, and
 only control state is reset.
 
-- The core reset reaches the top's clk logic from the synchronizer, and each
-  partition through one spine register a column and the partition's own pin
-  register. Past the synchronizer every reset is synchronous, so clk must run
-  during reset. The east output register is
-  cleared straight from the synchronizer output, so that fold_out_valid is 0
-  from the cycle after rst_n falls at the port.
+- The core reset reaches each partition through one spine register a column
+  and the partition's own pin register. The synchronizer's output falls at
+  any time in the cycle, so the top's own logic takes the reset only through
+  ``core_reset.reset_sample``, a register on clk, and the register
+  ``core_rst_n`` behind it: no register whose value reaches a port or crosses
+  into hclk takes the asynchronous fall through logic, and every one takes
+  the reset on the same edge. The output registers' enable
+  (``fold_lanes.output_enable``) and the rotation estimator's gradient enable
+  are registers of their own, beside the registers that they clear. Folded
+  bins due up to two cycles after rst_n falls are delivered, whole. Past the
+  synchronizer every reset is synchronous, so clk must run during reset.
 - The partitions release about 4 cycles after rst_n rises and then spend 128
   cycles on the tap initialization. core_ready rises when a counter started
-  at the top's release reaches a fixed value that covers both, inside the 160
-  cycles that the specification allows.
+  at the release of ``core_rst_n`` reaches a fixed value that covers both,
+  146 cycles after rst_n rises, inside the 160 cycles that the specification
+  allows.
 - The fabric reset resets the slave and its side of the handshake only. The
   ack synchronizer on the slave side resets to 1, so the slave stays busy
   until it sees the core's acknowledge low, and the core keeps CONFIG, taps,

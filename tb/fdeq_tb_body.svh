@@ -954,8 +954,11 @@
   // holds the fall. The fraction moves from one reset to the next.
   localparam int FALL_POINTS = 5;
   localparam real FALL_AT [FALL_POINTS] = '{0.02, 0.3, 0.55, 0.8, 0.98};
-  // Interface, "Resets": fold_out_valid is 0 from the fourth cycle after the
-  // fall cycle, up to the release.
+  // Interface, "Resets", gives the fifth cycle after the fall cycle, which
+  // allows for a cycle of the pin's delay to the synchronizer and one edge
+  // lost to the synchronizer's aperture. Here rst_n reaches the synchronizer
+  // in the fall cycle, so fold_out_valid must be 0 from the fourth cycle after
+  // it (a fall in the aperture would still meet that), up to the release.
   localparam int RESET_IDLE_FROM = 4;
 
   int falls_placed = 0;
