@@ -11,8 +11,7 @@
     "data": ["tests/cases/*/*.hex"],
     "instance": "dut.partition[0].part",
     "plusargs": ["+test=workload", "+test=gaps", "+test=tap_idle", "+test=tap_traffic",
-                 "+test=core_reset", "+test=reset_phase", "+test=fabric_reset", "+test=rotation",
-                 "+test=flags",
+                 "+test=core_reset", "+test=fabric_reset", "+test=rotation", "+test=flags",
                  "+test=pair_gaps", "+test=tap_steps", "+test=reset_command",
                  "+test=error_timing"]
   },

@@ -48,7 +48,6 @@
       "+test=tap_idle",
       "+test=tap_traffic",
       "+test=core_reset",
-      "+test=reset_phase",
       "+test=fabric_reset",
       "+test=rotation",
       "+test=flags",

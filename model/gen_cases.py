@@ -411,7 +411,8 @@ def case_core_reset():
 
     # Reset in block 4 just after its 100th output line, which delivers 102
     # lines, then block 5 without its flag and flagged blocks from block 6,
-    # at least FLAG_MARGIN cycles after rst_n rises.
+    # at least FLAG_MARGIN cycles after rst_n rises. Then twelve resets at
+    # every phase of the folded-bin stream (phase_resets).
     start = len(stimulus)
     local_fall = 112
     fall = start + local_fall
@@ -424,7 +425,9 @@ def case_core_reset():
     assert len(stimulus) >= fall + low + tracker.FLAG_MARGIN
     for _ in range(4):
         stimulus += block_cycles(random_block(rng), random_errors(rng))
+    falls = phase_resets(random.Random(0x5EED000C), stimulus)
     model, lines, _ = simulate(stimulus, setup)
+    check_phase_resets(lines, falls)
     delivered = fall + tracker.RESET_DELIVERED
     cut = [line for line in lines if line.src_cycle >= start and line.out_cycle <= delivered]
     assert len(cut) == 102 and cut[-1].out_cycle == delivered
@@ -434,23 +437,21 @@ def case_core_reset():
     return stimulus, lines, setup, final, []
 
 
-def case_reset_phase():
-    """Core resets at every phase of the folded-bin stream: the last folded
-    bin delivered before each reset is the last of a block, the first, the
-    second, a later even or odd one, the second to last, or none, in a gap
-    between blocks. The bench lets rst_n fall at a different point of its
-    clk cycle in each reset."""
-    rng = random.Random(0x5EED000C)
-    config = arith.make_config(tap_adapt_en=1, rot_adapt_en=1, tap_shift=7, rot_shift=0)
-    setup = [(KIND_CFG_WRITE, 0, 0, config)]
+def phase_resets(rng, stimulus):
+    """Appends core resets at every phase of the folded-bin stream: the last
+    folded bin delivered before each reset is the last of a block, the
+    first, the second, a later even or odd one, the second to last, or none,
+    in a gap between blocks. The bench lets rst_n fall at a different point
+    of its clk cycle in each reset. Returns (fall, delivered, last, gap) for
+    each reset."""
     low = 6
     # output index j of a block whose first bin is in cycle s is due in
-    # cycle s + FIRST_OUT + j
+    # cycle s + first_out + j
     first_out = tracker.BIN_LATENCY_EVEN + 1
     # (last output index delivered, idle cycles between the first two blocks)
     phases = [(-1, 0), (0, 0), (1, 0), (2, 0), (3, 0), (128, 0), (129, 0), (254, 0), (255, 0),
               (257, 7), (258, 7), (-2, 7)]
-    stimulus = idle_cycles(8)
+    stimulus += idle_cycles(8)
     falls = []
     for last, gap in phases:
         first = len(stimulus)
@@ -459,9 +460,9 @@ def case_reset_phase():
         second = len(stimulus)
         stimulus += block_cycles(random_block(rng), random_errors(rng))
         stimulus += block_cycles(random_block(rng), random_errors(rng))
-        if last >= 256:
+        if last >= BLOCK:
             # in the gap after the first block's last output
-            delivered = first + first_out + 255 + (last - 255)
+            delivered = first + first_out + last
         else:
             delivered = second + first_out + last
         fall = delivered - tracker.RESET_DELIVERED
@@ -469,11 +470,15 @@ def case_reset_phase():
         for inputs in stimulus[fall:fall + low]:
             inputs.rst_n = 0
         # the rest of the cut block and idle cycles up to the flag margin
-        stimulus = stimulus[:fall + low] + idle_cycles(tracker.FLAG_MARGIN, rng)
+        del stimulus[fall + low:]
+        stimulus += idle_cycles(tracker.FLAG_MARGIN, rng)
         falls.append((fall, delivered, last, gap))
     stimulus += block_cycles(random_block(rng), random_errors(rng))
     stimulus += idle_cycles(32)
-    model, lines, _ = simulate(stimulus, setup)
+    return falls
+
+
+def check_phase_resets(lines, falls):
     for fall, delivered, last, gap in falls:
         before = [line for line in lines if line.out_cycle <= delivered]
         assert not [line for line in lines if delivered < line.out_cycle <= fall + tracker.FLAG_MARGIN]
@@ -482,8 +487,6 @@ def case_reset_phase():
             assert before[-1].out_cycle == delivered and index == last % BLOCK
         else:
             assert before[-1].out_cycle < delivered and index == BLOCK - 1
-    final = final_checks(model, spread_bins(rng, 8))
-    return stimulus, lines, setup, final, []
 
 
 def case_fabric_reset():
@@ -1003,7 +1006,6 @@ CASES = {
     "tap_idle": case_tap_idle,
     "tap_traffic": case_tap_traffic,
     "core_reset": case_core_reset,
-    "reset_phase": case_reset_phase,
     "fabric_reset": case_fabric_reset,
     "rotation": case_rotation,
     "flags": case_flags,

@@ -728,8 +728,8 @@
     logic [STIM_BITS-1:0] line;
     if (cycle < stim_count) begin
       line = stim_mem[cycle];
-      // In reset_phase the fall is placed by run_stream.
-      if (line[4] || test_name != "reset_phase")
+      // In core_reset the fall is placed by run_stream.
+      if (line[4] || test_name != "core_reset")
         rst_n = line[4];
       bin_in_valid = line[0];
       bin_in_first = line[1];
@@ -949,7 +949,7 @@
   endtask
 
   // RESET FALL INSIDE THE CYCLE
-  // In reset_phase, rst_n falls at a fraction of the clk cycle that ends at
+  // In core_reset, rst_n falls at a fraction of the clk cycle that ends at
   // rising edge t, counted from the rising edge before it, where stim line t
   // holds the fall. The fraction moves from one reset to the next.
   localparam int FALL_POINTS = 5;
@@ -1001,7 +1001,7 @@
       end
 
       @(clk_sample);
-      if (test_name == "reset_phase" && cycle + 1 < stim_count && stim_mem[cycle][4] && !stim_mem[cycle + 1][4])
+      if (test_name == "core_reset" && cycle + 1 < stim_count && stim_mem[cycle][4] && !stim_mem[cycle + 1][4])
         fork
           place_fall(cycle + 1);
         join_none
@@ -1774,8 +1774,7 @@
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test= given");
     if (test_name != "workload" && test_name != "gaps" && test_name != "tap_idle" &&
-        test_name != "tap_traffic" && test_name != "core_reset" && test_name != "reset_phase" &&
-        test_name != "fabric_reset" &&
+        test_name != "tap_traffic" && test_name != "core_reset" && test_name != "fabric_reset" &&
         test_name != "rotation" && test_name != "flags" && test_name != "pair_gaps" &&
         test_name != "tap_steps" && test_name != "reset_command" &&
         test_name != "error_timing")
@@ -1845,8 +1844,8 @@
                P);
     end
 
-    if (test_name == "reset_phase" && falls_placed < FALL_POINTS)
-      fail($sformatf("reset_phase case placed %0d rst_n falls, fewer than the %0d points of a cycle", falls_placed,
+    if (test_name == "core_reset" && falls_placed < FALL_POINTS)
+      fail($sformatf("core_reset case placed %0d rst_n falls, fewer than the %0d points of a cycle", falls_placed,
                      FALL_POINTS));
     if (test_name == "core_reset" && receiver_resets_inside == 0)
       fail("core_reset case has no core reset inside a block at the output");

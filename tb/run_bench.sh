@@ -15,7 +15,7 @@ mkdir -p "$out"
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload gaps tap_idle tap_traffic core_reset reset_phase fabric_reset rotation flags pair_gaps tap_steps
+  runs=(workload gaps tap_idle tap_traffic core_reset fabric_reset rotation flags pair_gaps tap_steps
         reset_command error_timing)
 fi
 period_ns=${PERIOD_NS:-1.0}

@@ -948,11 +948,13 @@ def test_core_reset_case_frames_after_reset(partitions):
     assert after[0]["flags"] == 2 and after[0]["pair"] == 0
 
 
-def test_reset_phase_case_meets_every_phase_of_a_block(partitions):
-    with open(case_file(partitions, "reset_phase", "stim.hex")) as handle:
+def test_core_reset_case_meets_every_phase_of_a_block(partitions):
+    with open(case_file(partitions, "core_reset", "stim.hex")) as handle:
         ctrl = [int(row[-2:], 16) for row in handle.read().split()]
     falls = [cycle for cycle in range(1, len(ctrl)) if ctrl[cycle - 1] & 0x10 and not ctrl[cycle] & 0x10]
-    lines = read_expect("reset_phase", partitions)
+    lines = read_expect("core_reset", partitions)
+    assert len(falls) == 13
+    falls = falls[1:]
     last = []
     for fall in falls:
         delivered = fall + tracker.RESET_DELIVERED
