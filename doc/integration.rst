@@ -428,9 +428,11 @@ them are estimates.
 Measured figures
 ----------------
 
-Every figure comes from the eighth full pass (run record "Eighth full
-pass"), on the final build of the top, unless the run column names another
-pass. The ninth pass built the same design from an empty folder in one
+The top's figures come from the build of run record "Reset register
+build" (commit e930f4a) where the run column says "reset register", and
+otherwise from the eighth full pass (run record "Eighth full pass") or the
+pass that the column names. The partition of the reset register build gave
+the eighth pass's sign-off figures, figure for figure. The ninth pass built the same design from an empty folder in one
 ``make signoff`` and gave the same netlists, timing views and parasitics
 (equal files but for the date line of the SPEF) and the same sign-off
 figures, so the eighth pass's figures stand for it. Timing is with extracted parasitics, 5% OCV and propagated
@@ -455,7 +457,7 @@ eighth pass's build.
      - partition SIGNOFF PASS (28 checks passed), top SIGNOFF OPEN (28
        passed, drc open on the tool row)
      -
-     - ninth
+     - reset register
      - sign-off reports
    * - Die, top
      - 438.528 x 321.3 um
@@ -479,14 +481,14 @@ eighth pass's build.
      - eighth
      - pin script
    * - clk insertion delay, top's registers
-     - SS 654.7 ps, TT 494.7 ps, FF 405.1 ps
+     - SS 664.3 ps, TT 506.6 ps, FF 418.9 ps
      -
-     - eighth
+     - reset register
      - top sign-off report, clocks
    * - hclk insertion delay, top's registers
-     - SS 253.7 ps, TT 180.5 ps, FF 141.3 ps
+     - SS 234.1 ps, TT 175.9 ps, FF 143.7 ps
      -
-     - eighth
+     - reset register
      - top sign-off report, clocks
    * - Partition insertion delay from its clk pin
      - SS 309.4 ps, TT 222.2 ps, FF 173.8 ps
@@ -510,14 +512,14 @@ eighth pass's build.
      - seventh, top 2nd build
      - flat session
    * - Port register skew, top, clk
-     - SS 23.6 ps, TT 17.8 ps, FF 16.8 ps
+     - SS 24.0 ps, TT 31.9 ps, FF 35.9 ps
      - 50 ps
-     - eighth
+     - reset register
      - top sign-off report, clocks
    * - Port register skew, top, hclk
-     - SS 51.3 ps, TT 37.4 ps, FF 30.1 ps
+     - SS 38.6 ps, TT 28.2 ps, FF 22.1 ps
      - 125 ps
-     - eighth
+     - reset register
      - top sign-off report, clocks
    * - Port register skew, partition
      - SS 38.3 ps, TT 31.2 ps, FF 26.9 ps
@@ -525,14 +527,14 @@ eighth pass's build.
      - eighth
      - partition sign-off report, clocks
    * - Clock slew at TT
-     - top 44.76 ps, partition 51.84 ps
+     - top 49.20 ps, partition 51.84 ps
      - 60 ps
-     - eighth
+     - reset register
      - sign-off reports, clocks
    * - Worst slack, top
-     - setup +14.7 ps (SS), hold +26.7 ps (FF)
+     - setup +9.6 ps (SS), hold +21.3 ps (FF)
      - 0
-     - eighth
+     - reset register
      - top sign-off report, slack
    * - Worst slack, partition (SRAM paths are estimates)
      - setup +7.5 ps (SS), hold +9.1 ps (FF)
@@ -545,14 +547,14 @@ eighth pass's build.
      - eighth
      - flat timing check
    * - Slew, top
-     - 0 pins over; worst 310.6 ps at SS
+     - 0 pins over; worst 317.3 ps at SS
      - 320 ps
-     - eighth
+     - reset register
      - top sign-off report, electrical
    * - Static drop, top (estimate)
      - VDD 1.79% (12.5 mV), VSS 1.78%
      - 2.5%
-     - eighth
+     - reset register
      - top sign-off report, ir
    * - Static drop, partition (estimate)
      - VDD 0.305% (2.13 mV), VSS 0.286%
@@ -560,9 +562,9 @@ eighth pass's build.
      - eighth
      - partition sign-off report, ir
    * - Power of the workload run (estimate)
-     - partition 126.2 mW, top 763.8 mW
+     - partition 126.2 mW, top 763.7 mW
      -
-     - eighth
+     - reset register
      - sign-off reports, power
    * - Scan flush
      - 28 chains, 32,586 flops passed
@@ -570,10 +572,9 @@ eighth pass's build.
      - eighth
      - scan flush of the final netlists
    * - DRC at the top
-     - 11,248 M4.W.3 markers on 291 of 1,452 windows, all on SRAM supply
-       rails
+     - 11,248 M4.W.3 markers, all on SRAM supply rails
      - stock-block classes
-     - eighth
+     - reset register
      - top sign-off report, drc, and the SRAM rail check
 
 Open at hand-off

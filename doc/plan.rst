@@ -1516,21 +1516,13 @@ scan flops on a chain, 38 passed, 0 failed).
 Open at P = 8
 ~~~~~~~~~~~~~
 
-- The first sign-off of ``fdeq_top_p8`` failed electrical on two scan input
-  nets in the centre channel (398.9 and 390.3 ps of slew at SS against
-  320 ps) and drc on the M4.W.3 tool row. The split of long nets after
-  global routing (section "Top floorplan") leaves no pin over its slew
-  limit on the flow's extraction of the third build (run record
-  "Release 2.0 build attempt").
-- Holding the output registers at their pins moved the P = 8 top's worst
-  setup path to their synchronous reset: the reset register
-  ``bin_lanes.rst_n`` stands at the west end, and its net reaches the east
-  output registers through about 500 um of buffered wire. The third build
-  misses setup there by 16.3 ps on the flow's extraction after the routed
-  repair (the second build, which split nets at 80 um, by 1.5 ps). A reset
-  register near the east end of the spine would shorten it; that is a change
-  of the top's RTL and so of both builds, and is not made.
-- The east error inputs (``err_in_data``) are captured by registers that
-  global placement spreads along the spine, up to 500 um from their pins,
-  and clocked about 116 ps before the reference register at SS; they are the
-  next paths after the reset.
+- The reset register build (commit e930f4a) leaves one pin of
+  ``fdeq_top_p8`` over its slew limit: ``_19727_/E``, an OR5 input of the
+  centre OR of the tap responses, 392.6 ps at SS against 320 ps. Its driver
+  stands 115 um away along the spine, under the 120 um at which the
+  long-net split after global routing (section "Top floorplan") buffers a
+  net. A lower split length, or a buffer at the OR's side of such a net, is
+  a change of the flow of both tops and is not made.
+- The output registers' synchronous reset, which bound setup at P = 8 in
+  the earlier builds, now comes from ``fold_lanes.output_enable``, a
+  register of its own beside them (section "Resets").
