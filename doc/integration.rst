@@ -819,23 +819,19 @@ chains passes: ``make check-scan-plan-fdeq_top_p8`` flushed all 36 chains,
 Open at P = 8
 ~~~~~~~~~~~~~
 
-- ``fdeq_top_p8`` is not signed off. Its first sign-off failed electrical
-  (two scan input nets at 398.9 and 390.3 ps of slew at SS against 320 ps)
-  and drc (the tool row below). Its latest, at commit 779ca90, ends in
-  SIGNOFF FAIL on slack, clocks and gatesim, with electrical passed (run
-  record "Release 2.0 build attempt"): setup misses by 16.3 ps at SS on the
-  synchronous reset of the east output registers, which now stand at their
-  pins, 500 um from the reset register; the port register skew of the
-  ``err_in`` registers and one clock pin's slew at TT are over their
-  limits; and gate-level simulation fails under one random start state,
-  where the per-column reset registers, which have no reset, let a column's
-  partitions out of reset for the first cycle. Integration should not take
-  the P = 8 views until these are closed.
-- DRC at the top shows the same tool row as ``fdeq_top``: 18,589 M4.W.3
-  markers on 390 of 1,947 windows, and ``make check-sram-rails-fdeq_top_p8``
-  puts every one of them on the M4 supply rails of the 22 SRAMs in each of
-  the 8 partitions. It has its own pending row.
-- ``fdeq_top_p8`` has not been built by one ``make signoff``, and no release
-  run has been made on it.
+- ``fdeq_top_p8`` is not signed off. In the reset register build (commit
+  e930f4a) its sign-off run ends in SIGNOFF OPEN, with electrical and drc open and 27 checks passed. One pin is over its
+  slew limit, ``_19727_/E``, an OR5 input of the centre OR of the tap
+  responses (392.6 ps at SS, 345.3 ps at TT, 323.4 ps at FF, against
+  320 ps), and it is listed as pending with those figures. The net carries
+  tap responses to the command engine, which the host reads through the
+  handshake, so it bears on no stream timing, but the pin's slew is over
+  the library's limit. Integration should not take the P = 8 views until
+  it is closed.
+- DRC at the top shows the same tool row as ``fdeq_top``: 18,589 M4.W.3 markers, and
+  ``make check-sram-rails-fdeq_top_p8`` puts every one of them on the M4
+  supply rails of the 22 SRAMs in each of the 8 partitions. It has its own
+  pending row.
+- No release run (``signoff run --release``) has been made on either top.
 - As at P = 6, every figure that involves an SRAM rests on its typical-only
   views, and the drop counts each SRAM at about 4.8 mW.

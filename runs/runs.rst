@@ -313,3 +313,23 @@ ones in the final report. The DRC column gives the detailed router's count.
      - 0
      - 0 (router)
      - die 438.528 x 321.3 um (P = 6), 586.512 x 321.3 um (P = 8)
+   * - ``release2_final``
+     - partition, top P = 6, top P = 8
+     - fold-lane merge, partition checks armed at reset
+     - one ``make signoff`` at a561235, all three levels to sign-off
+     - +15.0 (P = 6 sign-off, SS), +6.4 (P = 8 sign-off, SS)
+     - 0
+     - +24.1 (P = 6 sign-off, FF), +27.4 (P = 8 sign-off, FF)
+     - 0
+     - 0 (router)
+     - die 438.528 x 321.3 um (P = 6), 586.512 x 321.3 um (P = 8)
+   * - ``reset_register_build``
+     - partition, top P = 6, top P = 8
+     - core reset taken from a register on clk, registered output enables
+     - all three levels to GDS at e930f4a's RTL, sign-off of each
+     - +9.6 (P = 6 sign-off, SS), +10.4 (P = 8 sign-off, SS)
+     - 0
+     - +21.3 (P = 6 sign-off, FF), +23.3 (P = 8 sign-off, FF)
+     - 0
+     - 0 (router)
+     - die 438.528 x 321.3 um (P = 6), 586.512 x 321.3 um (P = 8)
