@@ -588,8 +588,9 @@ listed as pending with its figure.
   width of twice the minimum (M4.W.3). The project's rail check puts every
   marker on an SRAM supply rail. No other rule fires. The check covered a
   sample of windows, not the whole die.
-- The top's verdict comes from a sign-off run made with ``--record``, after
-  a stale pending row was removed, on the build that the make run left.
+- Each level's verdict comes from a sign-off run made with ``--record`` on
+  the build that the make run left (run record "Reset register build"), so
+  record reads N/A there.
 - The GDS of both levels has no SRAM layout, and every timing, power and
   drop figure that involves an SRAM rests on its typical-only views.
 - The sign-off drop counts each SRAM at about 4.8 mW where the
