@@ -151,9 +151,11 @@ partition's figures equal those already recorded, figure for figure.
      - 29, 12 and 30 passed (SLVT 9.2% of 19,094 cells; 32,469 scan flops)
      - 33, 12 and 38 passed (SLVT 8.1% of 23,879 cells; 42,960 scan flops)
 
-CI dry run at commit e930f4a: 9 passed, 0 failed in 2,035 s, in a clean
+CI dry runs: at commit e930f4a 9 passed, 0 failed in 2,035 s, and at commit
+ba57fcd (the code of the build with the pending rows and the ECO trial
+script) 9 passed, 0 failed in 1,772 s, each in a clean
 clone with an empty HOME and PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin,
-CI_JOBS=2 and NUM_CORES=2 at nice 19, beside the layout runs.
+CI_JOBS=2 and NUM_CORES=2 at nice 19, beside the layout and sign-off runs.
 
 What this record does not show
 ------------------------------

@@ -254,14 +254,11 @@ with the flow's constraint, layout and withdrawn-macro checks,
 `signoff run --early` on the placed partition and on both synthesized tops,
 and the bad inputs of the project's own checks, four checks at a time. It
 ends with a line of the form `N passed, N failed`. On this machine (15
-cores) it passed 9 of 9 in 33 min 55 s in a clean clone of commit e930f4a
+cores) it passed 9 of 9 in 29 min 32 s in a clean clone of commit ba57fcd
 with an empty HOME, PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin
 and nothing else in the environment, CI_JOBS=2 and NUM_CORES=2 at nice 19,
-beside sign-off runs. Later commits change only
-documents, run records, pictures, runs/signoff.csv, signoff/pending and
-flow/fdeq_top/eco_slew.tcl. Neither make nor CI runs that script, and of
-the others CI reads none but signoff/pending, whose rows name no check that
-CI runs.
+beside a sign-off run. Later commits change only the README, the documents,
+the run records and runs/signoff.csv, which CI does not read.
 
 The full build and sign-off:
 
