@@ -110,7 +110,11 @@ Sign-off
    own checks: 16 passed, 0 failed (10 with P = 6 and the level-free ones, 5 at P = 8, then sram rails at P = 8)
    scan: 5 passed, 0 failed; PASS scan-case
 
-Record was written (``--record``) at each level, so it reads N/A. The
+The P = 8 line is from its second whole run. Its first, started before the
+slew miss was listed in signoff/pending, ended in ``SIGNOFF FAIL
+fdeq_top_p8 (not signed off): 27 passed; failed: electrical; open: drc``
+with the same figures. Record was written (``--record``) at each level, so
+it reads N/A. The
 partition's figures equal those already recorded, figure for figure.
 
 .. list-table::
