@@ -119,11 +119,19 @@ export HOLD_SLACK_MARGIN = 40
 # M7 (flow/fdeq_top/grt_strips.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fdeq_top/grt_strips.tcl
 # After the stock repairs at global route, every net longer than LONG_NET_UM
-# along its path in the spine and the channels gets a buffer halfway
-# (flow/fdeq_top/grt_slew.tcl).
+# along its path in the spine and the channels, or whose worst load slew at
+# the slow corner is over LONG_NET_SLEW_PS when timed on the worst-case wire
+# below, gets a buffer halfway (flow/fdeq_top/grt_slew.tcl).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fdeq_top/grt_slew.tcl
 export LONG_NET_UM = 120
 export LONG_NET_DETOUR_SLACK_PS = 300
+# The worst-case wire is the most resistive long top net of the reset register
+# build's extraction at SS (116 um on M2 and M3, vias and coupling included).
+# Its estimate there was 1.5% under its extracted slew, so the split acts
+# 20 ps (6%) below the 320 ps limit.
+export LONG_NET_WIRE_OHM_UM = 60.4
+export LONG_NET_WIRE_FF_UM = 0.298
+export LONG_NET_SLEW_PS = 300
 
 # FINISH
 # The partition's GDS is merged in for each of its instances.
