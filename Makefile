@@ -133,11 +133,17 @@ TOP_ROUTE_HOOKS = flow/fdeq_top/grt_strips.tcl flow/fdeq_top/grt_slew.tcl flow/f
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_HOOKS)
 	$(TOP_ORFS) do-route 2>&1 | tee $(WORK_DIR)/top-route.log
 
+# A top is timed at sign-off with the partition's views, and flat timing
+# across the hierarchy read up to 5.6 ps less setup on a path out of a
+# partition (slew measure build: +5.5 ps against -0.02 ps), so the tops'
+# routed repair aims at 10 ps.
+TOP_ECO_MARGIN = ECO_SETUP_MARGIN_PS=10
+
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/route_repair.tcl flow/eco_vt.tcl constraints/fdeq_top_func.sdc
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl 2>&1 | tee $(WORK_DIR)/top-route-repair.log
 	$(TOP_ORFS) do-finish 2>&1 | tee $(WORK_DIR)/top-finish.log
 	cp constraints/fdeq_top_func.sdc $(TOP_RESULTS)/eco_func.sdc
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl 2>&1 | tee $(WORK_DIR)/top-eco.log
+	$(TOP_ORFS) $(TOP_ECO_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl 2>&1 | tee $(WORK_DIR)/top-eco.log
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds
 	$(TOP_ORFS) do-gds 2>&1 | tee $(WORK_DIR)/top-gds.log
@@ -179,7 +185,7 @@ $(P8_RESULTS)/6_final.odb: $(P8_RESULTS)/5_route.odb flow/route_repair.tcl flow/
 	$(P8_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl 2>&1 | tee $(WORK_DIR)/p8-route-repair.log
 	$(P8_ORFS) do-finish 2>&1 | tee $(WORK_DIR)/p8-finish.log
 	cp constraints/fdeq_top_func.sdc $(P8_RESULTS)/eco_func.sdc
-	$(P8_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl 2>&1 | tee $(WORK_DIR)/p8-eco.log
+	$(P8_ORFS) $(TOP_ECO_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl 2>&1 | tee $(WORK_DIR)/p8-eco.log
 
 $(P8_RESULTS)/6_final.gds: $(P8_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds
 	$(P8_ORFS) do-gds 2>&1 | tee $(WORK_DIR)/p8-gds.log

@@ -14,8 +14,9 @@ foreach corner {slow fast} {
 # which the SDC picks when it is read: read it again with the wires' delays.
 read_sdc $::env(RESULTS_DIR)/eco_func.sdc
 
-# Setup is brought to this margin (ps) where it falls short.
-set margin 5
+# Setup is brought to this margin (ps) where it falls short: 5 ps, or
+# ECO_SETUP_MARGIN_PS where the level sets it.
+set margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 5}]
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set slews_before [sta::max_slew_violation_count]
