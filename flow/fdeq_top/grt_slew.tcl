@@ -31,8 +31,8 @@
 # routed net (LONG_NET_WIRE_OHM_UM, LONG_NET_WIRE_FF_UM). A net whose
 # estimate is over LONG_NET_SLEW_PS, while its driver's inputs are not, is
 # split in the same way, and the split repeats on the halves until no net is
-# over. On that build's final placement this estimate read 386.9 ps for the
-# failing net, and at most 399.5 ps for nets that routed under 320 ps.
+# over. On that build's global-route database this estimate read 387.0 ps
+# for the failing net (run record "Slew measure build").
 #
 # A net between two channels runs by the spine only if buffered: the router
 # takes it across a partition on M7 or along a die-edge strip on M6 and M7
