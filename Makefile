@@ -134,7 +134,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_HOOKS)
 	$(TOP_ORFS) do-route 2>&1 | tee $(WORK_DIR)/top-route.log
 
 # A top is timed at sign-off with the partition's views, and flat timing
-# across the hierarchy read up to 5.6 ps less setup on a path out of a
+# across the hierarchy read 5.5 ps less setup on a path out of a
 # partition (slew measure build: +5.5 ps against -0.02 ps), so the tops'
 # routed repair aims at 10 ps.
 TOP_ECO_MARGIN = ECO_SETUP_MARGIN_PS=10

@@ -428,8 +428,10 @@ them are estimates.
 Measured figures
 ----------------
 
-The top's figures come from the build of run record "Reset register
-build" (commit e930f4a) where the run column says "reset register", and
+The top's figures come from the build of run record "Slew measure build"
+(commit 3d49ac1) where the run column says "slew measure", from the build
+of run record "Reset register build" (commit e930f4a) where it says "reset
+register", and
 otherwise from the eighth full pass (run record "Eighth full pass") or the
 pass that the column names. The partition of the reset register build gave
 the eighth pass's sign-off figures, figure for figure. The ninth pass built the same design from an empty folder in one
@@ -454,10 +456,10 @@ eighth pass's build.
      - Run
      - Source
    * - Sign-off verdict
-     - partition SIGNOFF PASS (28 checks passed), top SIGNOFF OPEN (28
-       passed, drc open on the tool row)
+     - partition SIGNOFF PASS (28 checks passed; reset register build), top
+       SIGNOFF OPEN (28 passed, drc open on the tool row)
      -
-     - reset register
+     - slew measure
      - sign-off reports
    * - Die, top
      - 438.528 x 321.3 um
@@ -481,14 +483,14 @@ eighth pass's build.
      - eighth
      - pin script
    * - clk insertion delay, top's registers
-     - SS 664.3 ps, TT 506.6 ps, FF 418.9 ps
+     - SS 663.5 ps, TT 506.1 ps, FF 418.5 ps
      -
-     - reset register
+     - slew measure
      - top sign-off report, clocks
    * - hclk insertion delay, top's registers
-     - SS 234.1 ps, TT 175.9 ps, FF 143.7 ps
+     - SS 234.0 ps, TT 175.8 ps, FF 143.6 ps
      -
-     - reset register
+     - slew measure
      - top sign-off report, clocks
    * - Partition insertion delay from its clk pin
      - SS 309.4 ps, TT 222.2 ps, FF 173.8 ps
@@ -512,14 +514,14 @@ eighth pass's build.
      - seventh, top 2nd build
      - flat session
    * - Port register skew, top, clk
-     - SS 24.0 ps, TT 31.9 ps, FF 35.9 ps
+     - SS 26.9 ps, TT 34.8 ps, FF 38.7 ps
      - 50 ps
-     - reset register
+     - slew measure
      - top sign-off report, clocks
    * - Port register skew, top, hclk
-     - SS 38.6 ps, TT 28.2 ps, FF 22.1 ps
+     - SS 38.1 ps, TT 27.7 ps, FF 21.6 ps
      - 125 ps
-     - reset register
+     - slew measure
      - top sign-off report, clocks
    * - Port register skew, partition
      - SS 38.3 ps, TT 31.2 ps, FF 26.9 ps
@@ -527,14 +529,14 @@ eighth pass's build.
      - eighth
      - partition sign-off report, clocks
    * - Clock slew at TT
-     - top 49.20 ps, partition 51.84 ps
+     - top 49.67 ps, partition 51.84 ps (reset register build)
      - 60 ps
-     - reset register
+     - slew measure
      - sign-off reports, clocks
    * - Worst slack, top
-     - setup +9.6 ps (SS), hold +21.3 ps (FF)
+     - setup +11.0 ps (SS), hold +21.0 ps (FF)
      - 0
-     - reset register
+     - slew measure
      - top sign-off report, slack
    * - Worst slack, partition (SRAM paths are estimates)
      - setup +7.5 ps (SS), hold +9.1 ps (FF)
@@ -547,14 +549,14 @@ eighth pass's build.
      - eighth
      - flat timing check
    * - Slew, top
-     - 0 pins over; worst 317.3 ps at SS
+     - 0 pins over; worst 286.6 ps at SS
      - 320 ps
-     - reset register
+     - slew measure
      - top sign-off report, electrical
    * - Static drop, top (estimate)
      - VDD 1.79% (12.5 mV), VSS 1.78%
      - 2.5%
-     - reset register
+     - slew measure
      - top sign-off report, ir
    * - Static drop, partition (estimate)
      - VDD 0.305% (2.13 mV), VSS 0.286%
@@ -562,9 +564,9 @@ eighth pass's build.
      - eighth
      - partition sign-off report, ir
    * - Power of the workload run (estimate)
-     - partition 126.2 mW, top 763.7 mW
+     - partition 126.2 mW (reset register build), top 763.9 mW
      -
-     - reset register
+     - slew measure
      - sign-off reports, power
    * - Scan flush
      - 28 chains, 32,586 flops passed
@@ -572,9 +574,9 @@ eighth pass's build.
      - eighth
      - scan flush of the final netlists
    * - DRC at the top
-     - 11,248 M4.W.3 markers, all on SRAM supply rails
+     - 11,153 M4.W.3 markers, all on SRAM supply rails
      - stock-block classes
-     - reset register
+     - slew measure
      - top sign-off report, drc, and the SRAM rail check
 
 Open at hand-off
@@ -589,8 +591,9 @@ listed as pending with its figure.
   marker on an SRAM supply rail. No other rule fires. The check covered a
   sample of windows, not the whole die.
 - Each level's verdict comes from a sign-off run made with ``--record`` on
-  the build that the make run left (run record "Reset register build"), so
-  record reads N/A there.
+  the build on which it was made (run records "Reset register build" for the
+  partition and "Slew measure build" for the tops), so record reads N/A
+  there.
 - The GDS of both levels has no SRAM layout, and every timing, power and
   drop figure that involves an SRAM rests on its typical-only views.
 - The sign-off drop counts each SRAM at about 4.8 mW where the
@@ -820,16 +823,11 @@ chains passes: ``make check-scan-plan-fdeq_top_p8`` flushed all 36 chains,
 Open at P = 8
 ~~~~~~~~~~~~~
 
-- ``fdeq_top_p8`` is not signed off. In the reset register build (commit
-  e930f4a) its sign-off run ends in SIGNOFF OPEN, with electrical and drc open and 27 checks passed. One pin is over its
-  slew limit, ``_19727_/E``, an OR5 input of the centre OR of the tap
-  responses (392.6 ps at SS, 345.3 ps at TT, 323.4 ps at FF, against
-  320 ps), and it is listed as pending with those figures. The net carries
-  tap responses to the command engine, which the host reads through the
-  handshake, so it bears on no stream timing, but the pin's slew is over
-  the library's limit. Integration should not take the P = 8 views until
-  it is closed.
-- DRC at the top shows the same tool row as ``fdeq_top``: 18,589 M4.W.3 markers, and
+- ``fdeq_top_p8`` is not signed off. In the slew measure build (commit
+  3d49ac1) its sign-off run ends in SIGNOFF OPEN with 28 checks passed and
+  only drc open, on its tool row. No pin is over its slew limit; the worst
+  is ``_19725_/A1`` at 296.7 ps at SS and 308.1 ps at FF, against 320 ps.
+- DRC at the top shows the same tool row as ``fdeq_top``: 18,173 M4.W.3 markers, and
   ``make check-sram-rails-fdeq_top_p8`` puts every one of them on the M4
   supply rails of the 22 SRAMs in each of the 8 partitions. It has its own
   pending row.

@@ -669,9 +669,22 @@ die-edge strip on M6 and M7, where no buffer can stand; in the second P = 8
 build one such scan input net (174 um Manhattan) read 334.6 ps. Such a net
 whose Manhattan length is over 120 um, and whose driver keeps at least
 300 ps of setup slack on the global routes, is buffered along the path by
-the spine as well. The third P = 8 build so added 110 buffers (20 of the
-nets between channels), the P = 6 top 55 (11), and the flow's extraction
-found no pin over its slew limit in either.
+the spine as well.
+
+Length alone does not bound a net's slew: the driver's strength, the loads
+and the layer that the router takes count too. In the reset register build
+a BUFx2 drove 116 um of spine wire to one OR5 input of the centre OR of the
+tap responses, under the 120 um rule, and the router took it on M2 and M3
+(60.4 ohm and 0.298 fF per um with vias and coupling, the most of any long
+top net of that extraction): 392.6 ps at SS. So the same step also times
+every net of up to 8 loads with the cells' Liberty at the slow corner, on a
+placement estimate whose wire has that worst net's per-um resistance and
+capacitance, and splits a net whose worst load slew is then over 300 ps
+while its driver's inputs are not. The estimate read 387.0 ps for the
+failing net on its own build's global-route database. The split comes after
+the stage's own timing repair; where it leaves setup below zero on the
+global routes, setup is repaired again by sizing, threshold voltage and pin
+swaps only, and the split runs again.
 
 The 2.16 um strips between the partitions and the die edge hold no row, but
 they do hold routing tracks. In the seventh pass the global router carried
@@ -1516,13 +1529,11 @@ scan flops on a chain, 38 passed, 0 failed).
 Open at P = 8
 ~~~~~~~~~~~~~
 
-- The reset register build (commit e930f4a) leaves one pin of
-  ``fdeq_top_p8`` over its slew limit: ``_19727_/E``, an OR5 input of the
-  centre OR of the tap responses, 392.6 ps at SS against 320 ps. Its driver
-  stands 115 um away along the spine, under the 120 um at which the
-  long-net split after global routing (section "Top floorplan") buffers a
-  net. A lower split length, or a buffer at the OR's side of such a net, is
-  a change of the flow of both tops and is not made.
+- ``fdeq_top_p8`` is not signed off: its drc tool row stays open, as at
+  P = 6. In the slew measure build (commit 3d49ac1) no pin is over its slew
+  limit; the worst is ``_19725_/A1``, 296.7 ps at SS and 308.1 ps at FF
+  against 320 ps, after the long-net split after global routing (section
+  "Top floorplan") added 889 buffers at P = 8 and 609 at P = 6.
 - The output registers' synchronous reset, which bound setup at P = 8 in
   the earlier builds, now comes from ``fold_lanes.output_enable``, a
   register of its own beside them (section "Resets").

@@ -333,3 +333,13 @@ ones in the final report. The DRC column gives the detailed router's count.
      - 0
      - 0 (router)
      - die 438.528 x 321.3 um (P = 6), 586.512 x 321.3 um (P = 8)
+   * - ``slew_measure_build``
+     - top P = 6, top P = 8
+     - long-net split also by estimated slew, tops' routed repair at 10 ps
+     - both tops to GDS at 3d49ac1 (partition of e930f4a), sign-off of each
+     - +11.0 (P = 6 sign-off, SS), +17.9 (P = 8 sign-off, SS)
+     - 0
+     - +21.0 (P = 6 sign-off, FF), +18.4 (P = 8 sign-off, FF)
+     - 0
+     - 0 (router)
+     - die 438.528 x 321.3 um (P = 6), 586.512 x 321.3 um (P = 8)

@@ -12,6 +12,9 @@
 # detailed route of the two nets took 37 minutes at 7 threads, and on the new
 # extraction one pin was still over its slew limit (setup +11.1 ps, hold
 # +23.5 ps), so the build keeps the flow's database and the miss is listed.
+# The layout of commit 3d49ac1, whose long-net split also measures slew
+# (flow/fdeq_top/grt_slew.tcl), has no pin over its slew limit and does not
+# need it.
 #
 # What it does: a pin that is still over its slew limit, timed as sign-off
 # times it, gets a larger buffer at the driver of its net, where that driver

@@ -13,62 +13,67 @@ same top RTL (N = 2,048 at 4 GBd), in two rows of four round the spine.
 
 <img src="runs/fdeq_top_routed.png" width="380" alt="Routed top, P = 6"> <img src="runs/fdeq_top_p8_routed.png" width="460" alt="Routed top, P = 8">
 
-The routed tops (`make images`, from the build at commit e930f4a):
+The routed tops (`make images`, from the build at commit 3d49ac1):
 `fdeq_top` with six partitions and `fdeq_top_p8` with eight, each in two
 rows round the spine, with the channels between them.
 
-Every figure below comes from one build of the RTL, constraints and flow
-of commit e930f4a (run record "Reset register build"): the partition and
-both tops built from an empty build folder, and `signoff run --record` on each level. The partition ends
-in SIGNOFF PASS (28 checks passed) on a die of 138.24 x 138.24 um (19,110
-um2, goal at most 19,245 um2). `fdeq_top` ends in SIGNOFF OPEN: 28 checks
-passed and only drc is open, on its tool row. `fdeq_top_p8` ends in
-SIGNOFF OPEN: 27 checks passed, and electrical (one pin's slew, a listed miss) and drc (its tool row) are open. Neither top is signed off.
+Every figure below comes from the build of commit 3d49ac1 (run record
+"Slew measure build"): the partition of the reset register build (commit
+e930f4a; of what the partition's build reads only flow/eco_vt.tcl has
+changed since, and its margin stays 5 ps for the partition), both
+tops laid out again from synthesis with the flow of this commit, and
+`signoff run --record` on each top. The partition ends in SIGNOFF PASS (28
+checks passed) on a die of 138.24 x 138.24 um (19,110 um2, goal at most
+19,245 um2). `fdeq_top` and `fdeq_top_p8` each end in SIGNOFF OPEN: 28
+checks passed and only drc is open, on its tool row. Neither top is signed
+off.
 
 ## Release 2.0
 
-Not made. At commit e930f4a the partition signs off, `fdeq_top` is open on
-the drc tool row alone, and `fdeq_top_p8` is open on one pin's slew and on the drc tool row.
-`signoff run --release` was not run on this build; it takes no pending row,
-so the tops' drc tool row would fail it, as at release 1.1.
+Not made. At commit 3d49ac1 the partition signs off, and `fdeq_top` and
+`fdeq_top_p8` are each open on the drc tool row alone. `signoff run
+--release` was not run on this build; it takes no pending row, so the tops'
+drc tool row would fail it, as at release 1.1.
 
 ## Targets and results
 
-All three levels from the build of commit e930f4a (run record "Reset
-register build"): the partition by `make part-gds part-abstract
-NUM_CORES=10`, both tops by one `make -j4 signoff NUM_CORES=10 TOP_CORES=7
-P8_CORES=7` in the same folder, each level's `signoff run --record` after
-its GDS, the hand-off views and check by that make run, and the project's
-own checks and scan flushes run on that folder afterwards. Timing is at SS
+All three levels from the build of commit 3d49ac1 (run record "Slew
+measure build"): the partition from the reset register build (commit
+e930f4a, `make part-gds part-abstract NUM_CORES=10`), both tops by `make
+-j2 top-gds p8-gds NUM_CORES=10 TOP_CORES=7 P8_CORES=7` in the same folder
+(the P = 6 top's finish and routed repair run again by hand at the tops'
+10 ps repair margin), each top's `signoff run --record` after its GDS, and
+the hand-off views, their check and the project's own checks run on that
+folder afterwards. Timing is at SS
 (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and 10 ps hold uncertainty,
 propagated clocks and extracted parasitics. Paths through the SRAMs rest on
 their typical-only views and are estimates, as are power and IR drop.
 
 | Target | Limit | Partition | Top, P = 6 | Top, P = 8 | Source |
 |---|---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS: 28 checks passed (record written) | OPEN: drc (tool row); 28 checks passed | OPEN: electrical (one pin's slew, a listed miss) and drc (tool row); 27 checks passed | `signoff run --record` of each level |
+| Whole sign-off run | SIGNOFF PASS | PASS: 28 checks passed (record written) | OPEN: drc (tool row); 28 checks passed | OPEN: drc (tool row); 28 checks passed | `signoff run --record` of each level |
 | Partition outline | die area at most 19,245 um2 | 19,110 um2 (138.24 um square) | | | sign-off goals |
 | Die | | | 438.528 x 321.3 um | 586.512 x 321.3 um | floorplan |
-| Setup, SS and FF, extracted | slack >= 0 | +7.5 ps (SS) | +9.6 ps (SS) | +10.4 ps (SS) | sign-off slack |
-| Output setup at SS | slack >= 0 | +70.2 ps | +396.2 ps | +314.7 ps | sign-off slack |
-| Hold, SS and FF, extracted | slack >= 0 | +9.1 ps (FF) | +21.3 ps (FF) | +23.3 ps (FF) | sign-off slack |
+| Setup, SS and FF, extracted | slack >= 0 | +7.5 ps (SS) | +11.0 ps (SS) | +17.9 ps (SS) | sign-off slack |
+| Output setup at SS | slack >= 0 | +70.2 ps | +396.9 ps | +317.7 ps | sign-off slack |
+| Hold, SS and FF, extracted | slack >= 0 | +9.1 ps (FF) | +21.0 ps (FF) | +18.4 ps (FF) | sign-off slack |
 | Detailed routing | no violation | 0 | 0 | 0 | sign-off routing |
-| DRC, LVS | stock-block classes only | drc pass, lvs pass | drc OPEN: 11,248 M4.W.3 markers, all on SRAM rails, no other rule; lvs pass | drc OPEN: 18,589 M4.W.3 markers, all on SRAM rails, no other rule; lvs pass | sign-off drc, lvs; check-sram-rails |
-| Slew, capacitance | Liberty and SDC limits | met (worst slew 295.4 ps at SS) | met (worst slew 317.3 ps at SS) | **missed**: one pin, `_19727_/E`, 392.6 ps at SS, 345.3 at TT, 323.4 at FF; capacitance met | sign-off electrical |
-| Clock slew at TT | at most 60 ps | 51.84 ps | 49.20 ps | 43.93 ps | sign-off clocks |
-| Port register skew | 50 ps (5%) | 38.3 ps | 35.9 ps (clk, at FF), 38.6 ps of 125 (hclk) | 22.7 ps (clk), 56.2 ps of 125 (hclk) | sign-off clocks |
+| DRC, LVS | stock-block classes only | drc pass, lvs pass | drc OPEN: 11,153 M4.W.3 markers, all on SRAM rails, no other rule; lvs pass | drc OPEN: 18,173 M4.W.3 markers, all on SRAM rails, no other rule; lvs pass | sign-off drc, lvs; check-sram-rails |
+| Slew, capacitance | Liberty and SDC limits | met (worst slew 295.4 ps at SS) | met (worst slew 286.6 ps at SS) | met (worst slew 296.7 ps at SS, 308.1 ps at FF, `_19725_/A1`) | sign-off electrical |
+| Clock slew at TT | at most 60 ps | 51.84 ps | 49.67 ps | 44.67 ps | sign-off clocks |
+| Port register skew | 50 ps (5%) | 38.3 ps | 38.7 ps (clk, at FF), 38.1 ps of 125 (hclk) | 24.9 ps (clk), 57.1 ps of 125 (hclk) | sign-off clocks |
 | Static IR drop (estimate) | 0.5% partition, 2.5% top | 0.30% | 1.79% | 1.79% | sign-off ir |
-| Power of the workload run (estimate) | | 126.2 mW | 763.7 mW | 1,019.6 mW | sign-off power |
+| Power of the workload run (estimate) | | 126.2 mW | 763.9 mW | 1,019.8 mW | sign-off power |
 | Block interval | 256 cycles | | 256 | 256 | sign-off bench |
 | Bin latency | at most 14 cycles, the same before and after the rebank | | 13 (12 for even partitions); 13 with the old map | 13 | bench, latency figures, check-rebank-latency |
 | Rotation latency | at most 16 cycles | | 13 | 13 | bench, latency figures |
-| SLVT share | at most 25% | 9.1% of 57,122 cells | 9.2% of 19,094 cells | 8.1% of 23,879 cells | level figures on the final databases |
+| SLVT share | at most 25% | 9.1% of 57,122 cells | 9.0% of 19,654 cells | 7.9% of 24,663 cells | level figures on the final databases |
 | Partition utilization | 56% | 56.50% placed, 60.04% final (cells, taps and macros over the core) | | | level figures |
 | Channels between partitions | at most 10 um | | 9.74 um, all four | 9.74 um, all six | level figures |
 | Top wiring inside a partition | none below M7 | | none, in all six outlines | none, in all eight outlines | level figures, floorplan check |
 | fakeram7_128x64 in a netlist | none | none | none | none | level figures |
 | Scan flush | every chain | 5 passed (4 chains, 5,028 flops) | 30 passed (28 chains, 32,469 flops) | 38 passed (36 chains, 42,960 flops) | scripts/scan_flush.py on the final netlists |
-| Flat timing across the hierarchy | slack >= 0 | | 47 passed: setup +4.77 ps at SS, hold +13.02 ps at FF (functional and shift) | 47 passed: setup +7.48 ps at SS, hold +13.02 ps at FF (functional and shift) | scripts/checks/flat_timing.py |
+| Flat timing across the hierarchy | slack >= 0 | | 47 passed: setup +5.98 ps at SS, hold +13.02 ps at FF (functional and shift) | 47 passed: setup +7.48 ps at SS, hold +9.44 ps at FF (functional and shift) | scripts/checks/flat_timing.py |
 | Four-state simulation after reset | no unknown control output | | 12 passed | 12 passed | scripts/checks/fourstate.py |
 | Hand-off views in a fresh timing session | no error, no unconstrained endpoint | 268 passed for the three levels | | | make handoff |
 | Cells after synthesis | | 52,664 | 11,756 (11,273 logic) | 13,000 (12,562 logic) | sign-off size |
@@ -119,15 +124,31 @@ Closed:
   setup +7.5 ps, hold +9.1 ps, clock slew 51.84 ps at TT, port register
   skew 38.3 ps and IR drop 0.30%. Its abstract obstructs the whole outline
   on M1 to M6, so the tops route nothing inside it below M7.
-- `fdeq_top`: SIGNOFF OPEN with only the drc tool row open: setup +9.6 ps,
-  hold +21.3 ps, output setup +396.2 ps with the output registers at their
-  pins, no pin over a slew or load limit (worst 317.3 ps of 320), port
-  register skew 35.9 ps (clk) and 38.6 ps (hclk), clock slew 49.20 ps, IR
+- `fdeq_top`: SIGNOFF OPEN with only the drc tool row open: setup +11.0 ps,
+  hold +21.0 ps, output setup +396.9 ps with the output registers at their
+  pins, no pin over a slew or load limit (worst 286.6 ps of 320), port
+  register skew 38.7 ps (clk) and 38.1 ps (hclk), clock slew 49.67 ps, IR
   drop 1.79%, routing and lvs clean, flat timing passed in both modes at
   both corners.
-- Long nets at the tops: after global routing, every net longer than
-  120 um along its path in the spine and channels gets a buffer halfway,
-  in a channel or the spine (flow/fdeq_top/grt_slew.tcl).
+- `fdeq_top_p8`: SIGNOFF OPEN with only the drc tool row open: setup
+  +17.9 ps, hold +18.4 ps, no pin over a slew or load limit (worst
+  296.7 ps at SS and 308.1 ps at FF, of 320), port register skew 24.9 ps
+  (clk) and 57.1 ps (hclk), clock slew 44.67 ps, IR drop 1.79%, routing
+  and lvs clean, flat timing passed in both modes at both corners. The
+  slew miss of the reset register build (`_19727_/E`, 392.6 ps at SS) is
+  gone, and its pending rows are out of signoff/pending.
+- Long nets at the tops: after global routing, every net of up to 8 loads
+  is split by a buffer halfway along its path in the spine and channels,
+  in a channel or the spine, where the path is longer than 120 um or where
+  its worst load slew at SS, timed with the cells' Liberty on a wire of the
+  most resistive long top net that an extraction here has shown (60.4 ohm
+  and 0.298 fF per um), is over 300 ps while its driver's inputs are not
+  (flow/fdeq_top/grt_slew.tcl). In this build that added 609 buffers at
+  P = 6 and 889 at P = 8. Where the split leaves setup below zero on the
+  global routes (P = 8 here: -0.7 ps), setup is repaired again by sizing,
+  threshold-voltage and pin swaps only (+25.1 ps). The tops' routed repair
+  (flow/eco_vt.tcl) aims at 10 ps of setup, since flat timing read 5.5 ps
+  less than the sign-off views on a path out of a partition.
 - Output registers at their pins (flow/fdeq_top/post_global_place.tcl),
   with their data gates (161 of 162 at P = 8, 121 of 122 at P = 6).
 - The P = 8 floorplan: eight partitions in two rows of four, 9.744 um
@@ -165,17 +186,16 @@ Closed:
 
 Open:
 
-- `fdeq_top_p8` electrical (a listed miss, in signoff/pending): one pin over
-  the 320 ps slew limit, `_19727_/E`, 392.6 ps at SS (345.3 at TT, 323.4 at
-  FF), an OR5 input of the centre OR of the tap responses. Its driver, a
-  BUFx2 (`place13751`), stands 115 um away along the spine, under the
-  120 um at which the long-net split buffers a net. A routed ECO
-  (flow/fdeq_top/eco_slew.tcl, outside the build and CI, run by hand on the
-  final database of commit e930f4a) made it a BUFx5 and rerouted its two
-  nets; on the ECO's own extraction one pin was still over the limit, and
-  its detailed route took 37 minutes, so the build keeps the flow's
-  database. Not yet done: a lower long-net length, or a buffer at the OR's
-  side of that net, in the flow (both tops).
+- The routed slew ECO of the reset register build
+  (flow/fdeq_top/eco_slew.tcl) stays in the tree, outside make and CI. It
+  runs on the final P = 8 database of commit e930f4a, where it left one pin
+  over the slew limit; the layout of commit 3d49ac1 does not need it.
+- The P = 8 top's worst slew at FF, 308.1 ps at `_19725_/A1`, keeps 11.9 ps
+  to the 320 ps limit; the long-net measure times the slow corner only.
+- The long-net measure did not cover every pin at P = 6: before the routed
+  repair the flow's extraction found `_18079_/A` over its slew limit, on a
+  net driven by an SDFHx1 flop 67 um away, and the routed repair mended it
+  by a threshold-voltage swap of that flop (286.6 ps at sign-off).
 - DRC at each top, as a tool row. The top's drc draws a kit SRAM as its pin
   shapes only where the top's own database places one, and the SRAMs inside
   the partitions' GDS have no layout. Each V4 via enclosure of the
@@ -183,7 +203,7 @@ Open:
   width twice the minimum); on the SRAM's 14.4 um M4 rail it is part of the
   rail, as the partition's own drc draws it. The project's check
   `make check-sram-rails` stands in for this one rule at each top: all
-  11,248 markers of `fdeq_top` lie on SRAM supply rails, and all 18,589 of `fdeq_top_p8`, and
+  11,153 markers of `fdeq_top` lie on SRAM supply rails, and all 18,173 of `fdeq_top_p8`, and
   its case with a marker off a rail fails. No other drc rule fires at any
   level. Tried again with signoff 1.6d in this build: the row still fires.
 - Release 2.0: not made, and `signoff run --release` was not run on this
@@ -254,11 +274,12 @@ with the flow's constraint, layout and withdrawn-macro checks,
 `signoff run --early` on the placed partition and on both synthesized tops,
 and the bad inputs of the project's own checks, four checks at a time. It
 ends with a line of the form `N passed, N failed`. On this machine (15
-cores) it passed 9 of 9 in 29 min 32 s in a clean clone of commit ba57fcd
+cores) it passed 9 of 9 in 33 min 37 s in a clean clone of commit c18985e
 with an empty HOME, PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin
 and nothing else in the environment, CI_JOBS=2 and NUM_CORES=2 at nice 19,
-beside a sign-off run. Later commits change only the README, the documents,
-the run records and runs/signoff.csv, which CI does not read.
+beside sign-off runs. Later commits change only the README, the documents,
+comments of the Makefile and of flow/fdeq_top/eco_slew.tcl, the run records, the pictures and
+runs/signoff.csv, none of which CI reads.
 
 The full build and sign-off:
 
@@ -272,9 +293,11 @@ top's flush runs among the own checks, held to its chain plan). The flow's
 results repeat exactly only at the same thread counts (NUM_CORES for the
 partition, TOP_CORES and P8_CORES for the tops); the partition built at 10
 threads for commit e930f4a came out with the sign-off figures of the
-release build at 11. For commit e930f4a the layouts came from this
-command, and the sign-off runs and own checks were run by hand on its
-folder (run record "Reset register build"). A sign-off run whose figures
+release build at 11. For commit 3d49ac1 the partition is that of commit
+e930f4a, the tops came from `make -j2 top-gds p8-gds` with the P = 6
+top's finish and routed repair run again by hand with the recipe's
+commands, and the sign-off runs, hand-off views and own checks were run by
+hand on the folder (run record "Slew measure build"). A sign-off run whose figures
 have moved more than 2% from runs/signoff.csv fails record;
 `SIGNOFF_FLAGS=--record` on the make command line writes the new ones.
 
