@@ -166,7 +166,9 @@ rows were listed as pending, passes without them.
      - 29, 12 and 30 passed (SLVT 9.0% of 19,654 cells; 32,469 scan flops)
      - 33, 12 and 38 passed (SLVT 7.9% of 24,663 cells; 42,960 scan flops)
 
-CI dry run at commit c18985e: 9 passed, 0 failed in 2,017 s, in a clean
+CI dry runs: at commit 68649c4 9 passed, 0 failed in 1,732 s with the
+machine otherwise idle, and at commit c18985e 9 passed, 0 failed in
+2,017 s, each in a clean
 clone with an empty HOME and PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin,
 CI_JOBS=2 and NUM_CORES=2 at nice 19, beside the sign-off runs. An earlier
 one at commit f90914d passed 9 of 9 in 3,327 s.

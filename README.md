@@ -274,12 +274,10 @@ with the flow's constraint, layout and withdrawn-macro checks,
 `signoff run --early` on the placed partition and on both synthesized tops,
 and the bad inputs of the project's own checks, four checks at a time. It
 ends with a line of the form `N passed, N failed`. On this machine (15
-cores) it passed 9 of 9 in 33 min 37 s in a clean clone of commit c18985e
+cores) it passed 9 of 9 in 28 min 52 s in a clean clone of commit 68649c4
 with an empty HOME, PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin
-and nothing else in the environment, CI_JOBS=2 and NUM_CORES=2 at nice 19,
-beside sign-off runs. Later commits change only the README, the documents,
-comments of the Makefile and of flow/fdeq_top/eco_slew.tcl, the run records, the pictures and
-runs/signoff.csv, none of which CI reads.
+and nothing else in the environment, CI_JOBS=2 and NUM_CORES=2 at nice 19.
+Later commits change only the README and the run record.
 
 The full build and sign-off:
 
